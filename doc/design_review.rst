@@ -1,0 +1,230 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by readers who had
+only the requirements and the plan. They worked concrete cases through it
+and recomputed its budgets, and each fault below was shown with a failing
+case. The plan was then fixed. Rows 14 to 19 are cases found in later work
+on the plan.
+
+The status column gives the state of the fix in *DDIC design plan*. It
+does not record test results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 20 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - With ``ENC_LANES`` = 1 the encoder takes 10.8 Mblock/s while a
+       full-width lower line brings 16.7 Mblock/s. About 42 blocks (170
+       pixels) are still waiting at the end of each lower line, against a
+       FIFO of 32 pixels.
+     - high
+     - ``ENC_LANES`` is set from 2 to 4, and 1 is excluded by throughput.
+     - ``full_load`` at the chosen setting, ``fifo_overflows`` = 0
+     - fixed
+   * - 2
+     - A 120x80 window at (100, 101) starts on a lower line, so all 30
+       blocks of its first row need a merge. With merge reads issued on
+       demand a block costs about 9 cycles against 5.2 cycles of arrival,
+       and about 88 pixels overflow.
+     - high
+     - Merge reads are issued ahead of the pixels from the window
+       registers.
+     - ``windows``, odd start line and even end line at the link peak, no
+       overflow, frame equal to the model
+     - fixed. The old upper pixels come from the merge reads, so buffer A
+       is not prefilled.
+   * - 3
+     - The last upper line of a 480x3 window stays in buffer A when the
+       byte clock stops afterwards, and never reaches the panel. A later
+       flush of 120 partial blocks while new pixels arrive at the peak
+       overflows.
+     - high
+     - The window's last line is flushed as it arrives. A sequence also
+       ends at other packets, at a packet cut short and after the idle
+       time, and is flushed then. The host waits after an interrupted
+       sequence.
+     - ``windows``, 480x3 window then byte clock stopped, and an
+       interrupted sequence followed by a new window after the wait
+     - fixed, revised by 14 to 16
+   * - 4
+     - With the byte clock stopped during ``rst_n`` the link domain is never
+       reset. The core sees a random synchronized write pointer and reads
+       up to 16 random entries, window tags included.
+     - high
+     - Every clock runs at least 8 cycles while ``rst_n`` is low. The core
+       keeps the FIFO closed until a reset handshake with the link side
+       has completed.
+     - ``resets`` with the byte clock held during ``rst_n``, and the
+       four-state Icarus run with no unknown control output after reset
+     - fixed
+   * - 5
+     - A link reset alone forces the Gray write pointer from 01101 to 00000
+       in mid-traffic, and the core can sample 01000 (15) and read stale
+       entries. A core reset alone lets the rest of a 0x2C packet land in
+       the reset window.
+     - high
+     - Reset handshake between the FIFO sides, and no pointer change while
+       the other side samples it. After either reset the link side
+       discards bytes until the next 0x2A, 0x2B or 0x2C.
+     - ``resets``, link reset alone and core reset alone in mid-packet, with
+       an access in the first cycle after each reset
+     - fixed
+   * - 6
+     - BIST of all twelve SRAMs at once draws about 125 mW (155 pJ a write
+       and 122 pJ a read on a bank), several times full-load power, on a
+       grid held to 1.6% at full load.
+     - high
+     - BIST runs two SRAMs at a time, about 24 mW. SRAM enables are held
+       low while ``scan_en`` is high.
+     - IR and power in BIST by our own script, the ``bist`` run, and the
+       full March on the final netlist
+     - fixed
+   * - 7
+     - A burst that ends inside a packet leaves ``pkt`` in the payload
+       state, so the next burst's 0x2A is taken as pixels. An uncorrectable
+       header leaves the word count unknown, with the same result.
+     - medium
+     - ``pkt`` returns to the header state at each rising ``link_valid``,
+       drops the rest of a burst after an uncorrectable header, ends a
+       write sequence cut short, and counts both.
+     - ``errors``, truncated packet, two-bit header error and CRC error,
+       then a clean window write
+     - fixed
+   * - 8
+     - After two ring writes (toggle 0, 1, 0) a core reset alone returns the
+       core's panel timing to its defaults. The core sees no toggle change
+       and drives the defaults while the ring reads back the programmed
+       values.
+     - medium
+     - A domain leaving reset reports it, and the ring sends its
+       configuration word again. A ring reset frame always does.
+     - ``resets``, program the timing, reset the core alone, check the panel
+       timing at the pads
+     - fixed
+   * - 9
+     - The 15 pF board load exceeds the Liberty capacitance limit of all
+       output pads (0.66, 2.1 and 2.6 pF at slow for Out4mA, Out16mA and
+       Out30mA), so the panel outputs and ``te`` fail the electrical check.
+     - medium
+     - All outputs use Out16mA, whose tables reach 15 pF. Its outside pin
+       is exempt from the pad limit in the sign-off configuration, with
+       that reason.
+     - electrical check of the sign-off run in all modes
+     - fixed
+   * - 10
+     - If the read-data register shares the SRAM's MEN-gated clock, a lone
+       read (bank 3 read at edge 1, idle at edge 2) is not captured, and
+       refresh decodes the old word. Left free-running, the 640 register
+       flops cap clock gating at 87.7%.
+     - medium
+     - The read register has a separate gate, enabled by the read delayed one
+       cycle, under the same local clock buffer.
+     - ``idle`` run with lone refresh reads against the model, and the
+       clock-gating script at 90% or more
+     - fixed
+   * - 11
+     - SRAM input hold is about 1.05 ns on DIN and 0.85 ns on ADDR at slow.
+       Delay cells on about 1,600 pins add 3 to 5% cells beyond the
+       estimate.
+     - low
+     - A later clock on the bank branch, and hold cells counted before
+       ``ENC_LANES`` is chosen.
+     - placed timing at slow and fast, and the cell count at first
+       synthesis and after placement
+     - fix replaced by 17
+   * - 12
+     - Abutting rows 2 and 3 would put the SRAMs' Metal2 obstructions
+       0.05 um apart, where 0.21 um is needed, and make their Metal4
+       stripes touch.
+     - low
+     - A 20 um gap between rows 2 and 3.
+     - DRC in the first full pass, and the floorplan check script
+     - fixed
+   * - 13
+     - The SRAM forbids an access in the cycle before or after BIST_EN
+       changes, and nothing stopped a refresh read then. DOUT is timed from
+       A_CLK only.
+     - low
+     - No access around BIST_EN edges. A_CLK and A_BIST_CLK on one gated
+       net, A_DLY tied high.
+     - ``bist`` run with refresh running at BIST start, and timing in
+       ``bist`` mode
+     - fixed
+   * - 14
+     - The idle-time end of a sequence was to be sent by ``pkt`` through
+       the FIFO. After a 480x3 window with the byte clock stopped, ``pkt``
+       has no clock, so the last upper line is never flushed.
+     - high
+     - The idle-time flush is generated in ``blk_gather``, counted on the
+       core clock.
+     - ``windows``, 480x3 window then byte clock stopped
+     - fixed
+   * - 15
+     - With the flush in the background, an interrupted sequence followed
+       at once by a new window lets a merge read of a block overtake that
+       block's pending flush. The merge reads the old word, and one of the
+       two writes loses its pixels.
+     - high
+     - The flush runs in the foreground. ``blk_gather`` takes no FIFO entry
+       until the flushed blocks have left the encoder and reached the write
+       queue.
+     - ``windows``, interrupted sequence then new window
+     - fixed
+   * - 16
+     - A host that sends EoTp after each line ends the write sequence on
+       each line. Each upper line is then flushed as partial blocks and encoded
+       again with its lower line, which doubles the encoding and overflows
+       at full load.
+     - high
+     - EoTp, null and blanking packets do not end a write sequence.
+     - ``full_load``, which sends EoTp after each burst
+     - fixed
+   * - 17
+     - Hold slack is launch + path - capture - hold, so the later SRAM
+       clock of row 11 makes SRAM input hold worse by the amount of the
+       delay instead of meeting it.
+     - medium
+     - Each SRAM and its read register are clocked about 1 ns earlier than
+       the registers that drive them, paid from about 5 ns of input setup
+       slack. Hold is checked on the read bus.
+     - hold timing after the clock tree at slow and fast
+     - open, clock tree not built yet
+   * - 18
+     - After a core reset with the byte clock stopped, the FIFO reset
+       handshake can finish only once the byte clock runs. A window command
+       in the first burst arrives during the handshake and is lost, and its
+       pixels go to the old window.
+     - high
+     - The bridge runs the byte clock for 16 cycles with ``link_valid`` low
+       before each rise.
+     - ``resets``
+     - fixed
+   * - 19
+     - A crossing bound of one destination period gives the core read
+       pointer 20 ns to reach the link side, although it can change every
+       11.574 ns. Two Gray steps can be in flight, and the link side can
+       sample a stale value.
+     - medium
+     - Every crossing is bounded by the shorter period, 11.574 ns.
+     - timing sign-off
+     - fixed
+
+Figures the review recomputed and found to hold:
+
+- 75 pads, 23, 32, 16 and 4 a side,
+- 2,560 um of about 3,510 um used by the 32 east pads,
+- a core of 11.48 mm² at 52% utilization,
+- a bank read of 9.0 to 9.3 ns (9.77 ns derated), leaving about 1.3 ns,
+- the first pixel at edge 8 on both lines of a block row,
+- link capture with 5.5 ns of setup and 0.5 ns of hold,
+- 1.6% at full load for 2% at 1.25 times full load,
+- 77% encoder load at full load with two lanes,
+- 1,920 distinct words a bank from the block map.
