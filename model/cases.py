@@ -1,0 +1,728 @@
+import argparse
+import pathlib
+import random
+
+from . import blockcode
+from .ddic_model import (
+    ADDRESS, BIST_BUSY, BIST_DONE, BIST_PASS, CORE_PERIOD_NS, COLUMNS, CTRL_CORE_RST, CTRL_DISP_ON,
+    CTRL_LINK_RST, Chip, DCS_WRITE_CONTINUE, DCS_WRITE_START, DT_DCS_LONG, DT_GENERIC_LONG,
+    LINK_PERIOD_NS, MEMCMD_CLEAR, MEMCMD_COUNTERS, NEVER, REGISTERS, RING_IGNORED, RING_PERIOD_NS,
+    RING_WRITE, STATUS_CLEAR_BUSY, STATUS_CORE_RESET, STATUS_LINK_RESET, STATUS_OVERFLOW, Timing,
+    bad_crc, blanking_packet, burst_bytes, column_set, dcs_long, dcs_short, end_of_transmission,
+    flip_bits, long_packet, null_packet, page_set, words_of, write_continue, write_start,
+)
+
+COMMAND = "make cases"
+
+# BENCH OPCODES
+LINK_WORD = 0x00
+LINK_IDLE = 0x01
+LINK_CLOCK = 0x02
+RING_WRITE_OP = 0x03
+RING_READ_OP = 0x04
+POLL = 0x05
+RING_RAW = 0x06
+RING_RESET_FRAME = 0x07
+WAIT_NS = 0x08
+WAIT_LINE = 0x09
+RST_N = 0x0A
+CHECK = 0x0B
+LINK_MARK_BEGIN = 0x0C
+LINK_MARK_END = 0x0D
+FIGURE_OVERFLOWS = 0x0E
+FIGURE_LATENCY = 0x0F
+NOTE = 0x10
+END = 0x11
+WATCHDOG = 0x12
+
+NEVER_INDEX = 0xFFFFF
+LINE_NS = 540 * 8 * CORE_PERIOD_NS
+RING_FRAME_NS = 26 * RING_PERIOD_NS
+FLUSH_WAIT_NS = 8000.0
+FAST_TIMING = Timing(hsw=10, hbp=30, hfp=20, vsw=1, vbp=1, vfp=5)
+
+
+class Program:
+    def __init__(self, name, watchdog_us):
+        self.name = name
+        self.chip = Chip()
+        self.commands = []
+        self.now = 0.0
+        self.last_link = 0.0
+        self.display_start = None
+        self.line_ns = LINE_NS
+        self.steps = 0
+        self.offered = 0
+        self.flush_done = 0.0
+        self.emit(WATCHDOG, watchdog_us, f"watchdog {watchdog_us} us")
+
+    # COMMAND LIST
+
+    def emit(self, opcode, argument=0, comment=""):
+        self.commands.append(((opcode << 56) | argument, comment))
+        return len(self.commands) - 1
+
+    def advance(self, duration, idle_wait=False):
+        self.now += duration
+        if not self.chip.pending() or idle_wait:
+            return
+        idle = self.chip.idle_cycles * CORE_PERIOD_NS
+        if idle and self.now - self.last_link > 0.7 * idle - 1000.0:
+            raise RuntimeError(f"{self.name}: pixels pending near the idle time at {self.now:.0f} ns")
+
+    def note(self, text):
+        self.steps += 1
+        self.emit(NOTE, self.steps, text)
+
+    # RING
+
+    def ring_write(self, name, data):
+        addr = ADDRESS[name] if isinstance(name, str) else name
+        index = self.emit(RING_WRITE_OP, (addr << 16) | data,
+                          f"write {REGISTERS.get(addr, ('unlisted',))[0]} {data:#06x}")
+        self.chip.ring_write(addr, data)
+        if addr == ADDRESS["CTRL"]:
+            if data & CTRL_DISP_ON and not data & CTRL_CORE_RST:
+                if self.display_start is None:
+                    self.display_start = self.now + RING_FRAME_NS
+            else:
+                self.display_start = None
+        self.advance(RING_FRAME_NS)
+        return index
+
+    def ring_read(self, name, expected, mask=0xFFFF):
+        addr = ADDRESS[name] if isinstance(name, str) else name
+        label = REGISTERS.get(addr, ("unlisted",))[0]
+        index = self.emit(RING_READ_OP, (mask << 32) | (addr << 16) | (expected & 0xFFFF),
+                          f"read {label} expect {expected:#06x} mask {mask:#06x}")
+        self.advance(2 * RING_FRAME_NS)
+        return index
+
+    def poll(self, name, mask, value, timeout_us, estimate_us, busy_bit=None):
+        """Repeats a read until it matches; with busy_bit the display must stay black while busy."""
+        addr = ADDRESS[name]
+        black = 0 if busy_bit is None else busy_bit + 1
+        argument = (mask << 40) | (value << 24) | (addr << 16) | (black << 12) | timeout_us
+        index = self.emit(POLL, argument, f"poll {name} & {mask:#06x} == {value:#06x}")
+        self.advance(estimate_us * 1000.0)
+        return index
+
+    def ring_raw(self, bits, length, comment):
+        self.emit(RING_RAW, (length << 48) | bits, comment)
+        self.advance((length + 2) * RING_PERIOD_NS)
+
+    def ring_reset_frame(self):
+        self.emit(RING_RESET_FRAME, 0, "ring reset frame")
+        self.chip.ring_reset()
+        self.display_start = None
+        self.advance(RING_FRAME_NS)
+
+    # WAITS AND RESETS
+
+    def wait_ns(self, duration, idle_wait=False):
+        index = self.emit(WAIT_NS, int(duration), f"wait {duration / 1000.0:.1f} us")
+        self.advance(duration, idle_wait)
+        return index
+
+    def wait_line(self, line):
+        index = self.emit(WAIT_LINE, line, f"wait for panel line {line}")
+        target = self.display_start + 1000.0 + line * self.line_ns
+        self.advance(max(0.0, target - self.now))
+        return index
+
+    def idle_wait(self):
+        """Waits out the idle time, so that pending pixels are flushed."""
+        duration = self.chip.idle_cycles * CORE_PERIOD_NS + 3000.0
+        index = self.wait_ns(duration, idle_wait=True)
+        self.chip.idle_flush(index)
+        self.flush_done = self.now + FLUSH_WAIT_NS - 3000.0
+        return index
+
+    def reset_pin(self, level):
+        self.emit(RST_N, level, f"rst_n {level}")
+        self.advance(2 * RING_PERIOD_NS)
+        if not level:
+            self.display_start = None
+
+    def check(self, enabled):
+        self.emit(CHECK, int(enabled), "pixel check " + ("on" if enabled else "off"))
+
+    # LINK
+
+    def link_idle(self, cycles):
+        self.emit(LINK_IDLE, cycles, f"link idle {cycles}")
+        self.advance(cycles * LINK_PERIOD_NS)
+
+    def link_clock(self, run):
+        self.emit(LINK_CLOCK, int(run), "link clock " + ("start" if run else "stop"))
+
+    def burst(self, packets, reset_word=None, reset_kind="", background=(), comment=""):
+        """Sends one burst; a reset lands 75 to 200 words after reset_word.
+
+        Background ring writes (word offset, register, data) start between the link words without
+        a gap in link_valid.
+        """
+        # The host waits after a flush before it writes again at full rate.
+        if self.now < self.flush_done:
+            self.wait_ns(self.flush_done - self.now)
+        data = burst_bytes(packets)
+        words = words_of(data)
+        starts = {}
+        for offset, name, value in background:
+            starts.setdefault(offset, []).append((name, value))
+        commands = []
+        for i, word in enumerate(words):
+            for name, value in starts.get(i, []):
+                self.emit(RING_WRITE_OP, (1 << 40) | (ADDRESS[name] << 16) | value,
+                          f"background write {name} {value:#06x}")
+            last = int(i == len(words) - 1)
+            commands.append(self.emit(LINK_WORD, (last << 32) | word, comment if i == 0 else ""))
+        uncertain_from = reset_at = None
+        if reset_word is not None:
+            uncertain_from = 4 * (reset_word + 75)
+            reset_at = 4 * (reset_word + 200)
+        if reset_kind == "overflow":
+            uncertain_from = 0
+        flushed = self.chip.gather.flushed
+        self.chip.burst(data, commands, uncertain_from, reset_at, reset_kind)
+        self.advance(len(words) * LINK_PERIOD_NS, idle_wait=True)
+        self.last_link = self.now
+        if self.chip.gather.flushed > flushed:
+            if self.chip.gather.pixels_after_flush and reset_kind != "link":
+                raise RuntimeError(f"{self.name}: pixels follow a flush inside one burst")
+            self.flush_done = self.now + FLUSH_WAIT_NS
+        for packet in packets:
+            if packet[0] & 0x3F == DT_DCS_LONG and packet[4] in (DCS_WRITE_START, DCS_WRITE_CONTINUE):
+                self.offered += (len(packet) - 7) // 3
+        return commands[0]
+
+    # COMMON STEPS
+
+    def program_timing(self, timing):
+        for name in ("HSW", "HBP", "HFP", "VSW", "VBP", "VFP"):
+            self.ring_write(name, getattr(timing, name.lower()))
+        self.line_ns = timing.line_length * 8 * CORE_PERIOD_NS
+
+    def clear_memory(self, colour):
+        self.ring_write("FILL_RG", (colour[0] << 8) | colour[1])
+        self.ring_write("FILL_B", colour[2])
+        start = self.ring_write("MEMCMD", MEMCMD_CLEAR)
+        self.poll("STATUS", STATUS_CLEAR_BUSY, STATUS_CLEAR_BUSY, 40, 3)
+        done = self.poll("STATUS", STATUS_CLEAR_BUSY, 0, 500, 230)
+        self.chip.clear(start, done)
+        return done
+
+    def setup(self, timing=FAST_TIMING, idle=None, colour=(0x20, 0x40, 0x60), display=True):
+        self.note("setup")
+        self.program_timing(timing)
+        if idle is not None:
+            self.ring_write("IDLE", idle)
+        self.clear_memory(colour)
+        if display:
+            self.display_on()
+
+    def display_on(self):
+        self.ring_write("CTRL", CTRL_DISP_ON)
+
+    def active_line(self, line):
+        return self.chip.timing.first_active_line + line
+
+    def finish(self, end=True):
+        self.note("final checks")
+        counters = self.chip.link.counters
+        for name, key in (("ECC1", "ecc1"), ("ECC2", "ecc2"), ("CRC", "crc"), ("TRUNC", "trunc")):
+            self.poll(name, 0xFF, counters[key], 20, 3)
+        self.ring_read("OVF", 0, 0xFF)
+        self.ring_read("STATUS", 0, 0x01)
+        if end:
+            self.emit(END, 0, "end")
+
+    # OUTPUT
+
+    def write(self, folder):
+        folder = pathlib.Path(folder)
+        made = f"// made by {COMMAND} (python3 -m model.cases)\n"
+        with open(folder / f"{self.name}.stim.hex", "w") as stimulus:
+            stimulus.write(made)
+            for value, comment in self.commands:
+                text = f"{value:x}"
+                stimulus.write(f"{text}  // {comment}\n" if comment else text + "\n")
+        with open(folder / f"{self.name}.versions.hex", "w") as versions:
+            versions.write(made)
+            for version in self.chip.frame.versions:
+                flags = (int(version.pixels is None)) | (int(version.all_blocks) << 1)
+                block = 0 if version.all_blocks else version.block
+                due = NEVER_INDEX if version.due is NEVER else version.due
+                pixels = blockcode.block_bits(version.pixels) if version.pixels else 0
+                header = (flags << 56) | (block << 40) | (version.avail << 20) | due
+                versions.write(f"{header:016x}{pixels:048x}\n")
+            versions.write(f"{0xFF << 56:016x}{0:048x}\n")
+
+
+# PIXEL CONTENT
+
+def tie_blocks(count=8):
+    """Blocks whose two modes have the same error but decode differently, so the tie rule shows."""
+    rng = random.Random(11)
+    levels = [0, 4, 8, 50, 64, 100, 128, 192, 252, 255]
+    found = []
+    while len(found) < count:
+        colours = [tuple(rng.choice(levels) for _ in range(3)) for _ in range(rng.choice([2, 3]))]
+        pixels = [rng.choice(colours) for _ in range(8)]
+        range_fit = blockcode.fit(pixels, blockcode.MODE_RANGE)
+        luma_fit = blockcode.fit(pixels, blockcode.MODE_LUMA)
+        if range_fit[0] != luma_fit[0]:
+            continue
+        if blockcode.decode(blockcode.pack(0, *range_fit[1:])) != blockcode.decode(blockcode.pack(1, *luma_fit[1:])):
+            found.append(pixels)
+    return found
+
+
+TIES = tie_blocks()
+
+
+def image(seed, columns, lines):
+    """Block-wise mix of flat, gradient, two-colour, noisy and mode-tie areas."""
+    rng = random.Random(seed)
+    rows = []
+    styles = {}
+    for y in range(lines):
+        row = []
+        for x in range(columns):
+            key = (x // 4, y // 2)
+            if key not in styles:
+                styles[key] = (rng.randrange(5), [rng.randrange(256) for _ in range(6)])
+            style, base = styles[key]
+            if style == 0:
+                pixel = tuple(base[:3])
+            elif style == 1:
+                pixel = tuple((base[c] + 9 * (x % 4) + 23 * (y % 2)) & 0xFF for c in range(3))
+            elif style == 2:
+                pixel = tuple(base[:3]) if (x + y) % 3 else tuple(base[3:])
+            elif style == 3:
+                pixel = TIES[base[0] % len(TIES)][4 * (y % 2) + x % 4]
+            else:
+                pixel = tuple(rng.randrange(256) for _ in range(3))
+            row.append(pixel)
+        rows.append(row)
+    return rows
+
+
+def region(seed, first_column, last_column, first_line, last_line):
+    picture = image(seed, last_column - first_column + 1, last_line - first_line + 1)
+    return [pixel for row in picture for pixel in row]
+
+
+# RUNS
+
+def full_load():
+    program = Program("full_load", 2000)
+    program.setup()
+    program.note("full-width lines at the link peak, 16 lines per burst")
+    passes = 8
+    program.emit(LINK_MARK_BEGIN, 0, "link time starts")
+    for number in range(passes):
+        picture = image(100 + number, COLUMNS, 16)
+        packets = []
+        if number == 0:
+            packets += [column_set(0, COLUMNS - 1), page_set(0, 15)]
+        packets.append(write_start(picture[0]))
+        packets += [write_continue(row) for row in picture[1:]]
+        packets.append(end_of_transmission())
+        program.burst(packets, comment=f"pass {number}")
+        program.link_idle(16)
+    program.emit(LINK_MARK_END, program.offered, f"{program.offered} pixels offered")
+    program.wait_line(program.active_line(16))
+    program.emit(FIGURE_LATENCY, 0, "refresh latency figure")
+    program.emit(FIGURE_OVERFLOWS, 0, "overflow figure")
+    program.finish()
+    return program
+
+
+def partial_load():
+    program = Program("partial_load", 2000)
+    program.setup()
+    program.note("120x80 window at column 100, line 11; one row every four panel lines")
+    first_line = 11
+    program.burst([column_set(100, 219), page_set(first_line, first_line + 79), end_of_transmission()])
+    program.link_idle(16)
+    for number in range(4):
+        program.wait_line(program.active_line(4 * number))
+        row = region(200 + number, 100, 219, 0, 0)
+        packet = write_start(row) if number == 0 else write_continue(row)
+        program.burst([packet, end_of_transmission()], comment=f"window row {number}")
+        program.link_idle(16)
+        if program.chip.pending():
+            program.idle_wait()
+    program.wait_line(program.active_line(16))
+    program.finish()
+    return program
+
+
+def idle():
+    program = Program("idle", 2000)
+    program.setup(display=False)
+    program.note("picture on the top 16 lines, then the link clock stops")
+    picture = image(300, COLUMNS, 16)
+    packets = [column_set(0, COLUMNS - 1), page_set(0, 15), write_start(picture[0])]
+    packets += [write_continue(row) for row in picture[1:]]
+    program.burst(packets + [end_of_transmission()])
+    program.link_idle(16)
+    program.link_clock(False)
+    program.wait_ns(5000)
+    program.display_on()
+    program.note("refresh alone")
+    program.wait_line(program.active_line(16))
+    program.finish()
+    return program
+
+
+def bist():
+    program = Program("bist", 2000)
+    program.setup(colour=(0x50, 0x90, 0xD0))
+    program.note("picture on the top lines before the test")
+    program.burst([column_set(0, 239), page_set(0, 7), write_start(region(400, 0, 239, 0, 7)),
+                   end_of_transmission()])
+    program.link_idle(16)
+    program.wait_line(program.active_line(1))
+
+    program.note("BIST over addresses 0 to 63 of every SRAM with refresh running")
+    program.ring_write("BIST_SEL", 0xFFF)
+    program.ring_write("BIST_LO", 0)
+    program.ring_write("BIST_HI", 63)
+    program.check(False)
+    program.ring_write("BIST_CMD", 1)
+    program.poll("BIST_STAT", BIST_BUSY, BIST_BUSY, 40, 3, busy_bit=0)
+    program.poll("BIST_STAT", BIST_DONE, BIST_DONE, 1500, 100, busy_bit=0)
+    program.ring_read("BIST_STAT", BIST_DONE | BIST_PASS, 0xFFF7)
+    program.chip.bist()
+
+    program.note("clear to a new colour with the display on")
+    colour = (0xE0, 0x30, 0x10)
+    program.ring_write("FILL_RG", (colour[0] << 8) | colour[1])
+    program.ring_write("FILL_B", colour[2])
+    start = program.ring_write("MEMCMD", MEMCMD_CLEAR)
+    program.poll("STATUS", STATUS_CLEAR_BUSY, STATUS_CLEAR_BUSY, 40, 3, busy_bit=1)
+    done = program.poll("STATUS", STATUS_CLEAR_BUSY, 0, 500, 230, busy_bit=1)
+    program.chip.clear(start, done)
+    program.check(True)
+
+    program.note("window after the test")
+    program.burst([column_set(100, 339), page_set(12, 15), write_start(region(401, 100, 339, 12, 15)),
+                   end_of_transmission()])
+    program.link_idle(16)
+    program.wait_line(program.active_line(16))
+    program.finish()
+    return program
+
+
+def windows():
+    program = Program("windows", 2000)
+    program.setup(idle=64)
+    chip = program.chip
+
+    program.note("clipped window, then discarded window commands")
+    program.burst([column_set(440, 0x3FF), page_set(0, 0xFFFF), write_start(region(500, 440, 479, 0, 1)),
+                   end_of_transmission()], comment="columns 440..1023, lines 0..65535")
+    program.link_idle(16)
+    short_columns = dcs_long(0x2A, [0, 1, 0])
+    program.burst([column_set(100, 50), short_columns, bad_crc(column_set(470, 479)),
+                   write_start(region(501, 440, 459, 0, 0)), end_of_transmission()],
+                  comment="start after end, three parameters, CRC error")
+    program.link_idle(16)
+    program.idle_wait()
+
+    program.note("odd first line, even last line, unaligned columns")
+    program.burst([column_set(6, 121), page_set(1, 6), write_start(region(502, 6, 121, 1, 6)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("one pixel wide")
+    program.burst([column_set(150, 150), page_set(2, 7), write_start(region(503, 150, 150, 2, 7)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("back-to-back windows sharing block 50 of row 2")
+    program.burst([column_set(200, 201), page_set(4, 5), write_start(region(504, 200, 201, 4, 5)),
+                   column_set(202, 206), page_set(4, 4), write_start(region(505, 202, 206, 4, 4)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("sequence stopped mid line, flushed by the idle time, then continued")
+    pixels = region(507, 240, 479, 12, 15)
+    program.burst([column_set(240, 479), page_set(12, 15), write_start(pixels[:580]),
+                   end_of_transmission()])
+    program.link_idle(16)
+    program.link_clock(False)
+    program.idle_wait()
+    program.link_clock(True)
+    program.link_idle(16)
+    program.burst([write_continue(pixels[580:]), end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("interrupted sequence, then a new window after the wait")
+    program.burst([column_set(0, 239), page_set(12, 15), write_start(region(508, 0, 239, 12, 12)),
+                   dcs_short(0x29), end_of_transmission()])
+    program.link_idle(16)
+    program.wait_ns(8000)
+    program.burst([column_set(0, 239), page_set(13, 15), write_start(region(509, 0, 239, 13, 15)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    # With the idle time at its maximum only rule 2 can bring the last line to the panel.
+    program.note("480x3 window as the last traffic, then the link clock stops")
+    program.ring_write("IDLE", 0xFFFF)
+    program.burst([column_set(0, 479), page_set(8, 10), write_start(region(506, 0, 479, 8, 10)),
+                   end_of_transmission()])
+    program.link_idle(16)
+    program.link_clock(False)
+    if chip.pending():
+        raise RuntimeError("windows: pixels left pending")
+
+    program.wait_line(program.active_line(16))
+    program.finish()
+    return program
+
+
+def errors():
+    program = Program("errors", 2000)
+    program.setup(idle=64)
+    pixels = {line: region(600 + line, 0, 59, line, line) for line in range(12)}
+
+    program.note("single-bit header errors in data and parity bits")
+    program.burst([flip_bits(column_set(0, 59), 9), flip_bits(page_set(0, 11), 26),
+                   flip_bits(write_start(pixels[0]), 3), write_continue(pixels[1]),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("two-bit header error drops the rest of the burst")
+    program.burst([write_continue(pixels[2]), flip_bits(write_continue(pixels[3]), 1, 17),
+                   write_continue(pixels[4]), end_of_transmission()])
+    program.link_idle(16)
+    program.burst([write_continue(pixels[3]), end_of_transmission()], comment="continues at line 3")
+    program.link_idle(16)
+
+    program.note("CRC error keeps the pixels and the sequence")
+    program.burst([bad_crc(write_continue(pixels[4])), write_continue(pixels[5]), end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("packet cut short by the end of the burst")
+    cut = write_continue(pixels[6])[:96]
+    program.burst([cut], comment="30 pixels and one byte of the next")
+    program.link_idle(16)
+    program.burst([write_continue(pixels[6][30:] + pixels[7]), end_of_transmission()])
+    program.link_idle(16)
+
+    program.note("window command with a CRC error, ignored packets inside a sequence")
+    program.burst([bad_crc(column_set(100, 200)), page_set(8, 11), write_start(pixels[8]),
+                   null_packet(10), write_continue(pixels[9]), blanking_packet(6), end_of_transmission(),
+                   write_continue(pixels[10]), long_packet(DT_GENERIC_LONG, [1, 2, 3]),
+                   end_of_transmission()], comment="generic long write ends the sequence at line 10")
+    program.link_idle(16)
+    program.burst([write_continue(pixels[11]), end_of_transmission()], comment="continues at line 11")
+    program.link_idle(16)
+
+    program.note("counters saturate at 255")
+    program.burst([flip_bits(end_of_transmission(), i % 30) for i in range(260)] +
+                  [bad_crc(null_packet(0)) for _ in range(260)])
+    program.link_idle(16)
+
+    program.note("clean window after the errors")
+    program.burst([column_set(64, 127), page_set(12, 15), write_start(region(612, 64, 127, 12, 15)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    # Every lower pixel of a one-pixel column merges the block that the pixel before it wrote,
+    # so the drain is far below the link rate and the FIFO must drop entries.
+    program.note("FIFO overflow on a one-pixel window at the link peak, then the block rewritten")
+    column = [(i * 37 % 256, i * 91 % 256, i * 13 % 256) for i in range(1000)]
+    program.burst([column_set(400, 400), page_set(14, 15), write_start(column), end_of_transmission()],
+                  reset_kind="overflow")
+    program.link_idle(16)
+    program.wait_ns(20000)
+    program.burst([column_set(400, 403), page_set(14, 15), write_start(region(613, 400, 403, 14, 15)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    program.wait_line(program.active_line(16))
+    program.note("final checks")
+    counters = program.chip.link.counters
+    for name, key in (("ECC1", "ecc1"), ("ECC2", "ecc2"), ("CRC", "crc"), ("TRUNC", "trunc")):
+        program.poll(name, 0xFF, counters[key], 20, 3)
+    program.poll("STATUS", STATUS_OVERFLOW, STATUS_OVERFLOW, 20, 3)
+    program.note("counters clear")
+    program.ring_write("MEMCMD", MEMCMD_COUNTERS)
+    for name in ("ECC1", "ECC2", "CRC", "TRUNC", "OVF"):
+        program.poll(name, 0xFF, 0, 20, 3)
+    program.emit(END, 0, "end")
+    return program
+
+
+def resets():
+    program = Program("resets", 3000)
+    chip = program.chip
+    program.note("rst_n with every clock running, ring write in the first cycle after the release")
+    program.reset_pin(0)
+    program.wait_ns(1000)
+    program.reset_pin(1)
+    program.ring_write("HSW", 8)
+    program.ring_read("HSW", 8)
+
+    timing = Timing(hsw=8, hbp=24, hfp=28, vsw=1, vbp=1, vfp=3)
+    program.setup(timing=timing, colour=(0x30, 0x50, 0x70))
+
+    program.note("link reset alone in the middle of a 0x2C packet")
+    program.burst([column_set(0, 479), page_set(0, 3), write_start(region(700, 0, 479, 0, 3)),
+                   end_of_transmission()], reset_word=400, reset_kind="link",
+                  background=[(400, "CTRL", CTRL_DISP_ON | CTRL_LINK_RST)])
+    program.link_idle(16)
+    program.ring_write("CTRL", CTRL_DISP_ON)
+    program.poll("STATUS", STATUS_LINK_RESET, 0, 40, 3)
+    program.link_idle(16)
+    program.burst([column_set(0, 479), page_set(0, 3), end_of_transmission()],
+                  comment="first burst after the link reset")
+    program.link_idle(16)
+    program.burst([write_start(region(701, 0, 479, 0, 3)), end_of_transmission()])
+    program.link_idle(16)
+    program.wait_line(program.active_line(4))
+
+    program.note("core reset alone in mid traffic, released while the packet runs on")
+    program.burst([column_set(0, 479), page_set(2, 5), write_start(region(702, 0, 479, 2, 5)),
+                   end_of_transmission()], reset_word=400, reset_kind="core",
+                  background=[(400, "CTRL", CTRL_DISP_ON | CTRL_CORE_RST), (400, "CTRL", CTRL_DISP_ON),
+                              (400, "HFP", 36)])
+    chip.ring_write(ADDRESS["HFP"], 36)
+    program.line_ns = chip.timing.line_length * 8 * CORE_PERIOD_NS
+    program.display_start = program.now
+    program.link_idle(16)
+    program.poll("STATUS", STATUS_CORE_RESET, 0, 40, 3)
+    program.link_idle(16)
+    program.burst([column_set(0, 479), page_set(2, 3), write_start(region(703, 0, 479, 2, 3)),
+                   end_of_transmission()], comment="first window after the core reset")
+    program.link_idle(16)
+    program.wait_line(program.active_line(6))
+
+    program.note("rst_n with the link clock held, ring frame ignored while in reset")
+    program.link_clock(False)
+    program.reset_pin(0)
+    chip.registers = {addr: reset for addr, (_, _, _, reset) in REGISTERS.items()}
+    chip.gather.reset()
+    chip.link.discarding = True
+    chip.link.in_sequence = False
+    program.emit(RING_WRITE_OP, (ADDRESS["HSW"] << 16) | 77, "write HSW during reset")
+    program.advance(RING_FRAME_NS)
+    program.wait_ns(1000)
+    program.reset_pin(1)
+    program.ring_write("HSW", 9)
+    program.ring_read("HSW", 9)
+    program.wait_ns(2000)
+    program.link_clock(True)
+    program.link_idle(16)
+    program.program_timing(Timing(hsw=9, hbp=24, hfp=28, vsw=1, vbp=1, vfp=3))
+    program.display_on()
+    program.burst([column_set(0, 479), page_set(4, 5), write_start(region(704, 0, 479, 4, 5)),
+                   end_of_transmission()], comment="first window after rst_n")
+    program.link_idle(16)
+    program.wait_line(program.active_line(6))
+
+    program.note("ring reset frame returns every register to its default")
+    program.ring_write("HSW", 0x33)
+    program.ring_reset_frame()
+    program.ring_read("HSW", 10)
+    program.ring_read("CTRL", 0)
+    program.wait_ns(10000)
+    program.display_on()
+    program.line_ns = chip.timing.line_length * 8 * CORE_PERIOD_NS
+    program.wait_line(4)
+
+    program.note("counters clear")
+    program.ring_write("MEMCMD", MEMCMD_COUNTERS)
+    chip.link.clear_counters()
+    program.finish()
+    return program
+
+
+def ring():
+    program = Program("ring", 1500)
+    program.note("reset values")
+    for addr, (name, access, mask, reset) in sorted(REGISTERS.items()):
+        if name == "STATUS":
+            program.poll(name, 0xFFFF, 0, 20, 3)
+        elif access == "W":
+            program.ring_read(addr, 0)
+        else:
+            program.ring_read(addr, reset)
+    for addr in (0x0C, 0x0D, 0x0E, 0x0F, 0x15, 0x16, 0x17, 0x1E, 0x1F, 0x20, 0x2A, 0x3F):
+        program.ring_read(addr, 0)
+
+    program.note("read and write behaviour")
+    for addr, (name, access, mask, reset) in sorted(REGISTERS.items()):
+        if access != "RW" or name == "CTRL":
+            continue
+        for value in (0xFFFF, 0x5AA5, 0x0000, 0xA55A):
+            program.ring_write(addr, value)
+            program.ring_read(addr, value & mask)
+        program.ring_write(addr, reset)
+    for value in (0xFFF8, 0x0001, 0x0000):
+        program.ring_write("CTRL", value)
+        program.ring_read("CTRL", value & 0x7)
+    program.ring_write("CTRL", CTRL_LINK_RST | CTRL_CORE_RST)
+    program.poll("STATUS", STATUS_LINK_RESET | STATUS_CORE_RESET, STATUS_LINK_RESET | STATUS_CORE_RESET, 40, 3)
+    program.ring_write("CTRL", 0)
+    program.poll("STATUS", STATUS_LINK_RESET | STATUS_CORE_RESET, 0, 40, 3)
+    for addr, (name, access, mask, reset) in sorted(REGISTERS.items()):
+        if access == "RO":
+            program.ring_write(addr, 0x1234)
+            program.ring_read(addr, 0 if name != "ID" else reset, 0xFFFF if name != "BIST_STAT" else 0xFFF7)
+    for addr in (0x0C, 0x15, 0x1E, 0x3F):
+        program.ring_write(addr, 0xFFFF)
+        program.ring_read(addr, 0)
+
+    program.note("frames of the wrong length and the ignored op")
+    hsw = ADDRESS["HSW"]
+    frame = (RING_WRITE << 22) | (hsw << 16) | 0x55
+    program.ring_write("HSW", 0x21)
+    program.ring_raw(frame >> 1, 23, "23 bits")
+    program.ring_raw((frame << 1) | 1, 25, "25 bits")
+    program.ring_raw(1, 1, "1 bit")
+    program.ring_raw((frame << 24) | frame, 48, "48 bits")
+    program.ring_raw((RING_IGNORED << 22) | (hsw << 16) | 0x55, 24, "op 11")
+    program.ring_read("HSW", 0x21)
+    program.ring_read("ID", 0xD51C)
+    program.ring_write("VFP", 0x44)
+    program.ring_reset_frame()
+    program.ring_read("HSW", 10)
+    program.ring_read("VFP", 5)
+
+    program.setup(timing=Timing(hsw=3, hbp=7, hfp=9, vsw=1, vbp=1, vfp=2), colour=(0x11, 0x22, 0x33))
+    program.wait_line(program.active_line(2))
+    program.finish()
+    return program
+
+
+RUNS = {
+    "full_load": full_load,
+    "partial_load": partial_load,
+    "idle": idle,
+    "bist": bist,
+    "windows": windows,
+    "errors": errors,
+    "resets": resets,
+    "ring": ring,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        program = RUNS[name]()
+        program.write(arguments.out)
+        print(f"{name}: {len(program.commands)} commands, {len(program.chip.frame.versions)} versions, "
+              f"about {program.now / 1000.0:.0f} us")
+
+
+if __name__ == "__main__":
+    main()

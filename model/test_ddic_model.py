@@ -1,0 +1,228 @@
+import itertools
+import unittest
+
+from . import blockcode
+from . import ddic_model as m
+
+
+def run(chip, packets, first=0):
+    return chip.burst(m.burst_bytes(packets), first)
+
+
+def solid(colour, count):
+    return [colour] * count
+
+
+class HeaderTest(unittest.TestCase):
+    def test_hand_worked_ecc(self):
+        # Header 39 05 00: bits D0 D3 D4 D5 D8 D10 give P1 P2 P4 P5.
+        self.assertEqual(m.ecc(bytes([0x39, 0x05, 0x00])), 0x36)
+        self.assertEqual(m.column_set(0, 479)[:4], bytes([0x39, 0x05, 0x00, 0x36]))
+
+    def test_every_single_bit_error_is_corrected(self):
+        for header in (bytes([0x39, 0x05, 0x00]), bytes([0x08, 0x0F, 0x0F]), bytes([0x05, 0x29, 0x00])):
+            packet = header + bytes([m.ecc(header)])
+            for bit in range(30):
+                status, fixed = m.check_header(m.flip_bits(packet, bit))
+                self.assertEqual(status, "corrected")
+                self.assertEqual(fixed, header)
+
+    def test_every_double_error_is_flagged(self):
+        packet = m.short_packet(0x05, 0x29, 0)
+        for first, second in itertools.combinations(range(30), 2):
+            status, _ = m.check_header(m.flip_bits(packet, first, second))
+            self.assertEqual(status, "uncorrectable", (first, second))
+
+
+class CrcTest(unittest.TestCase):
+    def test_hand_worked_byte(self):
+        # FFFF ^ 01 = FFFE, then eight right shifts with 8408 fed back on a one: 1E0E.
+        self.assertEqual(m.crc16([0x01]), 0x1E0E)
+
+    def test_check_value(self):
+        self.assertEqual(m.crc16(b"123456789"), 0x6F91)
+
+    def test_crc_sent_low_byte_first(self):
+        packet = m.column_set(0, 479)
+        crc = m.crc16(packet[4:-2])
+        self.assertEqual(packet[-2:], bytes([crc & 0xFF, crc >> 8]))
+
+
+class LinkTest(unittest.TestCase):
+    def test_pins(self):
+        self.assertEqual(m.link_pins(0x44332211), (0x4321, 0x4321))
+        self.assertEqual(m.link_pins(0x000000AB), (0x000B, 0x000A))
+
+    def test_window_and_pixels(self):
+        chip = m.Chip()
+        pixels = [(i, 2 * i, 3 * i) for i in range(8)]
+        entries = run(chip, [m.column_set(4, 7), m.page_set(2, 3), m.write_start(pixels),
+                             m.end_of_transmission()])
+        kinds = [e.kind for e in entries]
+        self.assertEqual(kinds[:2], [m.KIND_COLS, m.KIND_ROWS])
+        self.assertEqual(sum(len(e.pixels) for e in entries), 8)
+        self.assertTrue(all(len(e.pixels) <= 2 for e in entries))
+        self.assertTrue(entries[2].start)
+        word = chip.frame.words[m.block_index(1, 1)]
+        self.assertEqual(word, blockcode.encode(pixels))
+
+    def test_clipping_and_discards(self):
+        chip = m.Chip()
+        run(chip, [m.column_set(470, 0x3FF), m.page_set(0, 0xFFFF)])
+        self.assertEqual((chip.gather.first_column, chip.gather.last_column), (470, 479))
+        self.assertEqual((chip.gather.first_line, chip.gather.last_line), (0, 319))
+        run(chip, [m.column_set(9, 8), m.dcs_long(0x2B, [0, 1, 0]), m.bad_crc(m.column_set(1, 2))])
+        self.assertEqual((chip.gather.first_column, chip.gather.last_column), (470, 479))
+        self.assertEqual(chip.link.counters["crc"], 1)
+
+    def test_discard_after_reset_until_window_command(self):
+        chip = m.Chip()
+        entries = run(chip, [m.write_continue(solid((1, 2, 3), 4)), m.column_set(0, 3)])
+        self.assertEqual([e.kind for e in entries], [m.KIND_COLS])
+
+    def test_errors(self):
+        chip = m.Chip()
+        run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((9, 9, 9), 8))])
+        run(chip, [m.flip_bits(m.write_continue(solid((1, 1, 1), 4)), 2),
+                   m.flip_bits(m.write_continue(solid((2, 2, 2), 4)), 0, 9),
+                   m.write_continue(solid((3, 3, 3), 4))])
+        self.assertEqual(chip.link.counters["ecc1"], 1)
+        self.assertEqual(chip.link.counters["ecc2"], 1)
+        self.assertEqual((chip.gather.x, chip.gather.y), (4, 1))
+        run(chip, [m.write_continue(solid((4, 4, 4), 12))[:20]])
+        self.assertEqual(chip.link.counters["trunc"], 1)
+        self.assertEqual(chip.gather.x, 1)
+
+    def test_ignored_packets_keep_the_sequence(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((5, 5, 5), 8)),
+                             m.null_packet(4), m.blanking_packet(2), m.end_of_transmission(),
+                             m.write_continue(solid((6, 6, 6), 8))])
+        self.assertNotIn(m.KIND_END, [e.kind for e in entries])
+        entries = run(chip, [m.write_continue(solid((6, 6, 6), 2)), m.dcs_short(0x29)])
+        self.assertEqual(entries[-1].kind, m.KIND_END)
+
+    def test_filler_bytes(self):
+        data = m.burst_bytes([m.end_of_transmission(), m.column_set(0, 1)])
+        self.assertEqual(len(data) % 4, 0)
+        chip = m.Chip()
+        chip.burst(data, 0)
+        self.assertEqual(chip.link.counters, {"ecc1": 0, "ecc2": 0, "crc": 0, "trunc": 0})
+
+
+class EmissionTest(unittest.TestCase):
+    def setUp(self):
+        self.chip = m.Chip()
+        self.old = (100, 100, 100)
+        self.chip.frame.words = [blockcode.clear_word(*self.old)] * m.BLOCKS
+
+    def write(self, first_column, last_column, first_line, last_line, pixels, tail=()):
+        packets = [m.column_set(first_column, last_column), m.page_set(first_line, last_line),
+                   m.write_start(pixels)] + list(tail)
+        return run(self.chip, packets)
+
+    def emitted(self):
+        return [(v.block, v.pixels) for v in self.chip.frame.versions]
+
+    def test_rule_1_full_blocks(self):
+        pixels = [(i, i, i) for i in range(16)]
+        self.write(0, 7, 0, 1, pixels)
+        blocks = [block for block, _ in self.emitted()]
+        self.assertEqual(blocks, [0, 1])
+        first = [pixels[0], pixels[1], pixels[2], pixels[3], pixels[8], pixels[9], pixels[10], pixels[11]]
+        self.assertEqual(self.chip.frame.words[0], blockcode.encode(first))
+
+    def test_rule_1_lower_line_only_merges(self):
+        self.write(2, 5, 1, 1, solid((0, 0, 255), 4))
+        self.assertEqual([block for block, _ in self.emitted()], [0, 1])
+        expected = [self.old] * 6 + [(0, 0, 255)] * 2
+        self.assertEqual(self.chip.frame.words[0], blockcode.encode(expected))
+
+    def test_rule_2_last_line_even(self):
+        self.write(0, 5, 2, 2, solid((255, 0, 0), 6))
+        self.assertEqual([block for block, _ in self.emitted()], [120, 121])
+        expected = [(255, 0, 0)] * 2 + [self.old] * 2 + [self.old] * 4
+        self.assertEqual(self.chip.frame.words[121], blockcode.encode(expected))
+        self.assertFalse(self.chip.pending())
+
+    def test_upper_line_waits(self):
+        self.write(0, 7, 0, 3, solid((1, 2, 3), 8))
+        self.assertEqual(self.emitted(), [])
+        self.assertTrue(self.chip.pending())
+
+    def test_rule_3_end_flushes_in_column_order(self):
+        self.write(0, 11, 0, 3, solid((1, 2, 3), 14), [m.dcs_short(0x11)])
+        self.assertEqual([block for block, _ in self.emitted()], [0, 1, 2])
+        self.assertEqual(self.chip.frame.versions[0].due, self.chip.frame.versions[0].avail)
+
+    def test_continue_after_end(self):
+        self.write(0, 7, 0, 1, solid((9, 9, 9), 4), [m.dcs_short(0x11)])
+        self.assertEqual((self.chip.gather.x, self.chip.gather.y), (4, 0))
+        run(self.chip, [m.write_continue(solid((7, 7, 7), 12))])
+        blocks = [block for block, _ in self.emitted()]
+        self.assertEqual(blocks, [0, 0, 1])
+
+    def test_idle_flush(self):
+        self.write(0, 7, 0, 3, solid((1, 2, 3), 3))
+        self.chip.idle_flush(99)
+        version = self.chip.frame.versions[-1]
+        self.assertEqual((version.block, version.due), (0, 99))
+
+    def test_wrap_to_first_line(self):
+        self.write(0, 3, 0, 1, solid((1, 1, 1), 8) + solid((2, 2, 2), 8))
+        self.assertEqual([block for block, _ in self.emitted()], [0, 0])
+        self.assertEqual(self.chip.frame.words[0], blockcode.encode(solid((2, 2, 2), 8)))
+
+    def test_one_pixel_column(self):
+        self.write(5, 5, 2, 5, [(i, 0, 0) for i in range(4)])
+        self.assertEqual([block for block, _ in self.emitted()], [121, 241])
+
+    def test_back_to_back_windows_share_a_block(self):
+        run(self.chip, [m.column_set(0, 1), m.page_set(0, 1), m.write_start(solid((50, 0, 0), 4)),
+                        m.column_set(2, 3), m.page_set(0, 0), m.write_start(solid((0, 50, 0), 2))])
+        self.assertEqual([block for block, _ in self.emitted()], [0, 0])
+        self.assertEqual(self.chip.frame.versions[1].pixels[:4],
+                         blockcode.decode(blockcode.encode(
+                             [(50, 0, 0)] * 2 + [(0, 50, 0)] * 2 + self.chip.frame.versions[0].pixels[4:]))[:4])
+
+    def test_link_reset_makes_partial_blocks_wild(self):
+        data = m.burst_bytes([m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((3, 3, 3), 16))])
+        self.chip.burst(data, 0, uncertain_from=30, reset_at=40, reset_kind="link")
+        run(self.chip, [m.column_set(0, 7)])
+        self.assertTrue(any(v.pixels is None for v in self.chip.frame.versions))
+        self.assertTrue(self.chip.link.discarding is False)
+
+    def test_core_reset_drops_the_rest(self):
+        data = m.burst_bytes([m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((3, 3, 3), 16))])
+        self.chip.burst(data, 0, uncertain_from=40, reset_at=60, reset_kind="core")
+        self.assertEqual(self.chip.frame.versions, [])
+        self.assertEqual((self.chip.gather.first_column, self.chip.gather.last_column), (0, 479))
+
+
+class FrameTest(unittest.TestCase):
+    def test_bank_map(self):
+        self.assertEqual(m.block_address(0, 0), 0)
+        self.assertEqual(m.block_address(13, 0), (3 << 11) | 1)
+        self.assertEqual(m.block_address(119, 159), (9 << 11) | (159 * 12 + 11))
+        addresses = {m.block_address(x, y) for x in range(120) for y in range(160)}
+        self.assertEqual(len(addresses), m.BLOCKS)
+
+    def test_line_view(self):
+        frame = m.Frame()
+        frame.clear((8, 16, 24), 0, 0)
+        self.assertEqual(frame.line(5)[:2], [(8, 16, 24)] * 2)
+
+    def test_panel_timing(self):
+        timing = m.Timing()
+        self.assertEqual((timing.line_length, timing.frame_lines), (540, 333))
+        self.assertEqual(timing.outputs(0, 0), (0, 0, 0))
+        self.assertEqual(timing.outputs(40, 8), (1, 1, 1))
+        self.assertEqual(timing.outputs(519, 327), (1, 1, 1))
+        self.assertEqual(timing.outputs(520, 327), (1, 1, 0))
+        self.assertEqual((timing.te(7), timing.te(8), timing.te(328)), (1, 0, 1))
+        rate = 86.4e6 / 8 / (timing.line_length * timing.frame_lines)
+        self.assertAlmostEqual(rate, 60.06, places=2)
+
+
+if __name__ == "__main__":
+    unittest.main()
