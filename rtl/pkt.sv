@@ -325,8 +325,10 @@ module pkt
       lane_byte = record_word[8*lane +: 8];
       if (record_payload[lane]) begin
         checksum_next = crc_byte(checksum_next, lane_byte);
-        if ((record_index[3*lane +: 3] >= 3'd1) && (record_index[3*lane +: 3] <= 3'd4)) begin
-          params_next[8*(record_index[3*lane +: 3] - 3'd1) +: 8] = lane_byte;
+        for (int param = 0; param < 4; param++) begin
+          if (record_index[3*lane +: 3] == 3'(param + 1)) begin
+            params_next[8*param +: 8] = lane_byte;
+          end
         end
         if (record_index[3*lane +: 3] == 3'd4) begin
           params_full_next = 1'b1;
@@ -346,7 +348,11 @@ module pkt
     slot_count = 3'(partial_count);
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_pixel[lane]) begin
-        slot[8*slot_count +: 8] = record_word[8*lane +: 8];
+        for (int position = 0; position < 6; position++) begin
+          if (slot_count == 3'(position)) begin
+            slot[8*position +: 8] = record_word[8*lane +: 8];
+          end
+        end
         slot_count = slot_count + 3'd1;
       end
     end
