@@ -34,12 +34,17 @@ FIGURE_LATENCY = 0x0F
 NOTE = 0x10
 END = 0x11
 WATCHDOG = 0x12
+SHOWN = 0x13
 
 NEVER_INDEX = 0xFFFFF
 LINE_NS = 540 * 8 * CORE_PERIOD_NS
 RING_FRAME_NS = 26 * RING_PERIOD_NS
 FLUSH_WAIT_NS = 8000.0
+HOST_WAIT_NS = 6500.0
 FAST_TIMING = Timing(hsw=10, hbp=30, hfp=20, vsw=1, vbp=1, vfp=5)
+# The paced burst starts this long after the panel line, so that the first block is written
+# about 24 core cycles after its refresh read and the writes then gain on the reads.
+CHASE_DELAY_NS = 3380.0
 
 
 class Program:
@@ -147,6 +152,13 @@ class Program:
     def check(self, enabled):
         self.emit(CHECK, int(enabled), "pixel check " + ("on" if enabled else "off"))
 
+    def version_count(self):
+        return len(self.chip.frame.versions)
+
+    def shown(self, first, last, text):
+        """The final block versions in first..last-1 must have reached the panel after their due time."""
+        self.emit(SHOWN, (first << 20) | last, f"{text} on the panel")
+
     # LINK
 
     def link_idle(self, cycles):
@@ -156,11 +168,12 @@ class Program:
     def link_clock(self, run):
         self.emit(LINK_CLOCK, int(run), "link clock " + ("start" if run else "stop"))
 
-    def burst(self, packets, reset_word=None, reset_kind="", background=(), comment=""):
+    def burst(self, packets, reset_word=None, reset_kind="", background=(), comment="",
+              host_wait=FLUSH_WAIT_NS):
         """Sends one burst; a reset lands 75 to 200 words after reset_word.
 
         Background ring writes (word offset, register, data) start between the link words without
-        a gap in link_valid.
+        a gap in link_valid. After a burst that flushed, pixels wait host_wait from its end.
         """
         # The host waits after a flush before it writes again at full rate.
         if self.now < self.flush_done:
@@ -190,7 +203,7 @@ class Program:
         if self.chip.gather.flushed > flushed:
             if self.chip.gather.pixels_after_flush and reset_kind != "link":
                 raise RuntimeError(f"{self.name}: pixels follow a flush inside one burst")
-            self.flush_done = self.now + FLUSH_WAIT_NS
+            self.flush_done = self.now + host_wait
         for packet in packets:
             if packet[0] & 0x3F == DT_DCS_LONG and packet[4] in (DCS_WRITE_START, DCS_WRITE_CONTINUE):
                 self.offered += (len(packet) - 7) // 3
@@ -319,9 +332,8 @@ def full_load():
     program = Program("full_load", 2000)
     program.setup()
     program.note("full-width lines at the link peak, 16 lines per burst")
-    passes = 8
     program.emit(LINK_MARK_BEGIN, 0, "link time starts")
-    for number in range(passes):
+    for number in range(4):
         picture = image(100 + number, COLUMNS, 16)
         packets = []
         if number == 0:
@@ -332,11 +344,62 @@ def full_load():
         program.burst(packets, comment=f"pass {number}")
         program.link_idle(16)
     program.emit(LINK_MARK_END, program.offered, f"{program.offered} pixels offered")
+
+    # The 16-cycle gap before each burst keeps this part near 63 Mpx/s, so it stays out of the
+    # rate figure. An upper line and its lower line are always split by EoTp, null and blanking
+    # packets, and a sequence ended there would flush every block row and overflow the FIFO.
+    program.note("one line per burst, each closed by an EoTp")
+    for number in range(4, 8):
+        picture = image(100 + number, COLUMNS, 16)
+        for line, row in enumerate(picture):
+            packet = write_start(row) if number == 4 and line == 0 else write_continue(row)
+            if line % 2 == 0:
+                packets = [packet, null_packet(line), end_of_transmission()]
+            else:
+                packets = [blanking_packet(line), packet, end_of_transmission()]
+            program.burst(packets, comment=f"pass {number} line {line}")
+            program.link_idle(16)
     program.wait_line(program.active_line(16))
     program.emit(FIGURE_LATENCY, 0, "refresh latency figure")
     program.emit(FIGURE_OVERFLOWS, 0, "overflow figure")
     program.finish()
     return program
+
+
+def chase(program, row, slip, delay_ns=CHASE_DELAY_NS):
+    """Writes the lower line of a block row while the refresh reads that row, block for block.
+
+    The refresh reads one block every 32 core cycles. The lower pixels of each block go in their
+    own 0x3C packet, padded with a null packet, and gain slip bytes per block on the reads, so the
+    write of some block is queued in the very cycle in which the refresh reads it. The row first
+    gets a picture of its own, so that the word of a neighbouring block never passes for an old one.
+    """
+    program.note(f"lower line of block row {row} written in step with its refresh reads")
+    upper, lower = 2 * row, 2 * row + 1
+    before = region(900 + row, 0, COLUMNS - 1, upper, lower)
+    pixels = region(950 + row, 0, COLUMNS - 1, upper, lower)
+
+    # The upper line waits in buffer A until the panel reaches the row, so the idle time is off.
+    idle_time = program.chip.registers[ADDRESS["IDLE"]]
+    program.ring_write("IDLE", 0)
+    program.burst([column_set(0, COLUMNS - 1), page_set(upper, lower), write_start(before + pixels[:COLUMNS]),
+                   end_of_transmission()])
+    program.link_idle(16)
+    program.wait_line(program.active_line(upper))
+    program.wait_ns(delay_ns)
+
+    block_bytes = 32 * CORE_PERIOD_NS / LINK_PERIOD_NS * 4 - slip
+    packets = []
+    sent = 0
+    for column in range(COLUMNS // 4):
+        packets.append(write_continue(pixels[COLUMNS + 4 * column:COLUMNS + 4 * column + 4]))
+        filler = round((column + 1) * block_bytes) - sent - len(packets[-1]) - len(null_packet(0))
+        packets.append(null_packet(filler))
+        sent += len(packets[-2]) + len(packets[-1])
+    program.burst(packets, comment="paced lower line")
+    program.link_idle(16)
+    program.ring_write("IDLE", idle_time)
+    program.wait_line(program.active_line(lower + 1))
 
 
 def partial_load():
@@ -355,13 +418,16 @@ def partial_load():
         if program.chip.pending():
             program.idle_wait()
     program.wait_line(program.active_line(16))
+
+    chase(program, 9, slip=1.0)
+    chase(program, 11, slip=0.7)
     program.finish()
     return program
 
 
 def idle():
     program = Program("idle", 2000)
-    program.setup(display=False)
+    program.setup(idle=32, display=False)
     program.note("picture on the top 16 lines, then the link clock stops")
     picture = image(300, COLUMNS, 16)
     packets = [column_set(0, COLUMNS - 1), page_set(0, 15), write_start(picture[0])]
@@ -371,8 +437,22 @@ def idle():
     program.link_clock(False)
     program.wait_ns(5000)
     program.display_on()
+
+    # Nothing follows the 0x2C, and the clock stops after the 8 cycles that the bridge must give,
+    # so only the idle time can bring line 4 out of buffer A.
+    program.note("upper line 4 alone, flushed by the idle time with the link clock stopped")
+    program.link_clock(True)
+    program.link_idle(16)
+    first = program.version_count()
+    program.burst([column_set(0, COLUMNS - 1), page_set(4, 11), write_start(region(310, 0, COLUMNS - 1, 4, 4))],
+                  comment="window lines 4 to 11, line 4 alone")
+    program.link_clock(False)
+    program.idle_wait()
+    last = program.version_count()
+
     program.note("refresh alone")
     program.wait_line(program.active_line(16))
+    program.shown(first, last, "line 4 after the idle time")
     program.finish()
     return program
 
@@ -397,6 +477,15 @@ def bist():
     program.ring_read("BIST_STAT", BIST_DONE | BIST_PASS, 0xFFF7)
     program.chip.bist()
 
+    program.note("second BIST on banks 0 and 1 reads busy and not done while it runs")
+    program.ring_write("BIST_SEL", 0x003)
+    program.ring_write("BIST_CMD", 1)
+    program.poll("BIST_STAT", BIST_BUSY | BIST_DONE | BIST_PASS, BIST_BUSY, 40, 3, busy_bit=0)
+    program.poll("BIST_STAT", BIST_DONE, BIST_DONE, 1500, 15, busy_bit=0)
+    program.ring_read("BIST_STAT", BIST_DONE | BIST_PASS, 0xFFF7)
+    program.ring_write("BIST_SEL", 0xFFF)
+    program.chip.bist()
+
     program.note("clear to a new colour with the display on")
     colour = (0xE0, 0x30, 0x10)
     program.ring_write("FILL_RG", (colour[0] << 8) | colour[1])
@@ -405,6 +494,9 @@ def bist():
     program.poll("STATUS", STATUS_CLEAR_BUSY, STATUS_CLEAR_BUSY, 40, 3, busy_bit=1)
     done = program.poll("STATUS", STATUS_CLEAR_BUSY, 0, 500, 230, busy_bit=1)
     program.chip.clear(start, done)
+
+    # The block row in which the clear ended stays black, so checking resumes a row later.
+    program.wait_ns(2 * program.line_ns)
     program.check(True)
 
     program.note("window after the test")
@@ -418,17 +510,33 @@ def bist():
 
 def windows():
     program = Program("windows", 2000)
-    program.setup(idle=64)
+    program.setup(idle=64, display=False)
     chip = program.chip
+
+    # The 0x2A ends the sequence with all of line 2 waiting in buffer A. After the host wait the
+    # merge reads of line 3 start at block 60, and they must find the flushed words of line 2.
+    program.note("flush of line 2 ahead of the merge reads of line 3")
+    first = program.version_count()
+    program.burst([column_set(0, COLUMNS - 1), page_set(2, 3), write_start(region(520, 0, COLUMNS - 1, 2, 2)),
+                   end_of_transmission()], comment="line 2 alone")
+    program.link_idle(16)
+    program.burst([column_set(240, COLUMNS - 1), page_set(3, 3), end_of_transmission()], host_wait=HOST_WAIT_NS,
+                  comment="window commands during the host wait")
+    program.link_idle(16)
+    program.burst([write_start(region(521, 240, COLUMNS - 1, 3, 3)), end_of_transmission()],
+                  comment="line 3 from column 240 at the link peak")
+    program.link_idle(16)
+    merged = (first, program.version_count())
+    program.display_on()
 
     program.note("clipped window, then discarded window commands")
     program.burst([column_set(440, 0x3FF), page_set(0, 0xFFFF), write_start(region(500, 440, 479, 0, 1)),
                    end_of_transmission()], comment="columns 440..1023, lines 0..65535")
     program.link_idle(16)
     short_columns = dcs_long(0x2A, [0, 1, 0])
-    program.burst([column_set(100, 50), short_columns, bad_crc(column_set(470, 479)),
+    program.burst([column_set(100, 50), page_set(319, 318), short_columns, bad_crc(column_set(470, 479)),
                    write_start(region(501, 440, 459, 0, 0)), end_of_transmission()],
-                  comment="start after end, three parameters, CRC error")
+                  comment="start after end for columns and for the last lines, three parameters, CRC error")
     program.link_idle(16)
     program.idle_wait()
 
@@ -447,6 +555,21 @@ def windows():
                    column_set(202, 206), page_set(4, 4), write_start(region(505, 202, 206, 4, 4)),
                    end_of_transmission()])
     program.link_idle(16)
+
+    # A full block needs no merge read, so the gather keeps up with the link here.
+    program.note("one block rewritten 32 times at the link peak")
+    program.burst([column_set(400, 403), page_set(2, 3), write_start(region(510, 400, 403, 0, 63)),
+                   end_of_transmission()])
+    program.link_idle(16)
+
+    # On a short one-pixel column every block merges and waits for its own previous write, so
+    # the job slots are full when the sequence ends with an upper pixel still waiting.
+    program.note("short one-pixel columns ended on an upper line with the job slots full")
+    for number, (column, lines, count) in enumerate([(300, 6, 25), (304, 6, 31), (308, 4, 25), (312, 8, 33)]):
+        program.burst([column_set(column, column), page_set(0, lines - 1),
+                       write_start(region(511 + number, column, column, 0, count - 1)),
+                       dcs_short(0x29), end_of_transmission()])
+        program.link_idle(16)
 
     program.note("sequence stopped mid line, flushed by the idle time, then continued")
     pixels = region(507, 240, 479, 12, 15)
@@ -480,6 +603,7 @@ def windows():
         raise RuntimeError("windows: pixels left pending")
 
     program.wait_line(program.active_line(16))
+    program.shown(*merged, "lines 2 and 3 of the merge after the flush")
     program.finish()
     return program
 
@@ -554,6 +678,16 @@ def errors():
     program.ring_write("MEMCMD", MEMCMD_COUNTERS)
     for name in ("ECC1", "ECC2", "CRC", "TRUNC", "OVF"):
         program.poll(name, 0xFF, 0, 20, 3)
+
+    # The header errors arrive before the next ring frame, so a clear that is sent late removes them.
+    program.note("header errors counted right after a counter clear")
+    program.ring_write("MEMCMD", MEMCMD_COUNTERS)
+    program.wait_ns(2000)
+    program.burst([flip_bits(end_of_transmission(), 4), flip_bits(end_of_transmission(), 27)])
+    program.link_idle(16)
+    counters = program.chip.link.counters
+    for name, key in (("ECC1", "ecc1"), ("ECC2", "ecc2"), ("CRC", "crc"), ("TRUNC", "trunc")):
+        program.poll(name, 0xFF, counters[key], 20, 3)
     program.emit(END, 0, "end")
     return program
 
@@ -625,6 +759,27 @@ def resets():
     program.link_idle(16)
     program.wait_line(program.active_line(6))
 
+    # The FIFO reset handshake of the core reset can finish only once the byte clock runs again.
+    program.note("core reset alone with the link clock stopped, then a new window")
+    program.link_clock(False)
+    program.ring_write("CTRL", CTRL_DISP_ON | CTRL_CORE_RST)
+    program.poll("STATUS", STATUS_CORE_RESET, STATUS_CORE_RESET, 40, 3)
+    chip.gather.reset()
+    chip.link.discarding = True
+    chip.link.in_sequence = False
+    program.ring_write("CTRL", CTRL_DISP_ON)
+    program.poll("STATUS", STATUS_CORE_RESET, 0, 40, 3)
+    program.wait_ns(5000)
+    program.link_clock(True)
+    program.link_idle(16)
+    first = program.version_count()
+    program.burst([column_set(130, 345), page_set(8, 11), write_start(region(705, 130, 345, 8, 11)),
+                   end_of_transmission()], comment="first window after the core reset")
+    program.link_idle(16)
+    last = program.version_count()
+    program.wait_line(program.active_line(12))
+    program.shown(first, last, "lines 8 to 11")
+
     program.note("ring reset frame returns every register to its default")
     program.ring_write("HSW", 0x33)
     program.ring_reset_frame()
@@ -663,6 +818,16 @@ def ring():
             program.ring_write(addr, value)
             program.ring_read(addr, value & mask)
         program.ring_write(addr, reset)
+    program.note("every register read back after writes to all the others")
+    written = {}
+    for number, (addr, (name, access, mask, reset)) in enumerate(sorted(REGISTERS.items())):
+        if access == "RW" and name != "CTRL":
+            written[addr] = (0x2D69 + 0x1357 * number) & mask
+            program.ring_write(addr, written[addr])
+    for addr, value in written.items():
+        program.ring_read(addr, value)
+    for addr in written:
+        program.ring_write(addr, REGISTERS[addr][3])
     for value in (0xFFF8, 0x0001, 0x0000):
         program.ring_write("CTRL", value)
         program.ring_read("CTRL", value & 0x7)

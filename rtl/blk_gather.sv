@@ -3,7 +3,7 @@ module blk_gather
   import ddic_pkg::*;
 #(
   parameter int ENC_DEPTH = 4,
-  parameter int SLOTS = 4
+  parameter int SLOTS = 3                      // job slots, at least 2
 ) (
   input  logic clk,
   input  logic rst,
@@ -78,8 +78,10 @@ module blk_gather
   // FILL STAGE
   logic fill_valid;
   logic fill_close;
+  logic fill_direct;                           // upper pixel of the last line, not from buffer A
   logic [SLOT_W-1:0] fill_slot;
   logic [1:0] fill_index;
+  logic [PIX_W-1:0] fill_pixel;
 
   // FLUSH AND IDLE
   flush_state_t flush_state;
@@ -124,6 +126,9 @@ module blk_gather
   logic [SLOT_W-1:0] target_slot;
   logic jobs_full;
   logic jobs_empty;
+  logic slot_write;
+  logic lower_write;
+  logic direct_write;
 
   // BUFFER A
   logic buf_write;
@@ -188,7 +193,13 @@ module blk_gather
   assign idle_flush = idle_run && idle_count >= {idle_time, 4'd0};
 
   // SLOT ALLOCATION
-  assign alloc_valid = (step && slot_line && !open_valid) || (scan_read && !open_valid);
+  // A lower-line block whose four upper pixels are pending and whose run starts on its first
+  // column is expected full and gets no merge read; if a sequence end cuts it short, the read
+  // is issued when it closes.
+  assign slot_write = step && slot_line;
+  assign lower_write = step && lower_line;
+  assign direct_write = step && last_upper;
+  assign alloc_valid = (slot_write && !open_valid) || (scan_read && !open_valid);
   assign alloc_merge = flush_state == FLUSH_SCAN || !full_block;
   assign alloc_bx = flush_state == FLUSH_SCAN ? up_first[8:2] : pos_x[8:2];
   assign alloc_addr = block_address(alloc_bx, pos_y[8:1]);
@@ -257,6 +268,8 @@ module blk_gather
       pos_y <= 9'd0;
     end else if (command_apply) begin
       case (ent_kind)
+        // A position left outside the new window moves to its first column or line, so that
+        // pending upper pixels always form one run that the next lower line passes over.
         KIND_COLS: begin
           win_sc <= ent_data[8:0];
           win_ec <= ent_data[24:16];
@@ -314,7 +327,7 @@ module blk_gather
   always_ff @(posedge clk) begin
     if (rst) begin
       open_valid <= 1'b0;
-    end else if (step && slot_line) begin
+    end else if (slot_write) begin
       open_valid <= !block_end;
     end else if (scan_read) begin
       open_valid <= !scan_last;
@@ -324,32 +337,39 @@ module blk_gather
   end
 
   always_ff @(posedge clk) begin
-    if ((step && slot_line) || scan_read) begin
+    if (slot_write || scan_read) begin
       open_slot <= target_slot;
       open_block <= alloc_bx;
     end
   end
 
   // FILL STAGE
-  // Buffer A data is valid the cycle after the read and lands in the slot together with the close.
+  // Upper pixels reach their slot a cycle late, buffer A data because the read takes a cycle and
+  // last-line pixels to share the same slot write port; the close travels with them.
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_valid <= 1'b0;
       fill_close <= 1'b0;
     end else begin
-      fill_valid <= buf_read;
-      fill_close <= (step && slot_line && block_end) || (scan_read && scan_last) || scan_close;
+      fill_valid <= buf_read || direct_write;
+      fill_close <= (slot_write && block_end) || (scan_read && scan_last) || scan_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buf_read || (step && slot_line) || scan_close) begin
+    if (buf_read || slot_write || scan_close) begin
       fill_slot <= target_slot;
-      fill_index <= up_first[1:0];
+      fill_index <= flush_state == FLUSH_SCAN ? up_first[1:0] : pos_x[1:0];
+      fill_direct <= direct_write;
+    end
+    if (direct_write) begin
+      fill_pixel <= pixel;
     end
   end
 
   // FLUSH
+  // FLUSH_WAIT takes no entry until every flushed block has left the encoder, so that a later
+  // merge read finds it in the write queue or in memory.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_state <= FLUSH_IDLE;
@@ -395,15 +415,15 @@ module blk_gather
     .alloc_slot     (alloc_slot),
     .full           (jobs_full),
     .empty          (jobs_empty),
-    .new_valid      (step && slot_line),
-    .new_slot       (target_slot),
-    .new_index      ({lower_line, pos_x[1:0]}),
-    .new_pix        (pixel),
-    .fill_valid     (fill_valid),
-    .fill_close     (fill_close),
-    .fill_slot      (fill_slot),
-    .fill_index     (fill_index),
-    .fill_pix       (buf_rdata[PIX_W-1:0]),
+    .lower_valid    (lower_write),
+    .lower_slot     (target_slot),
+    .lower_index    (pos_x[1:0]),
+    .lower_pix      (pixel),
+    .upper_valid    (fill_valid),
+    .upper_close    (fill_close),
+    .upper_slot     (fill_slot),
+    .upper_index    (fill_index),
+    .upper_pix      (fill_direct ? fill_pixel : buf_rdata[PIX_W-1:0]),
     .mr_valid       (mr_valid),
     .mr_addr        (mr_addr),
     .mr_ready       (mr_ready),
@@ -417,6 +437,6 @@ module blk_gather
     .enc_busy_addr  (enc_busy_addr)
   );
 
-  assign busy = ent_valid || pending || flush_state != FLUSH_IDLE || fill_valid || fill_close || !jobs_empty;
+  assign busy = ent_valid || pending || flush_state != FLUSH_IDLE || !jobs_empty;
 
 endmodule

@@ -2,7 +2,7 @@
 module blk_gather_jobs
   import ddic_pkg::*;
 #(
-  parameter int SLOTS = 4,
+  parameter int SLOTS = 3,
   parameter int ENC_DEPTH = 4,
   localparam int SLOT_W = $clog2(SLOTS)
 ) (
@@ -16,16 +16,16 @@ module blk_gather_jobs
   output logic full,
   output logic empty,
 
-  input  logic new_valid,
-  input  logic [SLOT_W-1:0] new_slot,
-  input  logic [2:0] new_index,
-  input  logic [PIX_W-1:0] new_pix,
+  input  logic lower_valid,
+  input  logic [SLOT_W-1:0] lower_slot,
+  input  logic [1:0] lower_index,
+  input  logic [PIX_W-1:0] lower_pix,
 
-  input  logic fill_valid,
-  input  logic fill_close,
-  input  logic [SLOT_W-1:0] fill_slot,
-  input  logic [1:0] fill_index,
-  input  logic [PIX_W-1:0] fill_pix,
+  input  logic upper_valid,
+  input  logic upper_close,                    // last write of the block, or a close alone
+  input  logic [SLOT_W-1:0] upper_slot,
+  input  logic [1:0] upper_index,
+  input  logic [PIX_W-1:0] upper_pix,
 
   output logic mr_valid,
   output logic [ADDR_W-1:0] mr_addr,
@@ -64,7 +64,9 @@ module blk_gather_jobs
 
   logic accept;
   logic granted;
+  logic early;
   logic candidate;
+  logic wanted;
   logic skip;
   logic hazard;
   logic issue;
@@ -95,9 +97,12 @@ module blk_gather_jobs
 
   // MERGE READ CANDIDATE
   // Slots that are used and already checked are exactly the ones older than the candidate, so a
-  // younger slot of the same block never holds the candidate back.
+  // younger slot of the same block never holds the candidate back. A slot allocated while every
+  // older one is checked is its own candidate at once, which saves a cycle on a run of merges.
+  assign early = alloc_valid && read_slot == tail;
   assign candidate = used[read_slot] && !checked[read_slot];
-  assign candidate_addr = slot_addr[read_slot];
+  assign candidate_addr = early ? alloc_addr : slot_addr[read_slot];
+  assign wanted = early ? alloc_merge : candidate && merge[read_slot];
   assign skip = candidate && closed[read_slot] && !merge[read_slot];
   assign granted = mr_valid && mr_ready;
 
@@ -115,7 +120,7 @@ module blk_gather_jobs
     end
   end
 
-  assign issue = candidate && merge[read_slot] && !hazard && !mr_valid;
+  assign issue = wanted && !hazard && !mr_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -184,11 +189,11 @@ module blk_gather_jobs
         if (alloc_valid && tail == SLOT_W'(s)) begin
           mask_next = '0;
         end
-        if (new_valid && new_slot == SLOT_W'(s)) begin
-          mask_next[new_index] = 1'b1;
+        if (lower_valid && lower_slot == SLOT_W'(s)) begin
+          mask_next[{1'b1, lower_index}] = 1'b1;
         end
-        if (fill_valid && fill_slot == SLOT_W'(s)) begin
-          mask_next[{1'b0, fill_index}] = 1'b1;
+        if (upper_valid && upper_slot == SLOT_W'(s)) begin
+          mask_next[{1'b0, upper_index}] = 1'b1;
         end
 
         if (alloc_valid && tail == SLOT_W'(s)) begin
@@ -201,7 +206,7 @@ module blk_gather_jobs
           used[s] <= 1'b0;
         end
 
-        if (fill_close && fill_slot == SLOT_W'(s)) begin
+        if (upper_close && upper_slot == SLOT_W'(s)) begin
           closed[s] <= 1'b1;
           if (mask_next != '1) begin
             merge[s] <= 1'b1;
@@ -227,21 +232,24 @@ module blk_gather_jobs
         slot_mask[s] <= '0;
       end
 
-      if (new_valid && new_slot == SLOT_W'(s)) begin
-        slot_mask[s][new_index] <= 1'b1;
+      if (lower_valid && lower_slot == SLOT_W'(s)) begin
+        slot_mask[s][{1'b1, lower_index}] <= 1'b1;
       end
-      if (fill_valid && fill_slot == SLOT_W'(s)) begin
-        slot_mask[s][{1'b0, fill_index}] <= 1'b1;
+      if (upper_valid && upper_slot == SLOT_W'(s)) begin
+        slot_mask[s][{1'b0, upper_index}] <= 1'b1;
       end
 
       // New pixels win over old ones that return in the same cycle.
-      for (int i = 0; i < BLOCK_PIX; i++) begin
-        if (new_valid && new_slot == SLOT_W'(s) && new_index == 3'(i)) begin
-          slot_pix[s][i] <= new_pix;
-        end else if (i < 4 && fill_valid && fill_slot == SLOT_W'(s) && fill_index == 2'(i)) begin
-          slot_pix[s][i] <= fill_pix;
+      for (int i = 0; i < 4; i++) begin
+        if (upper_valid && upper_slot == SLOT_W'(s) && upper_index == 2'(i)) begin
+          slot_pix[s][i] <= upper_pix;
         end else if (mr_rvalid && return_target == SLOT_W'(s) && !slot_mask[s][i]) begin
           slot_pix[s][i] <= mr_rpix[PIX_W*i +: PIX_W];
+        end
+        if (lower_valid && lower_slot == SLOT_W'(s) && lower_index == 2'(i)) begin
+          slot_pix[s][4+i] <= lower_pix;
+        end else if (mr_rvalid && return_target == SLOT_W'(s) && !slot_mask[s][4+i]) begin
+          slot_pix[s][4+i] <= mr_rpix[PIX_W*(4+i) +: PIX_W];
         end
       end
     end

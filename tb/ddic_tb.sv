@@ -37,6 +37,7 @@ module ddic_tb;
   localparam logic [7:0] NOTE = 8'h10;
   localparam logic [7:0] END = 8'h11;
   localparam logic [7:0] WATCHDOG = 8'h12;
+  localparam logic [7:0] SHOWN = 8'h13;
 
   // RING FRAME OPS
   localparam logic [1:0] OP_READ = 2'b00;
@@ -128,6 +129,7 @@ module ddic_tb;
   int segments_checked = 0;
   int segments_skipped = 0;
   int lines_checked = 0;
+  int proven_count = 0;
   int frames_sent = 0;
 
   // Pixel mismatches and all others are printed up to their own limit.
@@ -148,6 +150,7 @@ module ddic_tb;
   task automatic finish_run();
     $display("checked %0d block segments on %0d panel lines (%0d lower segments without their upper line), %0d ring frames",
              segments_checked, lines_checked, segments_skipped, frames_sent);
+    $display("%0d block versions seen on the panel after their due time", proven_count);
     if (segments_checked == 0)
       fail("no active pixel was checked");
     if (errors == 0) begin
@@ -173,7 +176,11 @@ module ddic_tb;
   // Arrays of queues are avoided because Verilator mixes up the queues of a large array.
   int block_start [BLOCKS + 1];
   int block_entries [ENTRIES];
+  int version_entry [VERSIONS];
   int shown_min [BLOCKS];
+  // An entry is proven once the panel showed it while it was the newest overdue version of its block.
+  bit proven_upper [ENTRIES];
+  bit proven_lower [ENTRIES];
 
   task automatic load_case();
     int count;
@@ -221,16 +228,22 @@ module ddic_tb;
       shown_min[b] = block_start[b];
     for (int v = 0; v < count; v++)
       if (version_flags[v][1]) begin
+        version_entry[v] = -1;
         for (int b = 0; b < BLOCKS; b++) begin
           block_entries[shown_min[b]] = v;
           shown_min[b]++;
         end
       end else begin
+        version_entry[v] = shown_min[version_block[v]];
         block_entries[shown_min[version_block[v]]] = v;
         shown_min[version_block[v]]++;
       end
     foreach (shown_min[b])
       shown_min[b] = block_start[b];
+    foreach (proven_upper[e]) begin
+      proven_upper[e] = 1'b0;
+      proven_lower[e] = 1'b0;
+    end
     $display("test %s: %0d block versions", test_name, count);
   endtask
 
@@ -291,9 +304,11 @@ module ddic_tb;
   logic previous_vs = 1'b1;
   bit check_enabled = 1'b1;
   logic [95:0] segment;
+  bit segment_started = 1'b0;                     // its first pixel was taken with checking on
   int upper_fits [BLOCK_COLUMNS][FITS];
   int upper_count [BLOCK_COLUMNS];
   int upper_row [BLOCK_COLUMNS];
+  int upper_overdue [BLOCK_COLUMNS];
   realtime unsynced_since = 0.0;
   int line_segments = 0;
   bit black_watch = 1'b0;
@@ -324,6 +339,7 @@ module ddic_tb;
     int first;
     int last;
     int floor_entry;
+    int overdue;
     int newest;
     bit lower;
     int fits [FITS];
@@ -336,6 +352,7 @@ module ddic_tb;
     last = block_start[block + 1];
     count = 0;
     newest = -1;
+    overdue = -1;
     if (first == last) begin
       fail($sformatf("line %0d block (%0d,%0d) shown before any write or clear", line, column, row));
       return;
@@ -344,8 +361,10 @@ module ddic_tb;
     if (!lower) begin
       floor_entry = shown_min[block];
       for (int e = first; e < last; e++) begin
-        if (version_overdue(block_entries[e], now) && e > floor_entry)
-          floor_entry = e;
+        if (version_overdue(block_entries[e], now))
+          overdue = e;
+        if (overdue > floor_entry)
+          floor_entry = overdue;
         if (version_sent(block_entries[e], now))
           newest = e;
       end
@@ -362,11 +381,13 @@ module ddic_tb;
       upper_fits[column] = fits;
       upper_count[column] = count;
       upper_row[column] = row;
+      upper_overdue[column] = overdue;
     end else begin
       if (upper_row[column] != row) begin
         segments_skipped++;
         return;
       end
+      overdue = upper_overdue[column];
       for (int i = 0; i < upper_count[column]; i++) begin
         int g;
         g = block_entries[upper_fits[column][i]];
@@ -393,6 +414,44 @@ module ddic_tb;
       return;
     end
     shown_min[block] = fits[0];
+    if (overdue >= 0 && fits[0] == overdue) begin
+      if (!proven_upper[overdue] && !proven_lower[overdue])
+        proven_count++;
+      if (lower)
+        proven_lower[overdue] = 1'b1;
+      else
+        proven_upper[overdue] = 1'b1;
+    end
+  endtask
+
+  // Each block version of the range that no later version replaces must have been proven on both
+  // lines, so that a case fails when its lines were refreshed too early to show it.
+  task automatic check_shown(int first_version, int last_version);
+    int required;
+    int missing;
+    required = 0;
+    missing = 0;
+    for (int g = first_version; g < last_version; g++) begin
+      int entry;
+      int block;
+      entry = version_entry[g];
+      block = version_block[g];
+      if (version_flags[g][1] || version_flags[g][0] || version_due[g] == NEVER)
+        continue;
+      if (entry + 1 < block_start[block + 1])
+        continue;
+      required++;
+      if (!proven_upper[entry] || !proven_lower[entry]) begin
+        missing++;
+        if (missing <= 4)
+          fail($sformatf("block (%0d,%0d) version %0d was not on the panel after its due time (upper %b, lower %b)",
+                         block % BLOCK_COLUMNS, block / BLOCK_COLUMNS, g, proven_upper[entry], proven_lower[entry]));
+      end
+    end
+    if (required == 0)
+      fail($sformatf("versions %0d to %0d hold no block that must reach the panel", first_version, last_version - 1));
+    $display("%0d of %0d final block versions (%0d to %0d) seen on the panel after their due time",
+             required - missing, required, first_version, last_version - 1);
   endtask
 
   task automatic sample_panel();
@@ -479,8 +538,10 @@ module ddic_tb;
     if (de_expected && check_enabled) begin
       int column;
       column = h - hsw() - hbp();
+      if (column % 4 == 0)
+        segment_started = 1'b1;
       segment[24 * (column % 4) +: 24] = data;
-      if (column % 4 == 3)
+      if (column % 4 == 3 && segment_started)
         check_segment(v - first_active, column / 4, segment, $realtime);
     end
   endtask
@@ -821,6 +882,7 @@ module ddic_tb;
       end
       CHECK: begin
         check_enabled = command[0];
+        segment_started = 1'b0;
         forget_upper();
       end
       LINK_MARK_BEGIN: begin
@@ -846,6 +908,8 @@ module ddic_tb;
       end
       NOTE:
         $display("step %0d at %0.3f us", command[15:0], $realtime / 1000.0);
+      SHOWN:
+        check_shown(int'(command[39:20]), int'(command[19:0]));
       WATCHDOG:
         fork
           begin
