@@ -157,7 +157,7 @@ class Program:
 
     def shown(self, first, last, text):
         """The final block versions in first..last-1 must have reached the panel after their due time."""
-        self.emit(SHOWN, (first << 20) | last, f"{text} on the panel")
+        self.emit(SHOWN, (first << 20) | last, f"panel showed {text}")
 
     # LINK
 
@@ -346,8 +346,8 @@ def full_load():
     program.emit(LINK_MARK_END, program.offered, f"{program.offered} pixels offered")
 
     # The 16-cycle gap before each burst keeps this part near 63 Mpx/s, so it stays out of the
-    # rate figure. An upper line and its lower line are always split by EoTp, null and blanking
-    # packets, and a sequence ended there would flush every block row and overflow the FIFO.
+    # rate figure. EoTp, null and blanking packets split every upper line from its lower line. A
+    # sequence ended there would flush the upper line in the foreground and overflow the FIFO.
     program.note("one line per burst, each closed by an EoTp")
     for number in range(4, 8):
         picture = image(100 + number, COLUMNS, 16)
