@@ -307,7 +307,9 @@ After a core reset the window is SC = 0, EC = 479, SP = 0, EP = 319 and the
 position is (0, 0). Each pixel is written at (x, y), then x is incremented.
 When x passes EC it returns to SC and y is incremented, and when y passes
 EP it returns to SP. A 0x3C after a sequence end continues from the
-current position.
+current position. A 0x2A or 0x2B that leaves the position outside the new
+window moves x to SC, or y to SP, so a following 0x3C starts inside the
+window.
 
 When pixels reach the panel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

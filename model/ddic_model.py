@@ -515,9 +515,13 @@ class Gather:
         elif entry.kind == KIND_COLS:
             self.flush(early, entry.due)
             self.first_column, self.last_column = entry.first, entry.last
+            if not self.first_column <= self.x <= self.last_column:
+                self.x = self.first_column
         elif entry.kind == KIND_ROWS:
             self.flush(early, entry.due)
             self.first_line, self.last_line = entry.first, entry.last
+            if not self.first_line <= self.y <= self.last_line:
+                self.y = self.first_line
         else:
             if entry.start:
                 self.flush(early, entry.due)
