@@ -44,6 +44,37 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# PORTS
+# Board loads of the specification, and the tester budgets of the shift mode.
+
+[[timing.port]]
+name = "pix_*"
+load_ff = 15000
+
+[[timing.port]]
+name = "te"
+load_ff = 15000
+
+[[timing.port]]
+name = "ring_out"
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 10000
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The panel, te, ring and scan outputs drive 10 to 15 pF of board. Every Out16mA pad's own
+# Liberty capacitance limit (2.1 pF at slow) lies below that, while its delay tables reach 15 pF.
+[[timing.macro_pin]]
+name = ["u_pad_pix_d_0.u_cell/pad", "u_pad_pix_d_1.u_cell/pad", "u_pad_pix_d_2.u_cell/pad", "u_pad_pix_d_3.u_cell/pad", "u_pad_pix_d_4.u_cell/pad", "u_pad_pix_d_5.u_cell/pad", "u_pad_pix_d_6.u_cell/pad", "u_pad_pix_d_7.u_cell/pad", "u_pad_pix_d_8.u_cell/pad", "u_pad_pix_d_9.u_cell/pad", "u_pad_pix_d_10.u_cell/pad", "u_pad_pix_d_11.u_cell/pad", "u_pad_pix_d_12.u_cell/pad", "u_pad_pix_d_13.u_cell/pad", "u_pad_pix_d_14.u_cell/pad", "u_pad_pix_d_15.u_cell/pad", "u_pad_pix_d_16.u_cell/pad", "u_pad_pix_d_17.u_cell/pad", "u_pad_pix_d_18.u_cell/pad", "u_pad_pix_d_19.u_cell/pad", "u_pad_pix_d_20.u_cell/pad", "u_pad_pix_d_21.u_cell/pad", "u_pad_pix_d_22.u_cell/pad", "u_pad_pix_d_23.u_cell/pad", "u_pad_pix_hs.u_cell/pad", "u_pad_pix_vs.u_cell/pad", "u_pad_pix_de.u_cell/pad", "u_pad_pix_clk.u_cell/pad", "u_pad_te.u_cell/pad", "u_pad_ring_out.u_cell/pad", "u_pad_scan_out_0.u_cell/pad", "u_pad_scan_out_1.u_cell/pad"]
+reason = "board load of 10 to 15 pF on an Out16mA pad, inside its delay tables and above its own Liberty capacitance limit"
+
 # SCAN
 
 [[inserted]]

@@ -1,0 +1,93 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.DEFAULT_GOAL := place
+
+-include mk/*.mk
+
+BUILD_DIR := build/ddic
+THREADS := 8
+MODES := func shift bist
+RTL_SOURCES ?= rtl/ddic_pkg.sv $(filter-out rtl/ddic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export BUILD_DIR RTL_SOURCES
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# $(call run_stage,NAME,COMMAND) logs to $(BUILD_DIR)/NAME.log and records the run time.
+define run_stage
+	@mkdir -p $(BUILD_DIR)
+	@echo "== $(1)"
+	@SECONDS=0; ( $(2) ) > $(BUILD_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1): $$SECONDS s, exit $$status" | tee -a $(BUILD_DIR)/stage_times.txt; \
+	  if [ $$status -ne 0 ]; then tail -40 $(BUILD_DIR)/$(1).log; fi; exit $$status
+endef
+
+.PHONY: synth floorplan scan pdn place check check-fails ci-flow flow-clean FORCE
+
+synth: $(BUILD_DIR)/synth.odb
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place_timing.rpt
+ci-flow: place check check-fails
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
+# inputs' hashes and is rewritten only when they differ.
+synth_inputs := $(RTL_SOURCES) flow/setup.tcl flow/synth.tcl flow/netlist.tcl
+floorplan_inputs := $(BUILD_DIR)/synth.odb flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
+scan_inputs := $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/scan.tcl
+pdn_inputs := $(BUILD_DIR)/scan.odb flow/setup.tcl flow/pdn.tcl
+place_inputs := $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/func.sdc constraints/common.tcl
+timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%=constraints/%.sdc) constraints/common.tcl
+
+$(BUILD_DIR)/%.sum: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+$(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.sum
+	$(call run_stage,synth,yosys -c flow/synth.tcl && $(OPENROAD) flow/netlist.tcl)
+	@cat $(BUILD_DIR)/synth_stat.txt | head -20
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sum
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.sum
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sum
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.sum
+	$(call run_stage,place,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/place_timing_%.rpt: $(BUILD_DIR)/timing.sum
+	$(call run_stage,timing_$*,MODE=$* $(OPENROAD) flow/timing.tcl)
+
+$(BUILD_DIR)/place_timing.rpt: $(MODES:%=$(BUILD_DIR)/place_timing_%.rpt)
+	@cat $^ > $@
+	@grep -h '^worst\|^unconstrained\|^unmatched' $^
+
+# FLOORPLAN CHECK
+check: $(BUILD_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must also fail: bank 4 is turned to R0 in a copy, so that its pins face away from
+# channel N.
+check-fails: $(BUILD_DIR)/place.odb
+	@mkdir -p build/flow
+	$(OPENROAD) <(printf '%s\n' \
+	  'read_db $(BUILD_DIR)/place.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$inst getMaster] isBlock] && [string match *u_slice4*u_bank* [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient R0 }' \
+	  '}' \
+	  'write_db build/flow/altered.odb') > build/flow/altered.log 2>&1
+	@if CHECK_DB=build/flow/altered.odb $(OPENROAD) scripts/check_floorplan.tcl > build/flow/check_fails.log 2>&1; then \
+	  echo "check_floorplan passed an altered floorplan"; exit 1; fi
+	@grep 'FAIL .*u_slice4.* is R0' build/flow/check_fails.log
+
+flow-clean:
+	rm -rf $(BUILD_DIR)
