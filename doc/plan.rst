@@ -796,7 +796,20 @@ one bank in the message model and two in the pipeline model.
 Cell count and ENC_LANES
 ------------------------
 
-The unit estimates total about 34,000 cells, of which the encoder is about
-14,000. The counts per unit come from the first synthesis and are entered
-here, and ``ENC_LANES`` is then set from 2 to 4 to come nearest 32,000
-cells. One lane is ruled out by throughput (see Rates above).
+The unit estimates totalled about 34,000 cells, with an encoder of about
+14,000. The first synthesis of the whole chip gave 78,854 cells, of which
+66,751 are logic cells without buffers, inverters and ties, and 7,418 flops
+(run record *First synthesis and ENC_LANES*).
+
+The encoder is most of the difference. The block code asks for the exact
+nearest of eight palette entries by squared error, so each pixel lane
+evaluates 8 candidates of 3 squared differences, about 700 cells each, and
+the four lanes of ``ENC_LANES`` = 2 hold 32,500 cells. At 3 and 4 lanes the
+encoder alone grows to about 47,000 and 60,000 cells.
+
+We set ``ENC_LANES`` = 2. It comes nearest the planned size, and it keeps
+23% margin over the full-load block rate, while 1 lane overflows. The
+planned size in the sign-off limits is 64,000 cells, and a synthesized
+netlist may hold 1.5 times that, so the chip stays inside its size check.
+The outline grows with it, to a core of about 3.50 x 3.50 mm and a die of
+about 4.26 x 4.26 mm at 52% utilization.

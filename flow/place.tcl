@@ -76,7 +76,7 @@ save_stage place
 
 # PICTURE
 # Supply nets are hidden, since the straps would cover the cells.
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
+save_image -resolution 5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
 
 if {$illegal || $open} {
   error "placement check failed"

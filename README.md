@@ -1,0 +1,77 @@
+# ddic: DSI display driver with compressed frame memory
+
+`ddic` is a MIPI DSI command-mode display driver for 480x320 RGB888 panels on
+IHP SG13G2. A host bridge forwards four DSI byte lanes as 16 DDR pins with a
+50 MHz byte clock. The chip decodes DCS memory writes, codes every 4x2 pixel
+block 3:1 into a 64-bit word, keeps the frame in ten 2048x64 SRAM banks and
+refreshes the panel at 60 Hz from an 86.4 MHz core clock. It is one flat
+level with 75 pads, twelve SRAMs and about 79,000 cells.
+
+![Placement of ddic](runs/place.png)
+
+The design is **not signed off**. It is at the trial-netlist stage: the RTL
+is complete at full size and passes every bench run, and the flow reaches
+global placement. Clock trees, routing, GDS and the whole sign-off run are
+the next stage.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` calls it on a clean checkout. It runs the sign-off tool on the
+sources (`signoff run signoff/ddic.toml --only lock,design,bench,mutants`),
+the flow through global placement with the floorplan check and its failing
+self-test (`make ci-flow`), and the early sign-off on the placed database
+(`signoff run signoff/ddic.toml --early build/ddic/place.odb`).
+
+## Targets and results
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load`, 43d8135 |
+| FIFO overflows at full load | 0 | 0 | bench `full_load`, 43d8135 |
+| Refresh latency | at most 12 core cycles | 8 | bench `full_load`, 43d8135 |
+| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, 43d8135 |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants`, 340f224 |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, 340f224 |
+| Line and branch coverage | at least 90% | 98.1%, 97.4% | `signoff --only coverage`, 45857ef |
+| Constraints (early sign-off) | pass | lock, sdc, constrained, exceptions pass | `signoff --early`, 7603d82 |
+| Setup at placement, func, slow | no worse than -0.58 ns | -4.90 ns | `make place`, 7603d82 |
+| Cells | about 32,000 planned | 78,854 synthesized | `make synth`, 340f224 |
+| Utilization after scan | 52% | 51.95% | `make place`, 7603d82 |
+| Setup and hold after routing, all modes and corners | met | not run yet | |
+| IR drop, power, clock gating, SRAM enables | see `doc/plan.rst` | not run yet | |
+| DRC, LVS | clean | not run yet | |
+
+Open items stand in `signoff/pending` and `tb/pending`; `runs/README.rst`
+keeps the run table and a record of each run that decided something.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, request collisions), `design_review.rst` |
+| `rtl/` | SystemVerilog, one module per file; `ddic.sv` is the pad level |
+| `model/` | Python reference model and case generator; Murphi models of bank ordering |
+| `tb/`, `tests/` | top-level testbench, generated cases (`tests/cases`), unit benches (`tests/unit`) |
+| `constraints/` | one SDC per mode: `func`, `shift`, `bist` |
+| `flow/`, `scripts/` | Tcl flow on Yosys and OpenROAD, floorplan check |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table, run records, layout picture |
+
+## Tools
+
+The build uses the tools installed on the chip machine and the IHP SG13G2 PDK
+in `$PDK_ROOT`: Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
+Python 3, and the `signoff` command, which is the project's sign-off and
+is not part of this repository. `make model` also needs rumur (Debian package
+`rumur`), which it installs when missing.
+
+| Command | What it does |
+|---|---|
+| `make synth floorplan scan pdn place` | flow stages, each saving `build/ddic/<stage>.odb` |
+| `make check` | floorplan and scan target check on the placed database |
+| `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
+| `make model` | Murphi models of bank ordering (outside CI) |
