@@ -46,16 +46,26 @@ module bank_arb
   // CLEAR STATE
   logic [3:0]             clear_bank;
   logic [BANK_ADDR_W-1:0] clear_index;
+  logic                   clear_busy_next;
+  logic [3:0]             clear_bank_next;
+  logic [BANK_ADDR_W-1:0] clear_index_next;
+  logic                   clear_write;
+
+  // WRITE REGISTER
+  logic [1:0]             second;
+  logic                   drained;                    // nothing queued after this edge but a new entry
+  logic                   refill_slot;
+  logic                   refill_new;
+  logic [BANKS-1:0]       write_select;               // bank of the pending write, none when idle
+  logic [BANK_ADDR_W-1:0] write_index;
+  logic [WORD_W-1:0]      write_word;
 
   // GRANT
   logic [ADDR_W-1:0]      read_addr [READS];
   logic [READS-1:0]       read_go;
-  logic [ADDR_W-1:0]      head_addr;
-  logic                   write_want;
+  logic [BANKS-1:0]       refresh_want;
+  logic [BANKS-1:0]       merge_want;
   logic                   write_go;
-  logic [3:0]             write_bank;
-  logic [BANK_ADDR_W-1:0] write_index;
-  logic [WORD_W-1:0]      write_data;
   logic [BANKS-1:0]       refresh_here;
   logic [BANKS-1:0]       merge_here;
   logic [BANKS-1:0]       write_here;
@@ -80,8 +90,8 @@ module bank_arb
   logic [WORD_W-1:0]      result_word [READS];
 
   // GRANT
-  // Requests and queue slots are flops. Only the head slot mux, the bank compares and a three-way
-  // address mux lie between them and the SRAM pins across the channel.
+  // Requests and the write register are flops. Only the bank decode and a three-way address mux
+  // lie between them and the SRAM pins across the channel, and the write word goes straight out.
   assign read_addr[0] = rr_addr;
   assign read_addr[1] = mr_addr;
 
@@ -89,35 +99,30 @@ module bank_arb
   assign read_go[1] = mr_valid & ~hold & ~(read_go[0] & (rr_addr[14:11] == mr_addr[14:11]));
   assign mr_ready = read_go[1];
 
-  assign head_addr = slot_addr[head];
-  assign write_want = slot_valid[head] | clear_busy;
-  assign write_bank = slot_valid[head] ? head_addr[14:11] : clear_bank;
-  assign write_index = slot_valid[head] ? head_addr[BANK_ADDR_W-1:0] : clear_index;
-  assign write_data = slot_valid[head] ? slot_data[head] : clear_word;
-
-  assign write_go = write_want
-                  & ~hold
-                  & ~(read_go[0] & (rr_addr[14:11] == write_bank))
-                  & ~(read_go[1] & (mr_addr[14:11] == write_bank));
-
   // BANK PORTS
+  // A merge read that loses to refresh meets refresh in its own bank, so a write only has to
+  // look at the two requests in its bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      refresh_here[b] = read_go[0] & (rr_addr[14:11] == 4'(b));
-      merge_here[b] = read_go[1] & (mr_addr[14:11] == 4'(b));
-      write_here[b] = write_go & (write_bank == 4'(b));
-      bank_men[b] = refresh_here[b] | merge_here[b] | write_here[b];
+      refresh_want[b] = rr_valid & (rr_addr[14:11] == 4'(b));
+      merge_want[b] = mr_valid & (mr_addr[14:11] == 4'(b));
+      refresh_here[b] = refresh_want[b] & ~hold;
+      merge_here[b] = merge_want[b] & ~refresh_want[b] & ~hold;
+      write_here[b] = write_select[b] & ~refresh_want[b] & ~merge_want[b] & ~hold;
+      bank_men[b] = (refresh_want[b] | merge_want[b] | write_select[b]) & ~hold;
       bank_wen[b] = write_here[b];
-      if (refresh_here[b]) begin
+      if (refresh_want[b]) begin
         bank_addr[b*BANK_ADDR_W +: BANK_ADDR_W] = rr_addr[BANK_ADDR_W-1:0];
-      end else if (merge_here[b]) begin
+      end else if (merge_want[b]) begin
         bank_addr[b*BANK_ADDR_W +: BANK_ADDR_W] = mr_addr[BANK_ADDR_W-1:0];
       end else begin
         bank_addr[b*BANK_ADDR_W +: BANK_ADDR_W] = write_index;
       end
-      bank_wdata[b*WORD_W +: WORD_W] = write_data;
+      bank_wdata[b*WORD_W +: WORD_W] = write_word;
     end
   end
+
+  assign write_go = |write_here;
 
   // QUEUE UPDATE
   // wq_ready ignores a dequeue in the same cycle. A freed slot is therefore refilled two edges
@@ -126,7 +131,7 @@ module bank_arb
   assign tail = head + count[1:0];
   assign wq_ready = (count != 3'(QUEUE_DEPTH)) & ~clear_busy;
   assign enqueue = wq_valid & wq_ready;
-  assign dequeue = write_go & slot_valid[head];
+  assign dequeue = write_go & (count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -154,6 +159,42 @@ module bank_arb
         slot_addr[i] <= wq_addr;
         slot_data[i] <= wq_data;
       end
+    end
+  end
+
+  // WRITE REGISTER
+  // The pending write has its own register, so no slot mux lies in front of the SRAM inputs. It is
+  // loaded on the edge before the write can go: from the slot behind a leaving head, from an entry
+  // accepted into an empty queue, or with the clear word and position once a clear has the banks.
+  assign second = head + 1'b1;
+  assign drained = (count == '0) | (dequeue & ~slot_valid[second]);
+  assign refill_slot = dequeue & slot_valid[second];
+  assign refill_new = enqueue & drained;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= '0;
+    end else if (refill_slot) begin
+      write_select <= BANKS'(1) << slot_addr[second][14:11];
+    end else if (refill_new) begin
+      write_select <= BANKS'(1) << wq_addr[14:11];
+    end else if (drained && clear_busy_next) begin
+      write_select <= BANKS'(1) << clear_bank_next;
+    end else if (drained) begin
+      write_select <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_slot) begin
+      write_index <= slot_addr[second][BANK_ADDR_W-1:0];
+      write_word <= slot_data[second];
+    end else if (refill_new) begin
+      write_index <= wq_addr[BANK_ADDR_W-1:0];
+      write_word <= wq_data;
+    end else if (drained && clear_busy_next) begin
+      write_index <= clear_index_next;
+      write_word <= clear_word;
     end
   end
 
@@ -221,25 +262,38 @@ module bank_arb
 
   // MEMORY CLEAR
   // Blocks are written in bank order within each word, so consecutive writes go to different banks.
+  assign clear_write = write_go & (count == '0);
+
+  always_comb begin
+    clear_busy_next = clear_busy;
+    clear_bank_next = clear_bank;
+    clear_index_next = clear_index;
+    if (clear_start && !clear_busy) begin
+      clear_busy_next = 1'b1;
+      clear_bank_next = '0;
+      clear_index_next = '0;
+    end else if (clear_write) begin
+      if (clear_bank == 4'(BANKS - 1)) begin
+        clear_bank_next = '0;
+        clear_index_next = clear_index + 1'b1;
+        if (clear_index == BANK_ADDR_W'(CLEAR_LAST)) begin
+          clear_busy_next = 1'b0;
+        end
+      end else begin
+        clear_bank_next = clear_bank + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_busy <= 1'b0;
       clear_bank <= '0;
       clear_index <= '0;
-    end else if (clear_start && !clear_busy) begin
-      clear_busy <= 1'b1;
-      clear_bank <= '0;
-      clear_index <= '0;
-    end else if (write_go && !slot_valid[head]) begin
-      if (clear_bank == 4'(BANKS - 1)) begin
-        clear_bank <= '0;
-        clear_index <= clear_index + 1'b1;
-        if (clear_index == BANK_ADDR_W'(CLEAR_LAST)) begin
-          clear_busy <= 1'b0;
-        end
-      end else begin
-        clear_bank <= clear_bank + 1'b1;
-      end
+    end else begin
+      clear_busy <= clear_busy_next;
+      clear_bank <= clear_bank_next;
+      clear_index <= clear_index_next;
     end
   end
 
@@ -269,6 +323,16 @@ module bank_arb
           end
         end
         assert (!(enqueue && stage1_valid[p] && stage1_hit[p] && tail == stage1_slot[p]));
+      end
+      if (count != '0) begin
+        assert (write_select == BANKS'(1) << slot_addr[head][14:11]);
+        assert (write_index == slot_addr[head][BANK_ADDR_W-1:0]);
+        assert (write_word == slot_data[head]);
+      end else if (clear_busy) begin
+        assert (write_select == BANKS'(1) << clear_bank);
+        assert (write_index == clear_index);
+      end else begin
+        assert (write_select == '0);
       end
     end
   end

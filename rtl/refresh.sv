@@ -40,34 +40,40 @@ module refresh
   logic [2:0]  phase;
   logic [2:0]  phase_next;
   logic        phase_end;                 // the next edge is a pixel edge
+  logic        pixel_edge;
   logic [1:0]  h_region;
   logic [1:0]  v_region;
   logic [8:0]  h_count;
   logic [8:0]  v_count;
-  logic [8:0]  h_width;
-  logic [8:0]  v_width;
-  logic [8:0]  h_count_inc;
-  logic [8:0]  v_count_inc;
-  logic        h_done;
-  logic        v_done;
-  logic        line_end;
   logic [1:0]  h_first;
   logic [1:0]  v_first;
+
+  // NEXT PIXEL
+  logic [8:0]  h_width;
+  logic [8:0]  v_width;
   logic [1:0]  h_after;
   logic [1:0]  v_after;
-  logic [1:0]  h_region_next;
-  logic [1:0]  v_region_next;
-  logic [8:0]  h_count_next;
-  logic [8:0]  v_count_next;
+  logic        h_end;                     // this pixel ends its horizontal region
+  logic        v_end;                     // this line ends its vertical region
+  logic        line_end;
+  logic [1:0]  next_h_region;
+  logic [1:0]  next_v_region;
+  logic [8:0]  next_h_count;
+  logic [8:0]  next_v_count;
 
   // READ SCHEDULE
-  logic        active_next;
-  logic        upper_next;
-  logic        line_start_next;
+  logic        next_active;
+  logic        next_upper;
+  logic        next_line_start;
+  logic [10:0] row_base;
+  logic        start_due;                 // the next pixel edge is a line start
+  logic        block_due;                 // a block read leaves at the next pixel edge
+  logic        lower_due;                 // a buffer B read leaves at the next pixel edge
+  logic [ADDR_W-1:0] next_read_addr;
+  logic        line_start;
   logic        block_read;
   logic        line_read;
   logic        row_black;                 // hold was seen since this block row began
-  logic [10:0] row_base;
   logic [6:0]  read_column;
 
   // DECODE AND BUFFER B
@@ -95,6 +101,7 @@ module refresh
   // PHASE
   assign phase_next = phase + 1'b1;
   assign phase_end = phase == 3'd7;
+  assign pixel_edge = disp_on & phase_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,66 +172,85 @@ module refresh
     endcase
   end
 
-  // COUNTER NEXT STATE
-  // A width lowered below the count ends the region at the next pixel edge.
-  assign h_count_inc = h_count + 1'b1;
-  assign v_count_inc = v_count + 1'b1;
-  assign h_done = h_count_inc >= h_width;
-  assign v_done = v_count_inc >= v_width;
-  assign line_end = h_done & ((h_region == FRONT) | ((h_region == ACTIVE) & (hfp == '0)));
+  // REGION ENDS
+  // The counters move once in eight cycles, so everything a pixel edge needs is prepared in
+  // registered steps during the cycles before it: region ends, the next counter state, then the
+  // read decisions. Each step settles within three cycles of a change to the counters or widths,
+  // so a width lowered below the count ends the region at the next pixel edge, or at the one
+  // after if it changes less than three cycles before.
+  always_ff @(posedge clk) begin
+    h_end <= h_count + 9'd1 >= h_width;
+    v_end <= v_count + 9'd1 >= v_width;
+  end
 
-  always_comb begin
-    h_region_next = h_region;
-    h_count_next = h_count;
-    v_region_next = v_region;
-    v_count_next = v_count;
-    if (!disp_on) begin
-      h_region_next = h_first;
-      h_count_next = '0;
-      v_region_next = v_first;
-      v_count_next = '0;
-    end else if (phase_end) begin
-      h_region_next = h_done ? h_after : h_region;
-      h_count_next = h_done ? '0 : h_count_inc;
-      if (line_end) begin
-        v_region_next = v_done ? v_after : v_region;
-        v_count_next = v_done ? '0 : v_count_inc;
-      end
+  // NEXT PIXEL
+  assign line_end = h_end & ((h_region == FRONT) | ((h_region == ACTIVE) & (hfp == '0)));
+
+  always_ff @(posedge clk) begin
+    next_h_region <= h_end ? h_after : h_region;
+    next_h_count <= h_end ? '0 : h_count + 1'b1;
+    next_v_region <= (line_end && v_end) ? v_after : v_region;
+    if (!line_end) begin
+      next_v_count <= v_count;
+    end else if (v_end) begin
+      next_v_count <= '0;
+    end else begin
+      next_v_count <= v_count + 1'b1;
     end
   end
 
+  // COUNTERS
   always_ff @(posedge clk) begin
     if (rst) begin
       h_region <= SYNC;
       h_count <= '0;
       v_region <= SYNC;
       v_count <= '0;
+    end else if (!disp_on) begin
+      h_region <= h_first;
+      h_count <= '0;
+      v_region <= v_first;
+      v_count <= '0;
+    end else if (phase_end) begin
+      h_region <= next_h_region;
+      h_count <= next_h_count;
+      v_region <= next_v_region;
+      v_count <= next_v_count;
+    end
+  end
+
+  // READ DECISIONS
+  // Block bx of row by is in bank bx mod 10 at word by*12 + bx/10, so the address steps
+  // through the banks and moves to the next word after bank 9.
+  assign next_upper = ~next_v_count[0];
+  assign next_active = (next_h_region == ACTIVE) & (next_v_region == ACTIVE);
+  assign next_line_start = next_active & (next_h_count == '0);
+  assign row_base = {next_v_count[8:1], 3'b000} + {1'b0, next_v_count[8:1], 2'b00};
+
+  always_ff @(posedge clk) begin
+    start_due <= next_line_start;
+    block_due <= next_active & next_upper & (next_h_count[1:0] == 2'd0);
+    lower_due <= next_active & ~next_upper;
+    if (next_line_start) begin
+      next_read_addr <= {4'd0, row_base};
+    end else if (rr_addr[14:11] == 4'(BANKS - 1)) begin
+      next_read_addr <= {4'd0, rr_addr[10:0] + 1'b1};
     end else begin
-      h_region <= h_region_next;
-      h_count <= h_count_next;
-      v_region <= v_region_next;
-      v_count <= v_count_next;
+      next_read_addr <= {rr_addr[14:11] + 1'b1, rr_addr[10:0]};
     end
   end
 
   // READ SCHEDULE
-  // Requests are decided from the next counter state, so the first block read leaves on the
-  // line start edge itself and the first pixel reaches the pads 8 cycles later.
-  assign active_next = disp_on & phase_end & (h_region_next == ACTIVE) & (v_region_next == ACTIVE);
-  assign upper_next = ~v_count_next[0];
-  assign line_start_next = active_next & (h_count_next == '0);
-  assign block_read = active_next
-                    & upper_next
-                    & (h_count_next[1:0] == 2'd0)
-                    & ~hold
-                    & (line_start_next | ~row_black);
-  assign line_read = active_next & ~upper_next & ~hold & ~row_black;
-  assign row_base = {v_count_next[8:1], 3'b000} + {1'b0, v_count_next[8:1], 2'b00};
+  // The first block read leaves on the line start edge itself, so the first pixel reaches the
+  // pads 8 cycles later.
+  assign line_start = pixel_edge & start_due;
+  assign block_read = pixel_edge & block_due & ~hold & (start_due | ~row_black);
+  assign line_read = pixel_edge & lower_due & ~hold & ~row_black;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       row_black <= 1'b1;
-    end else if (line_start_next && upper_next) begin
+    end else if (line_start && next_upper) begin
       row_black <= hold;
     end else if (hold) begin
       row_black <= 1'b1;
@@ -239,18 +265,10 @@ module refresh
     end
   end
 
-  // Block bx of row by is in bank bx mod 10 at word by*12 + bx/10, so the address steps
-  // through the banks and moves to the next word after bank 9.
   always_ff @(posedge clk) begin
     if (block_read) begin
-      read_column <= h_count_next[8:2];
-      if (line_start_next) begin
-        rr_addr <= {4'd0, row_base};
-      end else if (rr_addr[14:11] == 4'(BANKS - 1)) begin
-        rr_addr <= {4'd0, rr_addr[10:0] + 1'b1};
-      end else begin
-        rr_addr <= {rr_addr[14:11] + 1'b1, rr_addr[10:0]};
-      end
+      rr_addr <= next_read_addr;
+      read_column <= next_h_count[8:2];
     end
   end
 
@@ -317,7 +335,7 @@ module refresh
 
   always_ff @(posedge clk) begin
     if (line_read) begin
-      buffer_addr <= h_count_next;
+      buffer_addr <= next_h_count;
     end
     if (buffer_read_last) begin
       line_pixel <= buffer_dout[PIX_W-1:0];

@@ -252,6 +252,25 @@ module arb_tb;
     end
   end
 
+  // WRITE REGISTER LOADS
+  int refill_behind = 0;                          // from the slot behind a leaving head
+  int refill_empty = 0;                           // an entry accepted into an empty queue
+  int refill_passing = 0;                         // an entry accepted as the last queued write leaves
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (u_arb.refill_slot) begin
+        refill_behind <= refill_behind + 1;
+      end
+      if (u_arb.refill_new && u_arb.count == 0) begin
+        refill_empty <= refill_empty + 1;
+      end
+      if (u_arb.refill_new && u_arb.count != 0) begin
+        refill_passing <= refill_passing + 1;
+      end
+    end
+  end
+
   // SEQUENCE
   task automatic run(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -355,6 +374,10 @@ module arb_tb;
 
     $display("reads checked %0d, forwarded %0d (from two or more queued writes %0d), write and read of one block in one cycle %0d", reads_checked, forwarded, forwarded_multi, same_cycle);
     $display("bank accesses %0d, hold cycles %0d", bank_accesses, hold_cycles);
+    $display("write register loads: %0d behind the head, %0d into an empty queue, %0d as the last write leaves", refill_behind, refill_empty, refill_passing);
+    if (refill_behind == 0 || refill_empty == 0 || refill_passing == 0) begin
+      errors++;
+    end
     if (rr_expect.size() != 0 || mr_expect.size() != 0) begin
       errors++;
     end

@@ -145,9 +145,9 @@ module refresh_tb;
       if (hold) begin
         row_touched[u_refresh.v_count / 2] = 1'b1;
       end
-      if (u_refresh.line_start_next && u_refresh.upper_next) begin
-        row_blank[u_refresh.v_count_next / 2] = hold;
-        row_touched[u_refresh.v_count_next / 2] = hold;
+      if (u_refresh.line_start && u_refresh.next_upper) begin
+        row_blank[u_refresh.next_v_count / 2] = hold;
+        row_touched[u_refresh.next_v_count / 2] = hold;
       end
     end
   end
@@ -175,9 +175,9 @@ module refresh_tb;
         errors++;
       end
     end
-    if (!rst && u_refresh.line_start_next) begin
+    if (!rst && u_refresh.line_start) begin
       line_start = cycle;
-      line_upper = u_refresh.upper_next;
+      line_upper = u_refresh.next_upper;
       waiting_de = 1'b1;
     end
   end
