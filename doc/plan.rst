@@ -789,8 +789,26 @@ outside CI. They check that:
 - every request drains, so nothing deadlocks.
 
 The models run at the smallest size at which requests collide: two blocks,
-two data values, two encoder stages and a write queue of two entries, with
-one bank in the message model and two in the pipeline model.
+two data values, two job slots, two encoder entries and a write queue of
+two entries, each with one bank and with two. All four runs end with no
+error, at up to 1.6 million states and 111 s (``make model``, commit
+5b264f3).
+
+Writing the models settled three rules that the RTL keeps:
+
+- A merge read of a block waits while any older job slot holds the block,
+  whether that job needs a merge or not. A full block waiting for the
+  encoder is otherwise passed by the next job's read of the old word.
+- ``blk_enc`` lists a block in ``busy_valid`` until the write queue takes
+  it, including while the queue is full.
+- A queue slot freed by a write is not refilled in the same cycle, since a
+  read that hit the slot takes its word from it two cycles later.
+
+The models leave out pixel content, the window and emission rules, the
+FIFO, flushes and the idle timer, memory clear, the BIST hold, resets and
+clock gating. They run at two job slots and two encoder entries against
+three of each in the RTL, because three of each passed 13 million states
+without finishing in eleven minutes.
 
 
 Cell count and ENC_LANES
