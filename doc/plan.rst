@@ -773,7 +773,7 @@ March over all twelve SRAMs is run on the final netlist by our own script.
 Ordering model
 --------------
 
-The bank ordering is model-checked in Murphi before ``bank_arb`` is written.
+The bank ordering is model-checked in Murphi.
 ``model/bank_msgs.m`` models the messages between ``blk_gather``, the
 encoder, the write queue, the banks and refresh, and treats a response that
 no outstanding request expects as an error. ``model/bank_pipe.m`` models
