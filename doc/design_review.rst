@@ -165,7 +165,8 @@ does not record test results.
      - high
      - The idle-time flush is generated in ``blk_gather``, counted on the
        core clock.
-     - ``windows``, 480x3 window then byte clock stopped
+     - ``idle``, one upper line written in a complete packet, then the
+       byte clock stopped until the idle flush shows it
      - fixed
    * - 15
      - With the flush in the background, an interrupted sequence followed
@@ -185,7 +186,8 @@ does not record test results.
        at full load.
      - high
      - EoTp, null and blanking packets do not end a write sequence.
-     - ``full_load``, which sends EoTp after each burst
+     - ``full_load``, whose second half sends one line per burst closed
+       by EoTp
      - fixed
    * - 17
      - Hold slack is launch + path - capture - hold, so the later SRAM
@@ -205,7 +207,8 @@ does not record test results.
      - high
      - The bridge runs the byte clock for 16 cycles with ``link_valid`` low
        before each rise.
-     - ``resets``
+     - ``resets``, core reset alone with the byte clock stopped, then a
+       window opened by the first burst after the restart
      - fixed
    * - 19
      - A crossing bound of one destination period gives the core read
