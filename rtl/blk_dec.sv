@@ -11,19 +11,20 @@ module blk_dec
 );
 
   // PALETTE
+  // The palette unit holds its own register, so the indices wait one cycle
+  // beside it.
   logic [191:0] palette;
-  logic [191:0] palette_q;
   logic [23:0] indices;
   logic valid;
 
   blk_enc_palette u_palette (
+    .clk       (clk),
     .endpoint0 (in_word[59:42]),
     .endpoint1 (in_word[41:24]),
     .palette   (palette)
   );
 
   always_ff @(posedge clk) begin
-    palette_q <= palette;
     indices <= in_word[23:0];
   end
 
@@ -31,7 +32,7 @@ module blk_dec
   // The mode field is not used: every word decodes through its palette.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BLOCK_PIX; i++) begin
-      out_pix[PIX_W*i +: PIX_W] <= palette_q[PIX_W*indices[3*i +: 3] +: PIX_W];
+      out_pix[PIX_W*i +: PIX_W] <= palette[PIX_W*indices[3*i +: 3] +: PIX_W];
     end
   end
 

@@ -3,8 +3,8 @@ module blk_enc
   import ddic_pkg::*;
 #(
   parameter int LANES = 2,
-  localparam int GROUPS = (BLOCK_PIX + LANES - 1) / LANES,
-  localparam int DEPTH = (GROUPS + 7) / GROUPS + 1
+  localparam int GROUPS = enc_groups(LANES),
+  localparam int DEPTH = enc_depth(LANES)
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -20,22 +20,23 @@ module blk_enc
   input  logic                    out_ready,
 
   // Every block from acceptance until it is taken at the output has one
-  // entry here. A block stays at least GROUPS + 7 cycles and a new one can
-  // come every GROUPS = ceil(8 / LANES) cycles, so DEPTH = (GROUPS + 7) /
-  // GROUPS + 1: 3 entries at LANES 2, 4 at LANES 3 and 5 at LANES 4.
+  // entry here: 5 entries at LANES 2, 6 at LANES 3 and 8 at LANES 4.
   output logic [DEPTH-1:0]        busy_valid,
   output logic [DEPTH*ADDR_W-1:0] busy_addr,
   output logic                    idle          // no block held
 );
 
-  localparam int PALETTE0_AGE = 2;
-  localparam int SUM0_AGE = PALETTE0_AGE + 3;
+  localparam int ENDPOINT0_AGE = 3;
+  localparam int PALETTE0_AGE = ENDPOINT0_AGE + 1;
+  localparam int LANE0_AGE = PALETTE0_AGE + 1;
+  localparam int SUM0_AGE = LANE0_AGE + 4;
   localparam int SUM1_AGE = SUM0_AGE + 1;
   localparam int DECIDE_AGE = SUM1_AGE + GROUPS - 1;
-  localparam int TAIL_STAGES = (GROUPS + 2) / GROUPS;
+  localparam int WRITE_AGE = DECIDE_AGE + 1;
+  localparam int TAIL0_STAGES = (DECIDE_AGE - PALETTE0_AGE - 1) / GROUPS;
+  localparam int TAIL1_STAGES = (DECIDE_AGE - PALETTE0_AGE - 2) / GROUPS;
   localparam int FEED_W = LANES * PIX_W;
   localparam int INDEX_W = GROUPS * LANES * 3;
-  localparam int SLOT_W = $clog2(DEPTH);
 
   function automatic logic [17:0] coarse(input logic [PIX_W-1:0] pixel);
     return {pixel[23:18], pixel[15:10], pixel[7:2]};
@@ -45,8 +46,8 @@ module blk_enc
     return {coarse(palette[23:0]), coarse(palette[191:168])};
   endfunction
 
-  function automatic logic [SLOT_W-1:0] next_slot(input logic [SLOT_W-1:0] slot);
-    return (slot == SLOT_W'(DEPTH - 1)) ? '0 : slot + 1'b1;
+  function automatic logic [DEPTH-1:0] next_slot(input logic [DEPTH-1:0] slot);
+    return {slot[DEPTH-2:0], slot[DEPTH-1]};
   endfunction
 
   // SCHEDULE
@@ -55,23 +56,23 @@ module blk_enc
   // absorbed by the slots, and a block is only accepted into a free slot.
   logic accept;
   logic pixels_in_use;
-  logic [DECIDE_AGE:0] age;
+  logic [WRITE_AGE:0] age;
 
   logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] done;
-  logic [SLOT_W-1:0] write_slot;
-  logic [SLOT_W-1:0] decide_slot;
-  logic [SLOT_W-1:0] read_slot;
+  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] decide_slot;
+  logic [DEPTH-1:0] read_slot;
 
   assign pixels_in_use = |age[GROUPS-2:0];
-  assign in_ready = !pixels_in_use && !held[write_slot];
+  assign in_ready = !pixels_in_use && !(|(held & write_slot));
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       age <= '0;
     end else begin
-      age <= {age[DECIDE_AGE-1:0], accept};
+      age <= {age[WRITE_AGE-1:0], accept};
     end
   end
 
@@ -86,15 +87,25 @@ module blk_enc
 
   // HALF BLOCKS
   // The endpoint search takes pixels 0-3 at age 0 and pixels 4-7 at age 1,
-  // so it needs four luma units instead of eight.
+  // so it needs four luma units instead of eight. The half has its own
+  // register so that the wide select sits in front of it and not in the
+  // luma path.
   logic [4*PIX_W-1:0] half;
-  logic [17:0] half_low;
-  logic [17:0] half_high;
 
-  assign half = age[0] ? pixels[0 +: 4*PIX_W] : pixels[4*PIX_W +: 4*PIX_W];
+  always_ff @(posedge clk) begin
+    if (accept || age[0]) begin
+      half <= age[0] ? pixels[4*PIX_W +: 4*PIX_W] : in_pix[0 +: 4*PIX_W];
+    end
+  end
 
   // CHANNEL RANGE
   // Mode 0 endpoints. q6 is monotonic, so the comparisons run on 6-bit values.
+  // Each half is reduced in its own cycle, and the two halves meet in front of
+  // the endpoint register.
+  logic [17:0] lowest;
+  logic [17:0] highest;
+  logic [17:0] half_low;
+  logic [17:0] half_high;
   logic [17:0] first_low;
   logic [17:0] first_high;
   logic [17:0] range_low;
@@ -125,14 +136,16 @@ module blk_enc
         high[0] = high[2];
       end
 
-      half_low[6*ch +: 6] = low[0];
-      half_high[6*ch +: 6] = high[0];
-      range_low[6*ch +: 6] = (first_low[6*ch +: 6] < low[0]) ? first_low[6*ch +: 6] : low[0];
-      range_high[6*ch +: 6] = (first_high[6*ch +: 6] > high[0]) ? first_high[6*ch +: 6] : high[0];
+      lowest[6*ch +: 6] = low[0];
+      highest[6*ch +: 6] = high[0];
+      range_low[6*ch +: 6] = (first_low[6*ch +: 6] < half_low[6*ch +: 6]) ? first_low[6*ch +: 6] : half_low[6*ch +: 6];
+      range_high[6*ch +: 6] = (first_high[6*ch +: 6] > half_high[6*ch +: 6]) ? first_high[6*ch +: 6] : half_high[6*ch +: 6];
     end
   end
 
   always_ff @(posedge clk) begin
+    half_low <= lowest;
+    half_high <= highest;
     first_low <= half_low;
     first_high <= half_high;
   end
@@ -153,12 +166,18 @@ module blk_enc
   end
 
   // DARKEST AND BRIGHTEST PIXEL
-  // Mode 1 endpoints. Strict comparisons keep the lower pixel index on equal
-  // luma, also between the two halves.
+  // Mode 1 endpoints. A half is searched in the cycle after its luma, with
+  // every pair compared at once so that one select drives each multiplexer,
+  // and the two halves meet a cycle later. Strict comparisons keep the lower
+  // pixel index on equal luma, also between the halves.
   logic [15:0] dark_luma;
   logic [15:0] bright_luma;
   logic [17:0] dark_shade;
   logic [17:0] bright_shade;
+  logic [15:0] half_dark_luma;
+  logic [15:0] half_bright_luma;
+  logic [17:0] half_dark_shade;
+  logic [17:0] half_bright_shade;
   logic [15:0] first_dark_luma;
   logic [15:0] first_bright_luma;
   logic [17:0] first_dark_shade;
@@ -167,67 +186,69 @@ module blk_enc
   logic [17:0] extreme_high;
 
   always_comb begin
-    logic [15:0] dark_lumas [4];
-    logic [15:0] bright_lumas [4];
-    logic [17:0] dark_shades [4];
-    logic [17:0] bright_shades [4];
+    logic [3:0] darkest;
+    logic [3:0] brightest;
 
+    // pairwise contests
+    darkest = '1;
+    brightest = '1;
+    for (int high = 1; high < 4; high++) begin
+      for (int low = 0; low < high; low++) begin
+        if (luma[high] < luma[low]) begin
+          darkest[low] = 1'b0;
+        end else begin
+          darkest[high] = 1'b0;
+        end
+        if (luma[high] > luma[low]) begin
+          brightest[low] = 1'b0;
+        end else begin
+          brightest[high] = 1'b0;
+        end
+      end
+    end
+
+    // winner selection
+    dark_luma = '0;
+    bright_luma = '0;
+    dark_shade = '0;
+    bright_shade = '0;
     for (int i = 0; i < 4; i++) begin
-      dark_lumas[i] = luma[i];
-      bright_lumas[i] = luma[i];
-      dark_shades[i] = shade[i];
-      bright_shades[i] = shade[i];
+      dark_luma = dark_luma | ({16{darkest[i]}} & luma[i]);
+      bright_luma = bright_luma | ({16{brightest[i]}} & luma[i]);
+      dark_shade = dark_shade | ({18{darkest[i]}} & shade[i]);
+      bright_shade = bright_shade | ({18{brightest[i]}} & shade[i]);
     end
-
-    for (int pair = 0; pair < 2; pair++) begin
-      if (dark_lumas[2*pair+1] < dark_lumas[2*pair]) begin
-        dark_lumas[2*pair] = dark_lumas[2*pair+1];
-        dark_shades[2*pair] = dark_shades[2*pair+1];
-      end
-      if (bright_lumas[2*pair+1] > bright_lumas[2*pair]) begin
-        bright_lumas[2*pair] = bright_lumas[2*pair+1];
-        bright_shades[2*pair] = bright_shades[2*pair+1];
-      end
-    end
-    if (dark_lumas[2] < dark_lumas[0]) begin
-      dark_lumas[0] = dark_lumas[2];
-      dark_shades[0] = dark_shades[2];
-    end
-    if (bright_lumas[2] > bright_lumas[0]) begin
-      bright_lumas[0] = bright_lumas[2];
-      bright_shades[0] = bright_shades[2];
-    end
-
-    dark_luma = dark_lumas[0];
-    bright_luma = bright_lumas[0];
-    dark_shade = dark_shades[0];
-    bright_shade = bright_shades[0];
   end
 
   always_ff @(posedge clk) begin
-    first_dark_luma <= dark_luma;
-    first_bright_luma <= bright_luma;
-    first_dark_shade <= dark_shade;
-    first_bright_shade <= bright_shade;
+    half_dark_luma <= dark_luma;
+    half_bright_luma <= bright_luma;
+    half_dark_shade <= dark_shade;
+    half_bright_shade <= bright_shade;
+    first_dark_luma <= half_dark_luma;
+    first_bright_luma <= half_bright_luma;
+    first_dark_shade <= half_dark_shade;
+    first_bright_shade <= half_bright_shade;
   end
 
-  assign extreme_low = (dark_luma < first_dark_luma) ? dark_shade : first_dark_shade;
-  assign extreme_high = (bright_luma > first_bright_luma) ? bright_shade : first_bright_shade;
+  assign extreme_low = (half_dark_luma < first_dark_luma) ? half_dark_shade : first_dark_shade;
+  assign extreme_high = (half_bright_luma > first_bright_luma) ? half_bright_shade : first_bright_shade;
 
   // PALETTES
-  // The endpoint register holds the mode 0 endpoints at age 2 and the mode 1
-  // endpoints at age 3, and one palette unit serves both. The mode 1 lanes
-  // therefore run one cycle behind the mode 0 lanes.
+  // The endpoint register holds the mode 0 endpoints at age 3 and the mode 1
+  // endpoints at age 4, and one palette unit serves both a cycle later. The
+  // mode 1 lanes therefore run one cycle behind the mode 0 lanes.
   logic [35:0] endpoints;
   logic [191:0] palette;
   logic [191:0] palette0;
   logic [191:0] palette1;
 
   always_ff @(posedge clk) begin
-    endpoints <= age[PALETTE0_AGE] ? {extreme_low, extreme_high} : {range_low, range_high};
+    endpoints <= age[ENDPOINT0_AGE] ? {extreme_low, extreme_high} : {range_low, range_high};
   end
 
   blk_enc_palette u_palette (
+    .clk       (clk),
     .endpoint0 (endpoints[35:18]),
     .endpoint1 (endpoints[17:0]),
     .palette   (palette)
@@ -244,12 +265,9 @@ module blk_enc
 
   // PIXEL FEED
   // Group g (pixels g*LANES and up) leaves the input register at age g, and
-  // delay stages line it up with each mode's palette.
+  // a delay line brings it to the mode 0 lanes at age 5 + g.
   logic [FEED_W-1:0] feed;
-  logic [FEED_W-1:0] feed0;
-  logic [FEED_W-1:0] feed1;
-  logic [FEED_W-1:0] feed2;
-  logic [FEED_W-1:0] feed3;
+  logic [FEED_W-1:0] feed_line [LANE0_AGE+1];
 
   always_comb begin
     feed = '0;
@@ -264,22 +282,36 @@ module blk_enc
   end
 
   always_ff @(posedge clk) begin
-    feed0 <= feed;
-    feed1 <= feed0;
-    feed2 <= feed1;
-    feed3 <= feed2;
+    feed_line[0] <= feed;
+    for (int i = 1; i <= LANE0_AGE; i++) begin
+      feed_line[i] <= feed_line[i-1];
+    end
   end
 
   // LANES
+  // With LANES = 3 the ninth lane slot has no pixel. Its lanes get the first
+  // palette entry instead, which they match with no error, so the sums need
+  // no mask.
   logic [2:0] index0 [LANES];
   logic [2:0] index1 [LANES];
   logic [17:0] error0 [LANES];
   logic [17:0] error1 [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic [PIX_W-1:0] pixel0;
+    logic [PIX_W-1:0] pixel1;
+
+    if ((GROUPS - 1) * LANES + j >= BLOCK_PIX) begin : g_spare
+      assign pixel0 = age[LANE0_AGE+GROUPS-1] ? palette0[PIX_W-1:0] : feed_line[LANE0_AGE-1][PIX_W*j +: PIX_W];
+      assign pixel1 = age[LANE0_AGE+GROUPS] ? palette1[PIX_W-1:0] : feed_line[LANE0_AGE][PIX_W*j +: PIX_W];
+    end else begin : g_used
+      assign pixel0 = feed_line[LANE0_AGE-1][PIX_W*j +: PIX_W];
+      assign pixel1 = feed_line[LANE0_AGE][PIX_W*j +: PIX_W];
+    end
+
     blk_enc_lane u_lane0 (
       .clk     (clk),
-      .pixel   (feed2[PIX_W*j +: PIX_W]),
+      .pixel   (pixel0),
       .palette (palette0),
       .index   (index0[j]),
       .error   (error0[j])
@@ -287,7 +319,7 @@ module blk_enc
 
     blk_enc_lane u_lane1 (
       .clk     (clk),
-      .pixel   (feed3[PIX_W*j +: PIX_W]),
+      .pixel   (pixel1),
       .palette (palette1),
       .index   (index1[j]),
       .error   (error1[j])
@@ -295,84 +327,103 @@ module blk_enc
   end
 
   // BLOCK ERRORS AND INDICES
-  // Group g reaches the sums at age 5+g (mode 0) and 6+g (mode 1). The sums
-  // restart on group 0 and run freely otherwise. With LANES = 3 the unused
-  // ninth lane slot is left out of the last group.
+  // Group g reaches the sums at age 9+g (mode 0) and 10+g (mode 1). Only the
+  // mode 0 error less the mode 1 error is kept, and every lane error is a
+  // separate operand, so the margin and the decision each take one carry
+  // chain. Mode 0 group 0 restarts the margin, and the mode 1 group that comes
+  // with it belongs to the block before.
   logic [LANES*3-1:0] group_index0;
   logic [LANES*3-1:0] group_index1;
-  logic [20:0] group_error0;
-  logic [20:0] group_error1;
-  logic [20:0] block_error0;
-  logic [20:0] block_error1;
-  logic [20:0] total_error1;
+  logic signed [21:0] margin;
+  logic signed [21:0] next_margin;
+  logic signed [21:0] excess;
   logic [INDEX_W-1:0] indices0;
   logic [INDEX_W-1:0] indices1;
   logic [INDEX_W-1:0] all_indices1;
 
   always_comb begin
-    group_error0 = '0;
-    group_error1 = '0;
     for (int j = 0; j < LANES; j++) begin
       group_index0[3*j +: 3] = index0[j];
       group_index1[3*j +: 3] = index1[j];
-      if (!(age[DECIDE_AGE-1] && (GROUPS - 1) * LANES + j >= BLOCK_PIX)) begin
-        group_error0 = group_error0 + 21'(error0[j]);
-      end
-      if (!(age[DECIDE_AGE] && (GROUPS - 1) * LANES + j >= BLOCK_PIX)) begin
-        group_error1 = group_error1 + 21'(error1[j]);
-      end
     end
   end
 
-  assign total_error1 = (age[SUM1_AGE] ? 21'd0 : block_error1) + group_error1;
   assign all_indices1 = {group_index1, indices1[INDEX_W-1:LANES*3]};
 
+  always_comb begin
+    next_margin = age[SUM0_AGE] ? 22'd0 : margin;
+    excess = margin;
+    for (int j = 0; j < LANES; j++) begin
+      next_margin = next_margin + 22'(error0[j]) - (age[SUM0_AGE] ? 22'd0 : 22'(error1[j]));
+      excess = excess - 22'(error1[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    block_error0 <= (age[SUM0_AGE] ? 21'd0 : block_error0) + group_error0;
-    block_error1 <= total_error1;
+    margin <= next_margin;
     indices0 <= {group_index0, indices0[INDEX_W-1:LANES*3]};
     indices1 <= all_indices1;
   end
 
   // ENDPOINT HOLD
   // A palette register is reloaded by the next block before the decision, so
-  // the endpoints move on to hold registers: mode 0 needs two of them at LANES 4.
-  logic [35:0] tail0 [1:TAIL_STAGES];
-  logic [35:0] tail1;
+  // the endpoints move on through hold registers, one more each GROUPS cycles.
+  logic [35:0] tail0 [1:TAIL0_STAGES];
+  logic [35:0] tail1 [1:TAIL1_STAGES];
 
-  for (genvar i = 1; i <= TAIL_STAGES; i++) begin : g_tail
+  for (genvar i = 1; i <= TAIL0_STAGES; i++) begin : g_tail0
     if (i == 1) begin : g_first
       always_ff @(posedge clk) begin
-        if (age[GROUPS+PALETTE0_AGE]) begin
+        if (age[PALETTE0_AGE+GROUPS]) begin
           tail0[1] <= endpoints_of(palette0);
         end
       end
     end else begin : g_next
       always_ff @(posedge clk) begin
-        if (age[i*GROUPS+PALETTE0_AGE]) begin
+        if (age[PALETTE0_AGE+i*GROUPS]) begin
           tail0[i] <= tail0[i-1];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (age[GROUPS+PALETTE0_AGE+1]) begin
-      tail1 <= endpoints_of(palette1);
+  for (genvar i = 1; i <= TAIL1_STAGES; i++) begin : g_tail1
+    if (i == 1) begin : g_first
+      always_ff @(posedge clk) begin
+        if (age[PALETTE0_AGE+1+GROUPS]) begin
+          tail1[1] <= endpoints_of(palette1);
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        if (age[PALETTE0_AGE+1+i*GROUPS]) begin
+          tail1[i] <= tail1[i-1];
+        end
+      end
     end
   end
 
   // MODE DECISION
+  // Mode 1 wins when its error is strictly lower. The decision is registered
+  // with both candidate words, and the word it picks goes to its slot in the
+  // next cycle.
   logic use_mode1;
+  logic [59:0] candidate0;
+  logic [59:0] candidate1;
   logic [WORD_W-1:0] word;
 
-  assign use_mode1 = total_error1 < block_error0;
-  assign word = use_mode1 ? {4'd1, tail1, all_indices1[23:0]}
-                          : {4'd0, tail0[TAIL_STAGES], indices0[23:0]};
+  always_ff @(posedge clk) begin
+    use_mode1 <= excess > 0;
+    candidate0 <= {tail0[TAIL0_STAGES], indices0[23:0]};
+    candidate1 <= {tail1[TAIL1_STAGES], all_indices1[23:0]};
+  end
+
+  assign word = use_mode1 ? {4'd1, candidate1} : {4'd0, candidate0};
 
   // SLOTS
   // A slot is taken at acceptance and freed when its word leaves. Words are
-  // decided in acceptance order, so three pointers walk the slots in turn.
+  // decided in acceptance order, so three one-hot pointers walk the slots in
+  // turn.
   logic [ADDR_W-1:0] slot_addr [DEPTH];
   logic [WORD_W-1:0] slot_word [DEPTH];
   logic take;
@@ -383,45 +434,52 @@ module blk_enc
     if (rst) begin
       held <= '0;
       done <= '0;
-      write_slot <= '0;
-      decide_slot <= '0;
-      read_slot <= '0;
+      write_slot <= DEPTH'(1);
+      decide_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
     end else begin
+      held <= (held | (accept ? write_slot : '0)) & ~(take ? read_slot : '0);
+      done <= (done | (age[WRITE_AGE] ? decide_slot : '0)) & ~(take ? read_slot : '0);
       if (accept) begin
-        held[write_slot] <= 1'b1;
         write_slot <= next_slot(write_slot);
       end
-      if (age[DECIDE_AGE]) begin
-        done[decide_slot] <= 1'b1;
+      if (age[WRITE_AGE]) begin
         decide_slot <= next_slot(decide_slot);
       end
       if (take) begin
-        held[read_slot] <= 1'b0;
-        done[read_slot] <= 1'b0;
         read_slot <= next_slot(read_slot);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_addr[write_slot] <= in_addr;
-    end
-    if (age[DECIDE_AGE]) begin
-      slot_word[decide_slot] <= word;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accept && write_slot[i]) begin
+        slot_addr[i] <= in_addr;
+      end
+      if (age[WRITE_AGE] && decide_slot[i]) begin
+        slot_word[i] <= word;
+      end
     end
   end
 
   // OUTPUTS
-  assign out_valid = done[read_slot];
-  assign out_word = slot_word[read_slot];
-  assign out_addr = slot_addr[read_slot];
+  always_comb begin
+    out_valid = |(done & read_slot);
+    out_word = '0;
+    out_addr = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      out_word = out_word | ({WORD_W{read_slot[i]}} & slot_word[i]);
+      out_addr = out_addr | ({ADDR_W{read_slot[i]}} & slot_addr[i]);
+    end
+  end
+
   assign idle = !(|held);
 
   always_comb begin
-    for (int s = 0; s < DEPTH; s++) begin
-      busy_valid[s] = held[s];
-      busy_addr[ADDR_W*s +: ADDR_W] = slot_addr[s];
+    for (int i = 0; i < DEPTH; i++) begin
+      busy_valid[i] = held[i];
+      busy_addr[ADDR_W*i +: ADDR_W] = slot_addr[i];
     end
   end
 

@@ -1,4 +1,4 @@
-// Nearest palette entry of one pixel by squared RGB error.
+// Nearest palette entry of one pixel by squared RGB error, four cycles deep.
 module blk_enc_lane (
   input  logic         clk,
   input  logic [23:0]  pixel,
@@ -30,66 +30,75 @@ module blk_enc_lane (
     return sum;
   endfunction
 
-  // DISTANCES
-  logic [17:0] distance [8];
-  logic [17:0] distance_q [8];
+  function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[8] ? 8'(-difference) : difference[7:0];
+  endfunction
 
-  always_comb begin
+  // MAGNITUDES
+  logic [7:0] magnitude [8][3];
+
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      distance[k] = '0;
       for (int ch = 0; ch < 3; ch++) begin
-        logic [8:0] difference;
-        logic [7:0] magnitude;
-        difference = {1'b0, pixel[8*ch +: 8]} - {1'b0, palette[24*k + 8*ch +: 8]};
-        magnitude = difference[8] ? 8'(-difference) : difference[7:0];
-        distance[k] = distance[k] + 18'(square(magnitude));
+        magnitude[k][ch] <= absolute_difference(pixel[8*ch +: 8], palette[24*k + 8*ch +: 8]);
       end
     end
   end
 
+  // DISTANCES
+  logic [17:0] distance [8];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      distance_q[k] <= distance[k];
+      distance[k] <= 18'(square(magnitude[k][0])) + 18'(square(magnitude[k][1])) + 18'(square(magnitude[k][2]));
     end
   end
 
   // SMALLEST DISTANCE
-  // The lower entry wins on equal distance at every node of the tree.
+  // The lower entry wins on equal distance. The pairs are decided in one
+  // cycle, and the four pair winners in the next, where every two of them are
+  // compared at once so that a single select drives the output multiplexer.
+  logic [2:0] pair_index [4];
+  logic [17:0] pair_distance [4];
+  logic [3:0] nearest;
   logic [2:0] best_index;
   logic [17:0] best_distance;
 
-  always_comb begin
-    logic [2:0] pair_index [4];
-    logic [17:0] pair_distance [4];
-    logic [2:0] quad_index [2];
-    logic [17:0] quad_distance [2];
-
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (distance_q[2*j+1] < distance_q[2*j]) begin
-        pair_index[j] = 3'(2*j + 1);
-        pair_distance[j] = distance_q[2*j+1];
+      if (distance[2*j+1] < distance[2*j]) begin
+        pair_index[j] <= 3'(2*j + 1);
+        pair_distance[j] <= distance[2*j+1];
       end else begin
-        pair_index[j] = 3'(2*j);
-        pair_distance[j] = distance_q[2*j];
+        pair_index[j] <= 3'(2*j);
+        pair_distance[j] <= distance[2*j];
       end
     end
+  end
 
-    for (int j = 0; j < 2; j++) begin
-      if (pair_distance[2*j+1] < pair_distance[2*j]) begin
-        quad_index[j] = pair_index[2*j+1];
-        quad_distance[j] = pair_distance[2*j+1];
-      end else begin
-        quad_index[j] = pair_index[2*j];
-        quad_distance[j] = pair_distance[2*j];
+  // pairwise contests
+  always_comb begin
+    nearest = '1;
+    for (int high = 1; high < 4; high++) begin
+      for (int low = 0; low < high; low++) begin
+        if (pair_distance[high] < pair_distance[low]) begin
+          nearest[low] = 1'b0;
+        end else begin
+          nearest[high] = 1'b0;
+        end
       end
     end
+  end
 
-    if (quad_distance[1] < quad_distance[0]) begin
-      best_index = quad_index[1];
-      best_distance = quad_distance[1];
-    end else begin
-      best_index = quad_index[0];
-      best_distance = quad_distance[0];
+  // winner selection
+  always_comb begin
+    best_index = '0;
+    best_distance = '0;
+    for (int j = 0; j < 4; j++) begin
+      best_index = best_index | ({3{nearest[j]}} & pair_index[j]);
+      best_distance = best_distance | ({18{nearest[j]}} & pair_distance[j]);
     end
   end
 

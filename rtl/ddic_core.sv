@@ -25,8 +25,7 @@ module ddic_core
   output logic [1:0]  scan_out
 );
 
-  localparam int ENC_GROUPS = (BLOCK_PIX + ENC_LANES - 1) / ENC_LANES;
-  localparam int ENC_DEPTH = (ENC_GROUPS + 7) / ENC_GROUPS + 1;
+  localparam int ENC_DEPTH = enc_depth(ENC_LANES);
 
   // Chains are stitched after placement; the ports stand here so that the
   // netlist and the RTL have the same pins.

@@ -26,4 +26,15 @@ package ddic_pkg;
   localparam logic [1:0] KIND_COLS = 2'b10;
   localparam logic [1:0] KIND_ROWS = 2'b11;
 
+  // ENCODER
+  // A block stays in blk_enc at least ceil(8 / lanes) + 12 cycles and a new one can come every
+  // ceil(8 / lanes) cycles, which bounds the blocks that its busy list must hold.
+  function automatic int enc_groups(input int lanes);
+    return (BLOCK_PIX + lanes - 1) / lanes;
+  endfunction
+
+  function automatic int enc_depth(input int lanes);
+    return (enc_groups(lanes) + 12) / enc_groups(lanes) + 1;
+  endfunction
+
 endpackage

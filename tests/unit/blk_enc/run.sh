@@ -2,7 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/enc/unit
+build=${UNIT_BUILD:-$root/build/enc/unit}
 mkdir -p "$build"
 
 python3 -B "$here/make_vectors.py" "$build/vectors" --seed "${SEED:-1}"

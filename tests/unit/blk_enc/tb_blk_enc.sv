@@ -4,7 +4,7 @@ module tb_blk_enc;
   parameter int LANES = 2;
 
   localparam int GROUPS = (BLOCK_PIX + LANES - 1) / LANES;
-  localparam int DEPTH = (GROUPS + 7) / GROUPS + 1;
+  localparam int DEPTH = (GROUPS + 12) / GROUPS + 1;
   localparam int MAX_BLOCKS = 1 << 16;
   localparam int MAX_WORDS = 1 << 15;
   localparam int FULL_RATE_BLOCKS = 2000;

@@ -45,7 +45,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | IR drop, power, clock gating, SRAM enables | see `doc/plan.rst` | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
-Open items stand in `signoff/pending` and `tb/pending`; `runs/README.rst`
+Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
 
 ## Layout of the repository
