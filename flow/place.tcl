@@ -24,6 +24,12 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
+
+# TIMING REPAIR
+# Sizing and buffering of the worst setup paths, then legal rows. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 0.1 -repair_tns 20
+detailed_placement
+check_placement
 global_connect
 
 # MACRO LEGALITY

@@ -25,6 +25,20 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 
 estimate_parasitics -placement
 
+# FORWARDED CLOCK BEFORE THE TREE
+# The panel budget counts from the pix_clk pin, which lies behind the divider flop and its pad.
+# With ideal clocks that path is left out of the capture edge, so until the tree is built it is
+# measured here, as a plain path with the generated clock taken away, and given back to pix_clk
+# as source latency. The committed SDC is unchanged.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built) && [llength [get_clocks -quiet pix_clk]]} {
+  delete_generated_clock [get_clocks pix_clk]
+  set pix_path [lindex [find_timing_paths -path_delay max -to [get_ports pix_clk] -unconstrained] 0]
+  set pix_latency [get_property [lindex [get_property $pix_path points] end] arrival]
+  read_sdc constraints/$mode.sdc
+  set_clock_latency -source $pix_latency [get_clocks pix_clk]
+  puts "pix_clk source latency before the tree: [format %.3f $pix_latency] ns"
+}
+
 # UNCONSTRAINED ENDPOINTS
 # The timer lists every endpoint without a clocked path. Those that a set_max_delay bounds
 # from an asynchronous input are constrained all the same, the pix_clk pad is a clock source

@@ -250,9 +250,20 @@ module ddic_core
 
   logic clear_busy;
   logic mem_hold;
+  logic gather_hold;
 
   assign core_status = {mbist_fail, mbist_done, mbist_busy, clear_busy};
   assign mem_hold = mbist_hold | clear_busy;
+
+  // blk_gather sits at the far side of the core from mbist, so it takes the hold through a
+  // register. mbist raises hold two cycles ahead of BIST_EN to leave room for it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      gather_hold <= 1'b0;
+    end else begin
+      gather_hold <= mem_hold;
+    end
+  end
 
   // BLOCK GATHER
   logic                        gather_clk;
@@ -286,7 +297,7 @@ module ddic_core
     .rd_data(fifo_rd_data),
     .rd_en(fifo_rd_en),
     .idle_time(idle_time),
-    .hold(mem_hold),
+    .hold(gather_hold),
     .bist_en(bist_en[10]),
     .bist_men(bist_men),
     .bist_wen(bist_wen),

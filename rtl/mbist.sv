@@ -46,6 +46,7 @@ module mbist
   logic [BANK_ADDR_W-1:0] hi_q;
   logic [BANK_ADDR_W-1:0] line_hi;
   logic [PAIRS-1:0]       pair_todo;
+  logic [PAIRS-1:0]       todo_first;
   logic [2:0]             pair;
   logic [2:0]             pair_first;
   logic [BANK_ADDR_W-1:0] last_addr;
@@ -75,6 +76,17 @@ module mbist
   // RANGES
   // Buffers have 512 words, so their last address is clipped to 511. An empty range skips the SRAM.
   assign line_hi = (hi_q > LINE_LAST) ? LINE_LAST : hi_q;
+
+  // PAIRS TO TEST
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      if (p == LINE_PAIR) begin
+        todo_first[p] = (sel_q[2*p] | sel_q[2*p+1]) & (lo_q <= line_hi);
+      end else begin
+        todo_first[p] = (sel_q[2*p] | sel_q[2*p+1]) & (lo_q <= hi_q);
+      end
+    end
+  end
   assign last_addr = (pair == 3'(LINE_PAIR)) ? line_hi : hi_q;
 
   always_comb begin
@@ -121,17 +133,13 @@ module mbist
           end
         end
         CLEAR: begin
-          for (int p = 0; p < PAIRS; p++) begin
-            if (p == LINE_PAIR) begin
-              pair_todo[p] <= (sel_q[2*p] | sel_q[2*p+1]) & (lo_q <= line_hi);
-            end else begin
-              pair_todo[p] <= (sel_q[2*p] | sel_q[2*p+1]) & (lo_q <= hi_q);
-            end
-          end
+          // hold rises here, two cycles before the first BIST_EN, because blk_gather takes it
+          // through a register of its own. It falls one cycle after the last BIST_EN.
+          pair_todo <= todo_first;
+          hold <= |todo_first;
           state <= SELECT;
         end
         SELECT: begin
-          // hold rises here, one cycle before the pair's BIST_EN, and falls one cycle after the last.
           if (pair_todo == '0) begin
             hold <= 1'b0;
             state <= FINISH;

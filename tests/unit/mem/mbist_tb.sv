@@ -303,7 +303,7 @@ module mbist_tb;
         errors++;
       end
     end
-    if (first_enable >= 0 && (first_enable != hold_rise + 1 || hold_fall != last_enable + 2)) begin
+    if (first_enable >= 0 && (first_enable != hold_rise + 2 || hold_fall != last_enable + 2)) begin
       $display("ERROR %s: hold %0d..%0d around BIST_EN %0d..%0d", name, hold_rise, hold_fall, first_enable, last_enable);
       errors++;
     end
