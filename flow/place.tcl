@@ -81,8 +81,8 @@ report_design_area
 save_stage place
 
 # PICTURE
-# Supply nets are hidden, since the straps would cover the cells.
-save_image -resolution 5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/place.png
+# Nets are hidden, since the straps and wires would cover the cells.
+save_image -resolution 1.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} $build_dir/place.png
 
 if {$illegal || $open} {
   error "placement check failed"

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the last
+column gives the reports, the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 340f224
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,854
+     - r01_first_synthesis
+   * - 7603d82
+     - global placement
+     - -4.904
+     - -1442.8
+     - -0.381
+     - not routed
+     - not run
+     - 78,854
+     - r03_placement_timing
+   * - 7603d82 (trial)
+     - global route of the placement above
+     - 
+     - 
+     - 
+     - 787
+     - not run
+     - 
+     - r04_global_route_trial
+   * - d16468c
+     - global placement
+     - -7.209
+     - -545.2
+     - -0.363
+     - not routed
+     - not run
+     - not counted
+     - r03_placement_timing
+   * - e69ee2e
+     - global placement with timing repair
+     - +0.164
+     - 0
+     - -0.397
+     - not routed
+     - not run
+     - 76,817
+     - r03_placement_timing
+
+The bench and the mutation check are recorded in r02_mutants.

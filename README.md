@@ -5,7 +5,7 @@ IHP SG13G2. A host bridge forwards four DSI byte lanes as 16 DDR pins with a
 50 MHz byte clock. The chip decodes DCS memory writes, codes every 4x2 pixel
 block 3:1 into a 64-bit word, keeps the frame in ten 2048x64 SRAM banks and
 refreshes the panel at 60 Hz from an 86.4 MHz core clock. It is one flat
-level with 75 pads, twelve SRAMs and about 79,000 cells.
+level with 75 pads, twelve SRAMs and about 77,000 cells.
 
 ![Placement of ddic](runs/place.png)
 
@@ -38,9 +38,10 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, 340f224 |
 | Line and branch coverage | at least 90% | 98.1%, 97.4% | `signoff --only coverage`, 45857ef |
 | Constraints (early sign-off) | pass | lock, sdc, constrained, exceptions pass | `signoff --early`, 7603d82 |
-| Setup at placement, func, slow | no worse than -0.58 ns | -4.90 ns | `make place`, 7603d82 |
-| Cells | about 32,000 planned | 78,854 synthesized | `make synth`, 340f224 |
-| Utilization after scan | 52% | 51.95% | `make place`, 7603d82 |
+| Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
+| Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
+| Cells | about 32,000 planned | 76,817 synthesized (64,863 logic) | `make synth`, e69ee2e |
+| Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
 | Setup and hold after routing, all modes and corners | met | not run yet | |
 | IR drop, power, clock gating, SRAM enables | see `doc/plan.rst` | not run yet | |
 | DRC, LVS | clean | not run yet | |
