@@ -131,6 +131,7 @@ module ddic_tb;
   int lines_checked = 0;
   int proven_count = 0;
   int frames_sent = 0;
+  int resets_checked = 0;
 
   // Pixel mismatches and all others are printed up to their own limit.
   function automatic void fail(string text, bit pixel = 1'b0);
@@ -151,6 +152,7 @@ module ddic_tb;
     $display("checked %0d block segments on %0d panel lines (%0d lower segments without their upper line), %0d ring frames",
              segments_checked, lines_checked, segments_skipped, frames_sent);
     $display("%0d block versions seen on the panel after their due time", proven_count);
+    $display("core resets with pix_clk checked low: %0d", resets_checked);
     if (segments_checked == 0)
       fail("no active pixel was checked");
     if (errors == 0) begin
@@ -556,6 +558,38 @@ module ddic_tb;
         fail($sformatf("display off, but hs %b vs %b de %b data %h", pix_hs, pix_vs, pix_de, pix_d));
   end
 
+  // PIXEL CLOCK DURING CORE RESET
+  int reset_edges = 0;
+  bit reset_counted = 1'b0;
+  bit reset_reported = 1'b0;
+  bit frame_closing = 1'b0;                      // from a frame edge to its shadow update
+
+  // A request reaches pix_clk through two synchronizer flops and the pix_clk register. One more
+  // edge is allowed for a request that changes next to a core edge.
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b1 && !shadow[1][2]) begin
+      reset_counted = 1'b0;
+      reset_reported = 1'b0;
+    end
+    if ((rst_n !== 1'b1 || shadow[1][2]) && !frame_closing)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges >= 4 && !reset_counted) begin
+      resets_checked++;
+      reset_counted = 1'b1;
+    end
+  end
+
+  // Only the first mismatch of each reset is reported, because a stuck pix_clk would fill the
+  // print limit.
+  always @(negedge core_clk) begin
+    if (reset_edges >= 4 && pix_clk !== 1'b0 && !reset_reported) begin
+      fail($sformatf("pix_clk %b while the core is in reset", pix_clk));
+      reset_reported = 1'b1;
+    end
+  end
+
   // PIXEL CLOCK AND OUTPUT PHASE
   realtime pix_rise = -1.0;
   realtime pix_fall = -1.0;
@@ -681,11 +715,16 @@ module ddic_tb;
     end
     @(posedge ring_clk);
     executed = $realtime;
+
+    // A frame that releases the core reset does so at this edge, while the caller updates the
+    // shadow registers half a ring cycle later, so the reset check pauses in between.
+    frame_closing = 1'b1;
     @(negedge ring_clk);
     if (rst_n === 1'b1 && ring_out !== 1'b0)
       fail("ring_out is not 0 outside a frame");
     frames_sent++;
     ring_busy = 1'b0;
+    frame_closing = 1'b0;
   endtask
 
   task automatic ring_effects(logic [1:0] op, logic [5:0] addr, logic [15:0] data, realtime executed);
