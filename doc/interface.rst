@@ -290,8 +290,8 @@ after the fourth are ignored. A discarded window command still ends the
 write sequence.
 
 After a link reset, a core reset or a FIFO reset handshake, the link side
-discards everything until the header of the next DCS long write carrying
-0x2A, 0x2B or 0x2C.
+discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
+A window command that is itself discarded does not end the discarding.
 
 Panel control (display on and off, timing) is done through the ring and
 not by DCS commands.
@@ -407,7 +407,9 @@ While CTRL.disp_on is 0, the counters are held at the start of a frame
 ``pix_d`` are 0, ``te`` is 1, and no frame memory is read. ``pix_clk``
 keeps running. Setting disp_on starts a frame at once, and clearing it
 stops the frame at once. While BIST or a memory clear runs, the syncs go
-on and the active pixels are 0 (black).
+on and the active pixels are 0 (black). A block row that was black at any
+point stays black to its end, so the picture returns with the next block
+row after BIST or a clear ends.
 
 
 Ring
@@ -430,7 +432,7 @@ Bits       Field
 
 During each frame ``ring_out`` shifts out the response to the last executed
 frame, MSB first, as {op, address, data}. Data is the register value for a
-read, the value sent for a write, and 0 for a ring reset. The first bit is
+read, and the data field of the frame for a write or a ring reset. The first bit is
 launched by the first rising edge of the frame and each later bit by the
 next edge, so the host samples bit 23 at the second edge of the frame and
 bit 0 at the edge where ``ring_frame`` is first low. ``ring_out`` is 0
@@ -578,8 +580,10 @@ Configuration reaches the core and link domains as whole words, so a
 domain cannot see half of an update. A write takes effect in its domain
 within 1 us of the end of its frame, and a quick run of writes may skip
 intermediate values but always ends with the last one. MEMCMD and BIST_CMD
-bits travel as one-shot commands. They are lost if the target domain is in
-reset and are not repeated when the configuration is sent again. Status
+bits travel as one-shot commands. A word for a domain in reset is held in
+the ring and sent once the domain has left reset, so a command written
+then runs afterwards. A ring reset frame drops commands that are still
+waiting. Status
 and counter reads are at most 1 us old, so after a command the host polls
 its busy bit from 2 us on. STATUS bits 2 and 3 read 1 from reset until the
 domain has left reset and reported.
