@@ -62,8 +62,26 @@ Third attempt (340f224)
      - 18 of 20
      - 14
 
-Four survivors remain, and we found no legal stimulus at the pads that
-shows them:
+Later runs
+----------
+
+After the encoder was re-pipelined (d16468c) the draw moved and the check
+still passed with 26 of 30 and 17 of 20. One new survivor, the reset value of
+the pix_clk register, had no check at the pads; the bench now requires
+pix_clk low during every core reset (0f22e6d), and the run on that commit
+gave::
+
+    PASS  coverage     3 of 3 items passed, 22 s
+    PASS  mutants      2 of 2 items passed, 160 s
+
+with 27 of 30 over all modules, 18 of 20 in control logic, and 98.1% of
+lines and 97.4% of branches covered. Of the five survivors, two are new and
+equivalent at the pads: the read register of a bank clocked on writes too
+(the SRAM keeps its last read word across a write) and the write register
+kept loaded after the queue drains (it rewrites the same word).
+
+The survivors that recur in every draw, with no legal stimulus at the pads
+that shows them:
 
 - the gather unit clock-gate enable stuck at 1 (power only);
 - a clock gate's test enable stuck at 0 (seen only with scan_en high, where

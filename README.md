@@ -30,14 +30,15 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load`, 43d8135 |
-| FIFO overflows at full load | 0 | 0 | bench `full_load`, 43d8135 |
-| Refresh latency | at most 12 core cycles | 8 | bench `full_load`, 43d8135 |
-| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, 43d8135 |
-| Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants`, 340f224 |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, 340f224 |
-| Line and branch coverage | at least 90% | 98.1%, 97.4% | `signoff --only coverage`, 45857ef |
-| Constraints (early sign-off) | pass | lock, sdc, constrained, exceptions pass | `signoff --early`, 7603d82 |
+| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load`, 0f22e6d |
+| FIFO overflows at full load | 0 | 0 | bench `full_load`, 0f22e6d |
+| Refresh latency | at most 12 core cycles | 8 | bench `full_load`, 0f22e6d |
+| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, 0f22e6d |
+| Mutants, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants`, 0f22e6d |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, 0f22e6d |
+| Line and branch coverage | at least 90% | 98.1%, 97.4% | `signoff --only coverage`, 0f22e6d |
+| Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
+| Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 76,817 synthesized (64,863 logic) | `make synth`, e69ee2e |
