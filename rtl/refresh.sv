@@ -389,6 +389,8 @@ module refresh
   end
 
   // CHECKS
+  // Pixels of a frame memory that was never cleared are unknown in a four-state simulation, so the
+  // outputs are compared as they are, unknowns included.
   always_ff @(posedge clk) begin
     panel_last <= {pix_d, pix_hs, pix_vs, pix_de, te};
     phase_end_last <= phase_end;
@@ -397,7 +399,7 @@ module refresh
 
   always_ff @(posedge clk) begin
     if (!rst && !rst_last && !phase_end_last) begin
-      assert ({pix_d, pix_hs, pix_vs, pix_de, te} == panel_last);
+      assert ({pix_d, pix_hs, pix_vs, pix_de, te} === panel_last);
     end
   end
 
