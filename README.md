@@ -43,8 +43,10 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 76,817 synthesized (64,863 logic) | `make synth`, e69ee2e |
 | Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
+| Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,187 unit, 4,108 group of 8,946) | `make gating` on the e69ee2e placement, 3426c12 |
+| Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
 | Setup and hold after routing, all modes and corners | met | not run yet | |
-| IR drop, power, clock gating, SRAM enables | see `doc/plan.rst` | not run yet | |
+| IR drop, power, SRAM enables from the workload | see `doc/plan.rst` | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
@@ -66,7 +68,7 @@ keeps the run table and a record of each run that decided something.
 ## Tools
 
 The build uses the tools installed on the chip machine and the IHP SG13G2 PDK
-in `$PDK_ROOT`: Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
+in `$PDK_ROOT`: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
 Python 3, and the `signoff` command, which is the project's sign-off and
 is not part of this repository. `make model` also needs rumur (Debian package
 `rumur`), which it installs when missing.
@@ -75,5 +77,6 @@ is not part of this repository. `make model` also needs rumur (Debian package
 |---|---|
 | `make synth floorplan scan pdn place` | flow stages, each saving `build/ddic/<stage>.odb` |
 | `make check` | floorplan and scan target check on the placed database |
+| `make gating`, `make xcheck` | clock-gating share on the placed database; four-state reset simulation in Icarus |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
 | `make model` | Murphi models of bank ordering (outside CI) |
