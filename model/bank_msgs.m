@@ -59,7 +59,7 @@ var
   emitted: array[block_t] of value_t;   -- last value sent to blk_enc
   written: array[block_t] of value_t;   -- last value taken by the write queue
 
--- HELPERS
+-- FUNCTIONS
 
 function bank(b: block_t): bank_t;
 begin

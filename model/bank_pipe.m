@@ -175,7 +175,7 @@ begin
          end;
 end;
 
--- ENTRY HELPERS
+-- ENTRY FUNCTIONS
 
 procedure clear_read(var r: read_t);
 begin
