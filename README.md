@@ -45,6 +45,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
 | Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,187 unit, 4,108 group of 8,946) | `make gating` on the e69ee2e placement, 3426c12 |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
+| Scan shift through every chain | both chains shift a pattern at their traced length | chain 0: 4,472 flops, chain 1: 4,471 flops and 3 lockup latches, both pass | `make scan-sim` on the e69ee2e placement |
 | Setup and hold after routing, all modes and corners | met | not run yet | |
 | IR drop, power, SRAM enables from the workload | see `doc/plan.rst` | not run yet | |
 | DRC, LVS | clean | not run yet | |
@@ -77,6 +78,6 @@ is not part of this repository. `make model` also needs rumur (Debian package
 |---|---|
 | `make synth floorplan scan pdn place` | flow stages, each saving `build/ddic/<stage>.odb` |
 | `make check` | floorplan and scan target check on the placed database |
-| `make gating`, `make xcheck` | clock-gating share on the placed database; four-state reset simulation in Icarus |
+| `make gating`, `make xcheck`, `make scan-sim` | clock-gating share on the placed database; four-state reset simulation in Icarus; scan shift through both chains of the placed netlist |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
 | `make model` | Murphi models of bank ordering (outside CI) |
