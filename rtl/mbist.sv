@@ -87,6 +87,7 @@ module mbist
       end
     end
   end
+
   assign last_addr = (pair == 3'(LINE_PAIR)) ? line_hi : hi_q;
 
   always_comb begin
