@@ -62,4 +62,14 @@ column gives the reports, the cause and what followed.
      - 76,817
      - r03_placement_timing
 
+   * - 3426c12, 5ecbe87, 6fd6c8a
+     - own checks on the e69ee2e placement and the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r05_own_checks
+
 The bench and the mutation check are recorded in r02_mutants.
