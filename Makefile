@@ -38,7 +38,8 @@ ci-flow: place check check-fails
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the
-# inputs' hashes and is rewritten only when they differ.
+# inputs' hashes and is rewritten only when they differ. The scratch copy is named by the shell's
+# process, so that two makes reading one stamp at once don't write into each other's copy.
 synth_inputs := $(RTL_SOURCES) flow/setup.tcl flow/synth.tcl flow/netlist.tcl
 floorplan_inputs := $(BUILD_DIR)/synth.odb flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
 scan_inputs := $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/scan.tcl
@@ -52,8 +53,8 @@ timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%
 
 $(BUILD_DIR)/%.sum: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $($*_inputs) > $@.$$$$$$$$.new; \
+	  if cmp -s $@.$$$$$$$$.new $@; then rm $@.$$$$$$$$.new; else mv $@.$$$$$$$$.new $@; fi
 
 # STAGES
 $(BUILD_DIR)/synth.odb: $(BUILD_DIR)/synth.sum

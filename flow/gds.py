@@ -1,5 +1,7 @@
 import argparse
+import array
 import math
+import multiprocessing
 import os
 import re
 import subprocess
@@ -78,7 +80,8 @@ if source_top is None:
     fail(f"DEF has no design {arguments.design}")
 log(f"read {arguments.def_file}")
 
-# The rows' grid, from the DEF's ROW statements ahead of its components.
+# ROW GRID
+# Metal1 fill is centred in the rows, whose grid comes from the DEF's ROW statements.
 row_units = 1000
 row_lines = set()
 with open(arguments.def_file) as text:
@@ -178,9 +181,11 @@ log(f"seal ring on {die.to_dtype(layout.dbu)}")
 # as in the kit's own fill. The squares are packed close, because Activ has only the ring round
 # the core, the channels beside the SRAMs and the band inside the seal ring in which to reach its
 # global 35%. Metal bars run along the routing direction, and Metal1 bars sit in the middle of
-# the rows, so that they fit between the rails over runs of filler cells. Routing layers keep
-# 1.0 um from drawn metal rather than the 0.42 um of MFil.c, so that fill adds little coupling.
-# Areas marked nofill (datatype 23) or NoMetFiller (160/0) stay free.
+# the rows, so that they fit between the rails over runs of filler cells. Over the routed core,
+# pin access breaks Metal2 to Metal4 into short pieces: there the bars are placed to suit each
+# free polygon rather than on one grid, with narrower bars after the first pass. On one grid,
+# routed windows there reached only 12 to 25%. Areas marked nofill (datatype 23) or NoMetFiller
+# (160/0) stay free.
 # A pass is (shapes, pitch), each shape (layer, x1, y1, x2, y2) in um on datatype 22.
 device_margin = 1.1  # AFil.c, AFil.d, GFil.d and GFil.e, from the extent of any cell
 seal_margin = 5.0  # Seal.b
@@ -195,18 +200,22 @@ fill_specs = [
      "blocked": ["pads", "srams", "logic"], "rows": True, "passes": [
          ([(8, 0.0, 0.0, 5.0, 2.0)], (6.2, row_height)),
          ([(8, 0.0, 0.0, 2.0, 2.0)], (3.2, row_height))]},
-    {"name": "Metal2", "layers": [(10, 0), (10, 2), (10, 23), (160, 0)], "space": 1.0,
-     "blocked": ["pads", "srams"], "passes": [
-         ([(10, 0.0, 0.0, 2.0, 5.0)], (3.2, 6.2)), ([(10, 0.0, 0.0, 2.0, 2.0)], (3.2, 3.2))]},
-    {"name": "Metal3", "layers": [(30, 0), (30, 2), (30, 23), (160, 0)], "space": 1.0,
-     "blocked": ["pads", "srams"], "passes": [
-         ([(30, 0.0, 0.0, 5.0, 2.0)], (6.2, 3.2)), ([(30, 0.0, 0.0, 2.0, 2.0)], (3.2, 3.2))]},
-    {"name": "Metal4", "layers": [(50, 0), (50, 2), (50, 23), (160, 0)], "space": 1.0,
-     "blocked": ["pads", "srams"], "passes": [
-         ([(50, 0.0, 0.0, 2.0, 5.0)], (3.2, 6.2)), ([(50, 0.0, 0.0, 2.0, 2.0)], (3.2, 3.2))]},
-    {"name": "Metal5", "layers": [(67, 0), (67, 2), (67, 23), (160, 0)], "space": 1.0,
-     "blocked": ["pads"], "passes": [
-         ([(67, 0.0, 0.0, 5.0, 2.0)], (6.2, 3.2)), ([(67, 0.0, 0.0, 2.0, 2.0)], (3.2, 3.2))]},
+    {"name": "Metal2", "layers": [(10, 0), (10, 2), (10, 23), (160, 0)], "space": 0.45,
+     "blocked": ["pads", "srams"], "packed": True, "passes": [
+         ([(10, 0.0, 0.0, 2.0, 5.0)], (3.2, 6.2)), ([(10, 0.0, 0.0, 1.0, 5.0)], (1.5, 5.6)),
+         ([(10, 0.0, 0.0, 1.0, 2.0)], (1.5, 2.5)), ([(10, 0.0, 0.0, 1.0, 1.0)], (1.5, 1.5))]},
+    {"name": "Metal3", "layers": [(30, 0), (30, 2), (30, 23), (160, 0)], "space": 0.45,
+     "blocked": ["pads", "srams"], "packed": True, "passes": [
+         ([(30, 0.0, 0.0, 5.0, 2.0)], (6.2, 3.2)), ([(30, 0.0, 0.0, 5.0, 1.0)], (5.6, 1.5)),
+         ([(30, 0.0, 0.0, 2.0, 1.0)], (2.5, 1.5)), ([(30, 0.0, 0.0, 1.0, 1.0)], (1.5, 1.5))]},
+    {"name": "Metal4", "layers": [(50, 0), (50, 2), (50, 23), (160, 0)], "space": 0.45,
+     "blocked": ["pads", "srams"], "packed": True, "passes": [
+         ([(50, 0.0, 0.0, 2.0, 5.0)], (3.2, 6.2)), ([(50, 0.0, 0.0, 1.0, 5.0)], (1.5, 5.6)),
+         ([(50, 0.0, 0.0, 1.0, 2.0)], (1.5, 2.5)), ([(50, 0.0, 0.0, 1.0, 1.0)], (1.5, 1.5))]},
+    {"name": "Metal5", "layers": [(67, 0), (67, 2), (67, 23), (160, 0)], "space": 0.45,
+     "blocked": ["pads"], "packed": True, "passes": [
+         ([(67, 0.0, 0.0, 5.0, 2.0)], (6.2, 3.2)), ([(67, 0.0, 0.0, 5.0, 1.0)], (5.6, 1.5)),
+         ([(67, 0.0, 0.0, 2.0, 1.0)], (2.5, 1.5)), ([(67, 0.0, 0.0, 1.0, 1.0)], (1.5, 1.5))]},
     {"name": "TopMetal1", "layers": [(126, 0), (126, 2), (126, 23), (160, 0)], "space": 3.0,
      "blocked": ["pads"], "passes": [([(126, 0.0, 0.0, 5.0, 10.0)], (8.05, 13.05))]},
     {"name": "TopMetal2", "layers": [(134, 0), (134, 2), (134, 23), (160, 0)], "space": 3.0,
@@ -252,9 +261,13 @@ if inside.is_empty():
 
 
 # FILL
-# Tiles are filled in parallel. Their edges run through the gaps of the first pass's grid, so
-# that no fill shape straddles two tiles. Fill goes into a layout of its own while the tiles run,
-# and then into the top cell as plain shapes.
+# Each fill layer's die is cut into bands of tiles, which forked workers fill and hand back as
+# boxes. The workers share the design's layout as it was at the fork, so that it is read, never
+# copied. On a grid, tile edges run through the gaps of the first pass, so that no fill shape
+# straddles two tiles. A packed pass places each polygon's fill on its own grid, and fill from
+# two polygons that touch at a corner came closer than MFil.b allows: there each shape is given
+# a footprint of half the space all round, and footprints, which never overlap, must keep half
+# the space from drawn metal.
 class TileFill(db.TileOutputReceiver):
     def __init__(self, target, passes, margin, origin):
         self.target = target
@@ -272,47 +285,56 @@ class TileFill(db.TileOutputReceiver):
             region = remaining
 
 
-threads = int(os.environ.get("GDS_THREADS", "4"))
-tile_target = 250.0
-die_area = die.area() * layout.dbu ** 2
-fill_layout = db.Layout()
-fill_layout.dbu = layout.dbu
-for spec in fill_specs:
-    passes = []
-    for shapes, pitch in spec["passes"]:
-        cell = fill_layout.create_cell(f"fill_{spec['name']}_{len(passes)}")
-        footprint = db.Box()
-        for number, x1, y1, x2, y2 in shapes:
-            box = db.Box(um(x1), um(y1), um(x2), um(y2))
-            cell.shapes(fill_layout.layer(number, 22)).insert(box)
-            footprint += box
-        passes.append((cell, footprint, db.Vector(um(pitch[0]), 0), db.Vector(0, um(pitch[1]))))
-    target = fill_layout.create_cell(f"fill_{spec['name']}")
-
-    _, footprint, step_x, step_y = passes[0]
+def tile_grid(spec):
+    shapes, pitch = spec["passes"][0]
+    footprint = db.Box()
+    for _, x1, y1, x2, y2 in shapes:
+        footprint += db.Box(um(x1), um(y1), um(x2), um(y2))
+    step_x, step_y = um(pitch[0]), um(pitch[1])
     origin = db.Point(die.left, die.bottom)
     if spec.get("rows"):
         origin = db.Point(die.left, um(row_bottom) + (um(row_height) - footprint.height()) // 2)
-    count_x = max(1, round(um(tile_target) / step_x.x))
-    count_y = max(1, round(um(tile_target) / step_y.y))
-    tile_width = count_x * step_x.x
-    tile_height = count_y * step_y.y
+    width = max(1, round(um(tile_target) / step_x)) * step_x
+    height = max(1, round(um(tile_target) / step_y)) * step_y
+    x = origin.x - (step_x - footprint.width()) // 2
+    y = origin.y - (step_y - footprint.height()) // 2
+    while x > die.left:
+        x -= width
+    while y > die.bottom:
+        y -= height
+    columns = math.ceil((die.right - x) / width)
+    rows = math.ceil((die.top - y) / height)
+    return origin, x, y, width, height, columns, rows
+
+
+def fill_band(job):
+    spec_index, first_row, row_count = job
+    spec = fill_specs[spec_index]
+    origin, x, y, width, height, columns, _ = tile_grid(spec)
+    space = um(spec["space"])
+    pad = (space + 1) // 2 if spec.get("packed") else 0
+    fills = db.Layout()
+    fills.dbu = layout.dbu
+    passes = []
+    for shapes, pitch in spec["passes"]:
+        cell = fills.create_cell(f"pass{len(passes)}")
+        footprint = db.Box()
+        for number, x1, y1, x2, y2 in shapes:
+            box = db.Box(um(x1), um(y1), um(x2), um(y2))
+            cell.shapes(fills.layer(number, 22)).insert(box)
+            footprint += box
+        steps = (db.Vector(um(pitch[0]), 0), db.Vector(0, um(pitch[1])))
+        passes.append((cell, footprint.enlarged(pad), *steps))
+    target = fills.create_cell("fill")
+
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
-    processor.threads = threads
-    tile_x = origin.x - (step_x.x - footprint.width()) // 2
-    tile_y = origin.y - (step_y.y - footprint.height()) // 2
-    while tile_x > die.left:
-        tile_x -= tile_width
-    while tile_y > die.bottom:
-        tile_y -= tile_height
-    processor.tile_origin(tile_x * layout.dbu, tile_y * layout.dbu)
-    processor.tile_size(tile_width * layout.dbu, tile_height * layout.dbu)
-    processor.tiles(math.ceil((die.right - tile_x) / tile_width),
-                    math.ceil((die.top - tile_y) / tile_height))
+    processor.threads = 1
+    processor.tile_origin(x * layout.dbu, (y + first_row * height) * layout.dbu)
+    processor.tile_size(width * layout.dbu, height * layout.dbu)
+    processor.tiles(columns, row_count)
     processor.tile_border(spec["space"] + device_margin + 1.0, spec["space"] + device_margin + 1.0)
-
-    drawn = db.RecursiveShapeIterator(layout, top, [layer(*pair) for pair in spec["layers"]])
+    drawn = db.RecursiveShapeIterator(layout, top, [layer_index[pair] for pair in spec["layers"]])
     skipped = set()
     for name in spec["blocked"]:
         skipped.update(members[name])
@@ -321,23 +343,55 @@ for spec in fill_specs:
     processor.input("drawn", drawn)
     processor.input("extent", extent)
     processor.input("inside", inside)
-    processor.var("space", um(spec["space"]))
-    margin = db.Vector(um(spec["space"]), um(spec["space"]))
-    processor.output("free", TileFill(target, passes, margin, origin))
+    processor.var("space", space - pad)
+    margin = db.Vector(space - 2 * pad, space - 2 * pad)
+    grid = None if spec.get("packed") else origin
+    processor.output("free", TileFill(target, passes, margin, grid))
     processor.queue("_output(free, (_tile & inside) - (drawn.sized(space) + extent.sized(space)))")
     processor.execute(f"fill {spec['name']}")
 
     target.flatten(-1, False)
-    for index in fill_layout.layer_indexes():
-        shapes = target.shapes(index)
-        if shapes.is_empty():
-            continue
-        info = fill_layout.get_info(index)
-        top.shapes(layer(info.layer, info.datatype)).insert(shapes)
-        area = db.Region(shapes).area() * layout.dbu ** 2
-        log(f"fill {spec['name']} {info.layer}/{info.datatype}: {shapes.size()} shapes, "
-            f"{area / die_area * 100:.1f}% of the die")
-    target.delete()
+    boxes = {}
+    for index in fills.layer_indexes():
+        info = fills.get_info(index)
+        coordinates = array.array("q")
+        for shape in target.shapes(index).each():
+            box = shape.box
+            coordinates.extend((box.left, box.bottom, box.right, box.top))
+        boxes[(info.layer, info.datatype)] = coordinates.tobytes()
+    return spec_index, boxes
+
+
+threads = int(os.environ.get("GDS_THREADS", "4"))
+tile_target = 250.0
+band_rows = 2
+layer_index = {pair: layer(*pair) for spec in fill_specs for pair in spec["layers"]}
+# Sorted once here, so that the workers do not each sort, and so copy, the shared layout.
+layout.update()
+
+jobs = []
+for spec_index, spec in enumerate(fill_specs):
+    rows = tile_grid(spec)[6]
+    for first in range(0, rows, band_rows):
+        jobs.append((spec_index, first, min(band_rows, rows - first)))
+counts = {}
+with multiprocessing.get_context("fork").Pool(threads) as pool:
+    for spec_index, boxes in pool.imap_unordered(fill_band, jobs):
+        for (number, datatype), data in boxes.items():
+            coordinates = array.array("q")
+            coordinates.frombytes(data)
+            shapes = top.shapes(layer(number, datatype))
+            area = 0
+            for offset in range(0, len(coordinates), 4):
+                box = db.Box(*coordinates[offset:offset + 4])
+                shapes.insert(box)
+                area += box.area()
+            key = (fill_specs[spec_index]["name"], number)
+            count, total = counts.get(key, (0, 0))
+            counts[key] = (count + len(coordinates) // 4, total + area)
+
+for (name, number), (count, area) in sorted(counts.items()):
+    log(f"fill {name} {number}/22: {count} shapes, {area / die.area() * 100:.1f}% of the die")
 
 for index in groups.values():
     layout.delete_layer(index)

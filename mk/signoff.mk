@@ -1,7 +1,7 @@
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run and the project's own checks. A verdict of FAIL or OPEN
 # is reported and kept in the run record; only a configuration that can't be read (ERROR) stops
-# the target.
+# the target. The own checks run one after another beside the sign-off run, which takes longest.
 
 SIGNOFF_OUT := build/signoff/ddic
 OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workloads ir-bist sram-enables
@@ -9,8 +9,7 @@ OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workl
 .PHONY: signoff signoff-run own-checks
 
 signoff: $(BUILD_DIR)/final.gds
-	$(MAKE) signoff-run
-	$(MAKE) -k own-checks
+	$(MAKE) -k -j2 signoff-run own-checks
 
 signoff-run: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p build
@@ -18,4 +17,5 @@ signoff-run: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff_run.log; \
 	  if [ $$status -eq 2 ]; then echo "signoff run: configuration error"; exit 2; fi
 
-own-checks: $(OWN_CHECKS)
+own-checks:
+	$(MAKE) -k -j1 $(OWN_CHECKS)

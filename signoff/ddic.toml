@@ -7,6 +7,11 @@ synth = "build/ddic/synth.v"
 odb = "build/ddic/final.odb"
 gds = "build/ddic/final.gds"
 
+# DECKS
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
 # MODES
 
 [[mode]]
