@@ -23,7 +23,7 @@ define run_stage
 	  if [ $$status -ne 0 ]; then tail -40 $(BUILD_DIR)/$(1).log; fi; exit $$status
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final check check-fails ci-flow flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco final check check-fails ci-flow flow-clean FORCE
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -33,6 +33,7 @@ place: $(BUILD_DIR)/place_timing.rpt
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 ci-flow: place check check-fails
 
@@ -48,6 +49,7 @@ place_inputs := $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/chains.t
 cts_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl
 grt_inputs := $(BUILD_DIR)/cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.tcl
 route_inputs := $(BUILD_DIR)/grt.odb flow/setup.tcl flow/route.tcl
+eco_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl
 final_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/final.tcl
 timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%=constraints/%.sdc) constraints/common.tcl
 
@@ -85,6 +87,12 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# The ECO on the routed design: clock fanout, the link port registers' clock, electrical limits,
+# setup and hold at three corners on extracted wires, a new route and a second antenna round.
+# It is not yet in the chain that final and signoff follow (runs/r12_routed_eco).
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.sum
 	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)

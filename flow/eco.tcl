@@ -1,0 +1,425 @@
+source flow/setup.tcl
+source /opt/signoff/sdc.tcl
+
+# ECO ON THE ROUTED DESIGN
+# The routed database is extracted, timed at the slow, typical and fast corners, and mended in
+# place: clock buffers over the fanout limit are cloned, registers hung on a trunk of the tree get
+# a leaf buffer, the link_clk port registers lose the delay cells that put them late, and then
+# slew, capacitance, setup and hold are repaired. Only new and changed cells move; only nets whose
+# pins changed or moved lose their wires, and the router takes them up on the routed design.
+dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+load_corners route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# CONSTRAINTS
+# As in the tree stage: scan_en and test_mode free, so that shift paths get hold repair, and the
+# panel outputs left to the timing stage, since their forwarded clock mixes the corners here.
+proc read_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set panel [get_ports {pix_d[*] pix_hs pix_vs pix_de}]
+  set_false_path -to $panel
+}
+read_constraints
+set_dont_use $dont_use_cells
+
+# PARASITICS
+# OpenRCX with the kit's rules. The slow corner reads the capacitance 12% higher and the fast
+# corner 12% lower, the kit flow's spread about nominal, by the SPEF's capacitance unit.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cap_units {slow 1.12 typ 1 fast 0.88}
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build_dir/$name.spef
+  foreach corner [dict keys $::corners] {
+    set unit [dict get $::cap_units $corner]
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $::build_dir/$name.spef \
+      > $::build_dir/${name}_$corner.spef
+    read_spef -corner $corner $::build_dir/${name}_$corner.spef
+  }
+}
+
+proc summary {label} {
+  puts [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" $label \
+    [worst_slack -max] [sta::endpoint_violation_count max] \
+    [worst_slack -min] [sta::endpoint_violation_count min]]
+  foreach corner [dict keys $::corners] {
+    puts [format "  %s: setup %.3f ns, hold %.3f ns" $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  foreach kind {slew capacitance} {
+    if {[catch {sta::max_${kind}_violation_count} count]} { set count "not counted: $count" }
+    puts "  $kind: $count pins over"
+  }
+}
+
+# SNAPSHOTS
+# The pins of each signal net and the master and place of each cell, to find what an edit touched.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+proc inst_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return $places
+}
+
+# CLOCK EDITS
+proc input_loads {net} {
+  lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
+}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+# A buffer or delay cell taken out: its loads move to its input net.
+proc bypass {cell} {
+  set source [[$cell findITerm A] getNet]
+  set out [[output_of $cell] getNet]
+  foreach pin [input_loads $out] {
+    $pin disconnect
+    $pin connect $source
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
+}
+
+# Pins split into groups of at most limit by halving along the longer side, so that each group
+# lies together.
+proc bisect {pins limit} {
+  if {[llength $pins] <= $limit} { return [list $pins] }
+  set points {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend points [list $pin $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  }
+  set points [lsort -index 3 $points]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [bisect $first $limit] [bisect $second $limit]]
+}
+
+proc new_clock_cell {master name source x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [output_of $inst] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A tree buffer or inverter that drives more than limit pins gets clones beside it, each with a
+# group of its loads, so that the latency below it stays the same.
+proc split_fanout {limit} {
+  set made 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+    set out [output_of $inst]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [input_loads $net]
+    if {[llength $loads] <= $limit} continue
+    set source [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    foreach group [lrange [bisect $loads $limit] 1 end] {
+      set clone_net [new_clock_cell $master eco_clone_[incr ::eco_cells] $source $x $y]
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $clone_net
+      }
+      incr made
+    }
+  }
+  return $made
+}
+
+# Registers that the tree builder hung on a trunk net, beside the tree's own buffers, see the
+# trunk's long wire and arrive a buffer early. Each group of up to limit of them gets a leaf
+# buffer at its centre. Inverters and gates on a leaf net are sinks like the registers.
+proc leaf_strays {limit} {
+  set made 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    set tree 0
+    foreach pin [input_loads $net] {
+      set master [[$pin getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[string match sg13g2_buf* [$master getName]] \
+          && [string match clkbuf_* [[$pin getInst] getName]]} {
+        incr tree
+      } else {
+        lappend registers $pin
+      }
+    }
+    if {!$tree || ![llength $registers]} continue
+    foreach group [bisect $registers $limit] {
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      set leaf_net [new_clock_cell sg13g2_buf_8 eco_leaf_[incr ::eco_cells] $net \
+        [expr {$sx / $count}] [expr {$sy / $count}]]
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $leaf_net
+      }
+      incr made
+    }
+  }
+  return $made
+}
+
+# The link_clk registers that capture the link on the rising edge sit behind delay cells that
+# the balance put ahead of their branch, and arrive about 0.6 ns after the clock's mean. Delay
+# cells on that branch are taken out, longest first, while the branch stays no more than 0.3 ns
+# before the mean. The registers that capture on the falling edge see the pad's slower fall and
+# are listed as offset in the sign-off configuration.
+proc pin_arrival {pin_name clock corner} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times $clock $corner]
+}
+# The register pins that the given input ports reach through their pads and buffers.
+proc port_loads {patterns} {
+  set frontier {}
+  foreach bterm [$::block getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set match 1 }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {[string match sg13g2_IOPadIn* [[$pad getMaster] getName]]} {
+        lappend frontier [[$pad findITerm p2c] getNet]
+      }
+    }
+  }
+  set found {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach pin [input_loads $net] {
+      set inst [$pin getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend frontier [[output_of $inst] getNet]
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+proc link_port_delays {} {
+  lassign [::clock_arrival::measure link_clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set endpoints [port_loads {link_d* link_valid}]
+  set rising {}
+  foreach endpoint $endpoints {
+    set inst [$endpoint getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} continue
+    dict set rising [$inst getName] [pin_arrival "[$inst getName]/CLK" link_clk slow]
+  }
+  if {![dict size $rising]} { return 0 }
+  set values [dict values $rising]
+  set excess [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9 - $mean}]
+  puts [format "link ports: %d rising-edge registers %.3f ns from the link_clk mean" \
+    [llength $values] $excess]
+  # The delay cells above the first of them.
+  set inst [$::block findInst [lindex [dict keys $rising] 0]]
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_* [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
+    if {[string match clkdelay_* [$cell getName]] && [llength [input_loads $net]] == 1} {
+      set delay [expr {([pin_arrival [$cell getName]/X link_clk slow] \
+        - [pin_arrival [$cell getName]/A link_clk slow]) * 1e9}]
+      lappend chain [list $cell $delay]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  set removed 0
+  foreach entry [lsort -real -decreasing -index 1 $chain] {
+    lassign $entry cell delay
+    if {$excess - $delay < -0.3} continue
+    puts [format "link ports: %s (%.3f ns) taken out" [$cell getName] $delay]
+    bypass $cell
+    set excess [expr {$excess - $delay}]
+    incr removed
+  }
+  # The hold buffers on the link data were sized for the late clock: they are taken out, and
+  # hold repair below puts back what the earlier clock needs.
+  set freed 0
+  foreach pin $endpoints {
+    while {1} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match hold* [$cell getName]]} break
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
+      bypass $cell
+      incr freed
+    }
+  }
+  puts "link ports: $freed hold buffers taken off the link data"
+  return $removed
+}
+
+# BEFORE
+extract eco_before
+summary "routed"
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+
+set nets_before [net_pins]
+set places_before [inst_places]
+remove_fillers
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+set ::eco_cells 0
+puts "eco: [split_fanout 8] clock buffer clones"
+puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
+puts "eco: [link_port_delays] delay cells taken off the link port registers"
+summary "after the clock edits"
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 50
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+summary "after repair, before routing"
+
+# PLACEMENT
+# Cells that kept their master and place are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} continue
+  if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES
+# Nets whose pins changed, and nets of cells that are new, resized or moved, are routed again.
+set nets_after [net_pins]
+set places_after [inst_places]
+set dirty [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set dirty $name 1
+  }
+}
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+  if {[string match sg13g2_fill* [lindex $place 0]]} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $dirty] nets touched, $destroyed wires taken up"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+save_stage eco_placed
+
+# DETAILED ROUTE
+# The router, given the routed wires of the untouched nets, stopped on nets at the SRAM and pad
+# pins, which lie off the routing grid, whose paths it read with a diagonal step (DRT-1010); with
+# those nets taken up as well, its first pass counted over 500,000 violations. Every net is
+# therefore routed again, on its guides from the global route.
+proc eco_route {} {
+  set taken 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  puts "eco: wires of $taken nets taken up"
+  detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $::build_dir/eco_drc.rpt -verbose 1
+}
+eco_route
+check_antennas -report_file $build_dir/antenna_eco.rpt
+set violations [ant::antenna_violation_count]
+puts "antennas after the ECO route: $violations nets"
+if {$violations} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $build_dir/eco_drc.rpt -verbose 1
+  check_antennas -report_file $build_dir/antenna_eco.rpt
+  puts "antennas after repair: [ant::antenna_violation_count] nets"
+}
+
+# FILL
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+puts "eco: [detailed_route_num_drvs] routing violations"
+
+# AFTER
+extract eco_after
+summary "after the ECO"
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+save_stage eco
