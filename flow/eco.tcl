@@ -122,19 +122,41 @@ proc bisect {pins limit} {
   return [concat [bisect $first $limit] [bisect $second $limit]]
 }
 
+# A new net has no extracted wire, so the timer would see its registers' clock too early: each
+# gets a wire capacitance from its pins' half perimeter at 0.2 fF/um until it is routed.
+set ::new_nets {}
+proc estimate_new_nets {} {
+  foreach name $::new_nets {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set microns [expr {double($span) / [$::block getDbUnitsPerMicron]}]
+    set_load [expr {$microns * 0.0002}] [get_nets $name]
+  }
+}
+
 proc new_clock_cell {master name source x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
+  $net setSigType [$source getSigType]
   [$inst findITerm A] connect $source
   [output_of $inst] connect $net
+  lappend ::new_nets ${name}_net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $net
 }
 
-# A tree buffer or inverter that drives more than limit pins gets clones beside it, each with a
-# group of its loads, so that the latency below it stays the same.
+# A buffer or inverter that drives more than limit pins gets clones beside it, each with a group
+# of its loads, so that on a clock tree the latency below it stays the same.
 proc split_fanout {limit} {
   set made 0
   foreach inst [$::block getInsts] {
@@ -142,7 +164,7 @@ proc split_fanout {limit} {
     if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
     set out [output_of $inst]
     set net [$out getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq "NULL" || [$net getSigType] ni {CLOCK SIGNAL}} continue
     set loads [input_loads $net]
     if {[llength $loads] <= $limit} continue
     set source [[$inst findITerm A] getNet]
@@ -305,6 +327,44 @@ proc link_port_delays {} {
   return $removed
 }
 
+# ELECTRICAL LIMITS
+# Drivers of the pins left over the slew or capacitance limit after repair_design, which does not
+# rebuffer nets that carry extracted parasitics, take the next stronger cell of their kind.
+proc over_limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [[$cell getMaster] isPad]} continue
+    dict set drivers [$cell getName] $cell
+  }
+  return [dict values $drivers]
+}
+proc upsize {cells} {
+  set done 0
+  foreach cell $cells {
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$cell getMaster] getName] -> kind drive]} continue
+    foreach stronger {2 4 8 16} {
+      if {$stronger <= $drive} continue
+      set master [[ord::get_db] findMaster ${kind}_$stronger]
+      if {$master eq "NULL" || "${kind}_$stronger" in $::dont_use_cells} continue
+      $cell swapMaster $master
+      incr done
+      break
+    }
+  }
+  return $done
+}
+
 # BEFORE
 extract eco_before
 summary "routed"
@@ -323,16 +383,22 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 set ::eco_cells 0
-puts "eco: [split_fanout 8] clock buffer clones"
+puts "eco: [split_fanout 8] buffer and inverter clones for fanout"
 puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
 puts "eco: [link_port_delays] delay cells taken off the link port registers"
+estimate_new_nets
 summary "after the clock edits"
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
+puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
 repair_timing -setup -setup_margin 0.05 -repair_tns 50
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 summary "after repair, before routing"
+if {[info exists ::env(ECO_STOP)]} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  exit
+}
 
 # PLACEMENT
 # Cells that kept their master and place are locked, so that only new and resized cells move.
@@ -410,6 +476,8 @@ if {$violations} {
   check_antennas -report_file $build_dir/antenna_eco.rpt
   puts "antennas after repair: [ant::antenna_violation_count] nets"
 }
+
+save_stage eco_routed
 
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
