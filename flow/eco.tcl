@@ -395,6 +395,7 @@ puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance li
 repair_timing -setup -setup_margin 0.05 -repair_tns 50
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 summary "after repair, before routing"
+# ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
 if {[info exists ::env(ECO_STOP)]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   exit

@@ -2,10 +2,14 @@ include = "signoff/ddic.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout judged: the flow's build folder, or another with -D layout=FOLDER.
+[vars]
+layout = "build/ddic"
+
 [files]
 synth = "build/ddic/synth.v"
-odb = "build/ddic/final.odb"
-gds = "build/ddic/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # DECKS
 # The kit's density rules run on the filled GDS.
@@ -79,6 +83,13 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_pix_d_0.u_cell/pad", "u_pad_pix_d_1.u_cell/pad", "u_pad_pix_d_2.u_cell/pad", "u_pad_pix_d_3.u_cell/pad", "u_pad_pix_d_4.u_cell/pad", "u_pad_pix_d_5.u_cell/pad", "u_pad_pix_d_6.u_cell/pad", "u_pad_pix_d_7.u_cell/pad", "u_pad_pix_d_8.u_cell/pad", "u_pad_pix_d_9.u_cell/pad", "u_pad_pix_d_10.u_cell/pad", "u_pad_pix_d_11.u_cell/pad", "u_pad_pix_d_12.u_cell/pad", "u_pad_pix_d_13.u_cell/pad", "u_pad_pix_d_14.u_cell/pad", "u_pad_pix_d_15.u_cell/pad", "u_pad_pix_d_16.u_cell/pad", "u_pad_pix_d_17.u_cell/pad", "u_pad_pix_d_18.u_cell/pad", "u_pad_pix_d_19.u_cell/pad", "u_pad_pix_d_20.u_cell/pad", "u_pad_pix_d_21.u_cell/pad", "u_pad_pix_d_22.u_cell/pad", "u_pad_pix_d_23.u_cell/pad", "u_pad_pix_hs.u_cell/pad", "u_pad_pix_vs.u_cell/pad", "u_pad_pix_de.u_cell/pad", "u_pad_pix_clk.u_cell/pad", "u_pad_te.u_cell/pad", "u_pad_ring_out.u_cell/pad", "u_pad_scan_out_0.u_cell/pad", "u_pad_scan_out_1.u_cell/pad"]
 reason = "board load of 10 to 15 pF on an Out16mA pad, inside its delay tables and above its own Liberty capacitance limit"
+
+# The link's falling-edge capture registers see the clock through the pad's falling edge, which
+# at the slow corner comes 1.2 ns after its rising edge (IOPadIn p2c, 1.396 against 0.198 ns, with
+# the 1 ns input slew of the link's driver). They are timed against the pin on that edge.
+[[timing.offset]]
+name = ["u_core.u_link_rx.low_fall[*]_reg"]
+reason = "DDR capture on the falling edge of link_clk: the input pad's fall delay is 1.2 ns over its rise delay at the slow corner, so these registers sit apart from the rising-edge mean; their setup and hold are judged against the pin on the falling edge"
 
 # CROSSINGS
 
