@@ -1,7 +1,9 @@
 # SIGN-OFF
 # The flow to GDS, the whole sign-off run and the project's own checks. A verdict of FAIL or OPEN
 # is reported and kept in the run record; only a configuration that can't be read (ERROR) stops
-# the target. The own checks run one after another beside the sign-off run, which takes longest.
+# the target. The own checks follow the sign-off run, one after another: the whole run alone takes
+# most of the machine's 48 GB (its DRC, LVS and timing tools side by side), and beside it the
+# out-of-memory killer stopped it (runs/r11).
 
 SIGNOFF_OUT := build/signoff/ddic
 OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workloads ir-bist sram-enables
@@ -9,13 +11,15 @@ OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workl
 .PHONY: signoff signoff-run own-checks
 
 signoff: $(BUILD_DIR)/final.gds
-	$(MAKE) -k -j2 signoff-run own-checks
+	$(MAKE) signoff-run
+	$(MAKE) -k own-checks
 
 signoff-run: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	@mkdir -p build
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > build/signoff_run.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff_run.log; \
-	  if [ $$status -eq 2 ]; then echo "signoff run: configuration error"; exit 2; fi
+	  if [ $$status -eq 2 ]; then echo "signoff run: configuration error"; exit 2; fi; \
+	  if ! grep -q '^SIGNOFF' build/signoff_run.log; then echo "signoff run: no verdict, exit $$status"; exit 1; fi
 
 own-checks:
 	$(MAKE) -k -j1 $(OWN_CHECKS)

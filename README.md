@@ -9,12 +9,13 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 
 ![Routed layout of ddic, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze)
-and the first pass through the whole flow is under way: the SRAMs stand along
-the core's edges, the clock trees are built and balanced, and global and
-detailed routing end without overflow or routing violations. Timing closure
-after routing, the GDS and the whole sign-off run are the open work;
-`signoff/pending` lists each open check with its figure.
+The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze).
+`make signoff` from a clean checkout rebuilds every stage to a routed, filled
+GDS, runs the whole `signoff run` and the project's own checks
+(runs/r11_clean_signoff); `signoff/pending` lists each check that is still
+open, with its figure. Timing and electrical closure on the routed layout are
+the open work: a scripted ECO stage (`make eco`, runs/r12_routed_eco) has
+run one round and is not yet in the chain that `make signoff` follows.
 
 ## Test command
 
@@ -47,7 +48,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
 | Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,187 unit, 4,108 group of 8,946) | `make gating` on the e69ee2e placement, 3426c12 |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | chain 0: 4,472 flops, chain 1: 4,471 flops and 3 lockup latches, both pass | `make scan-sim` on the e69ee2e placement |
+| Scan shift through every chain | both chains shift a pattern at their traced length | chain 0: 4,472 flops, chain 1: 4,471 flops and 3 lockup latches, both pass on the final netlist | `make scan-sim` in `make signoff`, d2e4b3c (runs/r11) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
@@ -87,8 +88,9 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | Command | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts grt route final` | flow stages, each saving `build/ddic/<stage>.odb`; a stage reruns when the content of its inputs changes |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`): clock fanout, link port clock, electrical, setup and hold at three corners on extracted wires, a new route; not yet followed by `final` |
 | `make build/ddic/final.gds` | GDS of the routed design with the seal ring and fill (`flow/gds.py`) |
-| `make signoff` | flow to GDS, the whole `signoff run`, then the project's own checks; any verdict but ERROR is reported |
+| `make signoff` | flow to GDS, then the whole `signoff run` and, beside it, the project's own checks; any verdict but ERROR is reported |
 | `make check` | floorplan and scan target check on the placed database |
 | `make gating`, `make xcheck`, `make scan-sim` | clock-gating share on the placed database; four-state reset simulation in Icarus; scan shift through both chains of the final netlist (`SCAN_STAGE=place` for the placed one) |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
