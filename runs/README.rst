@@ -109,4 +109,24 @@ column gives the reports, the cause and what followed.
      -
      - r10_own_checks_final
 
+   * - d2e4b3c
+     - make signoff from a clean checkout: GDS, own checks, whole sign-off
+       run stopped by the out-of-memory killer
+     - -0.438
+     - see record
+     - -0.322
+     - 0 (router: 0 violations)
+     - not finished
+     - 76,817
+     - r11_clean_signoff
+   * - 20b17b0, e7ddd79
+     - ECO stage on the routed layout, one round with a new route
+     - -0.054
+     - -0.093
+     - -0.620 (shift -1.713)
+     - 0 (router: 0 violations)
+     - not run
+     - 
+     - r12_routed_eco
+
 The bench and the mutation check are recorded in r02_mutants.

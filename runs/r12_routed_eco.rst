@@ -79,11 +79,87 @@ setup +0.005 ns and hold +0.050 ns before routing, on the old wires and the
 estimated new ones. A full round with them, routed, is for the next run of
 the stage.
 
+Second round, from make's build
+-------------------------------
+
+The committed stage (20b17b0) then ran in full on the routed database of
+the clean-checkout build of r11, 6 threads, beside that build's sign-off
+run: 55 clones, 85 leaf buffers, the same three delay cells and 122 hold
+buffers out, 8 cells upsized, 128 buffers from repair_design and 601 hold
+buffers. Before routing it read setup +0.005 ns and hold +0.050 ns. The
+route took 21,797 violations after the first pass and none after the
+seventh; 78 antenna nets, one round of diodes, 3 left and 0 routing
+violations. Its own extraction afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - -0.054 (3 endpoints in all: ``slice0.rdata[13]``, the gate
+       ``_114059_``, ``slice5.rdata[7]``)
+     - -0.629 (11 endpoints in all)
+   * - typical
+     - +2.499
+     - -0.389
+   * - fast
+     - +3.247
+     - -0.291
+
+43 pins stay over the slew limit and 58 over the capacitance limit in the
+flow's count, most of them pad pins with the board load, which sign-off
+judges by their tables, and SRAM outputs (limit 60 fF) on the read data.
+
+The worst hold misses are scan inputs again: ``pix_d[15]`` now takes its
+clock from a leaf buffer 150 um away, which legalisation placed away from
+the registers' centre, and ``pix_d[23]`` takes scan data from a
+``slice9.rdata`` register behind a cloned clock buffer. The wire estimate
+was made from the places before legalisation, and hold was not repaired
+again after it. ``signoff run signoff/ddic.toml --only slack,clocks,electrical -D
+layout=build/ecorun`` on this result (its own out folder, e7ddd79
+configuration) read, against r09 on the layout before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (r09)
+     - After the ECO round
+   * - setup, func and bist, slow
+     - -0.438 ns, 12 endpoints
+     - -0.054 ns, 2 endpoints (SRAM ``A_DOUT`` to ``slice0.rdata``)
+   * - hold, func and bist, slow / typical / fast
+     - -0.322 / -0.218 / -0.196 ns on 64 / 129 / 290 endpoints
+     - -0.620 / -0.360 / -0.255 ns on 2 / 2 / 11 endpoints
+       (``slice9.rdata[37]`` to ``pix_d[15]`` SCD)
+   * - hold, shift, slow / typical / fast
+     - -1.502 ns at slow (old constraints)
+     - -1.713 / -0.756 / -0.255 ns on 6 / 5 / 13 endpoints
+       (``scan_in[1]`` to the first flop of chain 1)
+   * - electrical, slow: slew / capacitance
+     - 41 / 64 pins, 32 clock buffers over fanout 8
+     - 11 / 26 pins (worst ``wire21347/X`` 406.7 fF for 300, SRAM
+       ``A_ADDR[10]`` 0.711 ns for 0.595); no fanout item listed among
+       the failures
+
+   * - clocks (port registers within the spread of the mean; clock-pin
+       slew at typical)
+     - link_clk port registers up to 2.006 ns from the mean; 18 clock
+       pins over 150 ps
+     - every item passes; the 16 falling-edge link registers are listed
+       as offset and not held to the mean
+
+The run ended FAIL only because its clocks check found nothing under the
+pending row that the layout built by ``make signoff`` still needs.
+
 Next
 ----
 
-- The full ECO stage from ``make`` on the r11 build, then into the chain
-  before ``final``, and ``signoff run --only`` on its result.
-- A second round needs another full route (about an hour): hold margin for
-  the paths whose clock changed, and the SRAM output pins (capacitance
-  limit 60 fF) that the round above left over.
+- After legalisation, estimate the new nets again from the legal places and
+  repair hold once more before routing; a shift-mode hold pass for the
+  scan ports and the reset inputs, which the functional constraints of the
+  flow session do not time.
+- Then into the chain before ``final``. Each round costs a full route of
+  about an hour, since the router can't take its own wires back.

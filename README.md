@@ -53,13 +53,16 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
 | Detailed route | no violation | 0 router violations; 4 antenna nets left | `make route`, 3cb06ea |
-| Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.502 ns | `signoff run` at 3cb06ea (runs/r09) |
-| Equivalence, gate-level bench, structure, crossings | pass | pass | `signoff run` at 3cb06ea |
+| Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
+| The same after one ECO round (`make eco`, not yet in the chain) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | fail before the ECO (link port registers 2.006 ns from the mean); every item passes after one ECO round | runs/r09, runs/r12 |
+| Equivalence, gate-level bench, structure, crossings | pass | pass | `signoff run` at 3cb06ea and d2e4b3c |
+| Final netlist against the RTL (`rtl`) | pass | fail: 1,652 of 8,667 registers differ or stay unproved; cause not yet found | `signoff run` at d2e4b3c (runs/r11) |
 | Power, idle and partial load against full load (cells) | at most 15% and 30% | 14.7% and 15.7% (full load 40.4 mW, cells 32.4 mW) | `make power-workloads` on the 3cb06ea layout (runs/r10) |
-| Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.41% on VDD | `make ir-bist` on the 3cb06ea layout (runs/r10) |
+| Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.41% on VDD | `make ir-bist` on the 3cb06ea layout (runs/r10), and again on the d2e4b3c build (runs/r11) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the 3cb06ea netlist (runs/r10) |
 | Full March, final netlist | pass | pass | `make march-netlist` on the 3cb06ea netlist (runs/r10) |
-| DRC, LVS | clean | not judged: the whole sign-off run was stopped by the out-of-memory killer (runs/r09) | |
+| DRC, LVS | clean | not judged: both whole sign-off runs were stopped by the out-of-memory killer (runs/r09, runs/r11); the kit's density deck in the second found 4 Activ windows under 25% and every metal layer within its limits | `signoff run` at d2e4b3c (runs/r11) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
