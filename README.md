@@ -12,8 +12,9 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze).
 `make signoff` from a clean checkout rebuilds every stage to a routed, filled
 GDS, runs the whole `signoff run` and the project's own checks
-(runs/r11_clean_signoff); `signoff/pending` lists each check that is still
-open, with its figure. Timing and electrical closure on the routed layout are
+(runs/r11_clean_signoff). The whole run has not yet reached a verdict: twice
+the machine's out-of-memory killer stopped it. `signoff/pending` lists each
+check that is still open, with its figure. Timing and electrical closure on the routed layout are
 the open work: a scripted ECO stage (`make eco`, runs/r12_routed_eco) has
 run one round and is not yet in the chain that `make signoff` follows.
 
