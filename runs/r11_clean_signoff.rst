@@ -106,8 +106,10 @@ that the logs show.
 
 The remaining checks, DRC aside, were then started with ``--only`` and an
 out folder of their own in the same build. Their Magic LVS extraction alone
-takes about 70 minutes; the run had printed no check when the session's
-work had to land, and its figures are not recorded here.
+takes about 70 minutes. Before the session's work had to land it had
+printed one check: grid passes on the routed layout (11 of 12 items; the
+twelfth was only the pending row, which is now removed). Its other checks
+had not printed, and their figures are not recorded here.
 
 Of the killed run's DRC, the kit's density deck had ended: every metal
 layer within its limits (Metal1 43.3%, Metal2 36.0%, Metal3 48.5%, Metal4
