@@ -46,10 +46,10 @@ floorplan_inputs := $(BUILD_DIR)/synth.odb flow/setup.tcl flow/floorplan.tcl flo
 scan_inputs := $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/scan.tcl
 pdn_inputs := $(BUILD_DIR)/scan.odb flow/setup.tcl flow/pdn.tcl
 place_inputs := $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/func.sdc constraints/common.tcl
-cts_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl
-grt_inputs := $(BUILD_DIR)/cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.tcl
+cts_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/session.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl
+grt_inputs := $(BUILD_DIR)/cts.odb flow/setup.tcl flow/session.tcl flow/grt.tcl constraints/func.sdc constraints/common.tcl
 route_inputs := $(BUILD_DIR)/grt.odb flow/setup.tcl flow/route.tcl
-eco_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl
+eco_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/session.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl
 final_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/final.tcl
 timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%=constraints/%.sdc) constraints/common.tcl
 

@@ -1,20 +1,10 @@
 source flow/setup.tcl
+source flow/session.tcl
 load_corners place
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The functional constraints, with scan_en and test_mode left free, so that shift paths from one
-# flop's Q to the next flop's scan input are timed as well and get hold repair.
-# With two corners in one session the forwarded pix_clk takes a latency that mixes them, so the
-# panel outputs would be judged slow data against a fast clock. Repair leaves them out here, and
-# the timing stage judges them one corner at a time.
-proc read_constraints {} {
-  read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set panel [get_ports {pix_d[*] pix_hs pix_vs pix_de}]
-  set_false_path -to $panel
-}
+# The functional constraints as the repair stages read them (flow/session.tcl).
 read_constraints
 set_dont_use $dont_use_cells
 

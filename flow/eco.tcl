@@ -1,27 +1,20 @@
 source flow/setup.tcl
+source flow/session.tcl
 source /opt/signoff/sdc.tcl
 
 # ECO ON THE ROUTED DESIGN
 # The routed database is extracted, timed at the slow, typical and fast corners, and mended in
 # place: clock buffers over the fanout limit are cloned, registers hung on a trunk of the tree get
 # a leaf buffer, the link_clk port registers lose the delay cells that put them late, and then
-# slew, capacitance, setup and hold are repaired. Only new and changed cells move; only nets whose
-# pins changed or moved lose their wires, and the router takes them up on the routed design.
+# slew, capacitance, setup and hold are repaired. Only new and changed cells move; the global
+# route follows the edits incrementally, and the detailed route is made again (see DETAILED ROUTE).
 dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 load_corners route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # CONSTRAINTS
-# As in the tree stage: scan_en and test_mode free, so that shift paths get hold repair, and the
-# panel outputs left to the timing stage, since their forwarded clock mixes the corners here.
-proc read_constraints {} {
-  read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set panel [get_ports {pix_d[*] pix_hs pix_vs pix_de}]
-  set_false_path -to $panel
-}
+# As in the tree stage (flow/session.tcl).
 read_constraints
 set_dont_use $dont_use_cells
 
@@ -56,20 +49,8 @@ proc summary {label} {
   }
 }
 
-# SNAPSHOTS
-# The pins of each signal net and the master and place of each cell, to find what an edit touched.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
+# SNAPSHOT
+# The master and place of each cell, so that cells the edits left alone can be locked.
 proc inst_places {} {
   set places [dict create]
   foreach inst [$::block getInsts] {
@@ -371,15 +352,10 @@ summary "routed"
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 
-set nets_before [net_pins]
 set places_before [inst_places]
 remove_fillers
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_resources
 global_route -start_incremental
 
 set ::eco_cells 0
@@ -418,37 +394,6 @@ foreach inst $locked {
 }
 check_placement
 
-# WIRES
-# Nets whose pins changed, and nets of cells that are new, resized or moved, are routed again.
-set nets_after [net_pins]
-set places_after [inst_places]
-set dirty [dict create]
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set dirty $name 1
-  }
-}
-dict for {name place} $places_after {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
-  if {[string match sg13g2_fill* [lindex $place 0]]} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] 1
-    }
-  }
-}
-set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $dirty] nets touched, $destroyed wires taken up"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 save_stage eco_placed
 

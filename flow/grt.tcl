@@ -1,21 +1,13 @@
 source flow/setup.tcl
+source flow/session.tcl
 load_corners cts
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_false_path -to [get_ports {pix_d[*] pix_hs pix_vs pix_de}]
+read_constraints
 set_dont_use $dont_use_cells
 
 # ROUTING RESOURCES
-# Signals and clocks on Metal2 to Metal5. Metal2 is kept for pin access, so global routing may
-# fill 35% of it, 50% of Metal3 and 85% of Metal4 and Metal5.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_resources
 
 # GLOBAL ROUTE
 # It may end with overflow, so that the congestion report and the picture show where; the stage
