@@ -106,10 +106,13 @@ that the logs show.
 
 The remaining checks, DRC aside, were then started with ``--only`` and an
 out folder of their own in the same build. Their Magic LVS extraction alone
-takes about 70 minutes. Before the session's work had to land it had
-printed one check: grid passes on the routed layout (11 of 12 items; the
-twelfth was only the pending row, which is now removed). Its other checks
-had not printed, and their figures are not recorded here.
+takes about 70 minutes. Before it was stopped it had printed: grid and
+power pass on the routed layout (each failed only on its pending row, now
+removed; power notes that its activity leaves glitch power out),
+parasitics and corners pass, and electrical and slack read the figures of
+r09 again. Its macros, routing, ir, lvs, clocks, sdc, constrained and
+exceptions checks had not printed, and no figure of theirs is recorded
+here.
 
 Of the killed run's DRC, the kit's density deck had ended: every metal
 layer within its limits (Metal1 43.3%, Metal2 36.0%, Metal3 48.5%, Metal4
