@@ -10,6 +10,15 @@ read_slang --top $design --keep-hierarchy --ignore-assertions -D SYNTHESIS {*}$:
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Each array becomes one register per entry before the generic passes run, since those widen an
+# array's words across entries (eight 24-bit entries became two 96-bit words). The flip-flops then
+# keep the RTL's names, array[entry][bit], which the comparison with the RTL matches by name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Pads whose input nothing reads yet (scan_in before stitching) must stay.
 setattr -set keep 1 t:sg13g2_IOPad*
 synth -top $design -run :fine
