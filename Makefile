@@ -50,7 +50,7 @@ cts_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/session.tcl flow/cts.tc
 grt_inputs := $(BUILD_DIR)/cts.odb flow/setup.tcl flow/session.tcl flow/grt.tcl constraints/func.sdc constraints/common.tcl
 route_inputs := $(BUILD_DIR)/grt.odb flow/setup.tcl flow/route.tcl
 eco_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/session.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl
-final_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/final.tcl
+final_inputs := $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl
 timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%=constraints/%.sdc) constraints/common.tcl
 
 $(BUILD_DIR)/%.sum: $$($$*_inputs) FORCE
@@ -88,9 +88,9 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# The ECO on the routed design: clock fanout, the link port registers' clock, electrical limits,
-# setup and hold at three corners on extracted wires, a new route and a second antenna round.
-# It is not yet in the chain that final and signoff follow (runs/r12_routed_eco).
+# The ECO on the routed design: clock fanout, the link port registers' clock, SRAM output loads,
+# electrical limits, setup and hold at three corners on extracted wires, a new route and a second
+# antenna round. The final views are written from its database.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 

@@ -18,6 +18,14 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
 
+# SHIFT-MODE INPUTS
+# In shift mode the tester drives scan_in and rst_n 1 ns after the clock edge at the pins
+# (constraints/shift.sdc), and the first flop of a chain and the reset synchronizers' first
+# stages are clocked after the tree's insertion delay. The functional constraints drop these
+# hold checks; here they stand, so that hold repair delays the two inputs.
+unset_path_exceptions -hold -from [get_ports {scan_in[*] rst_n}]
+set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*] rst_n}]
+
 # PARASITICS
 # OpenRCX with the kit's rules. The slow corner reads the capacitance 12% higher and the fast
 # corner 12% lower, the kit flow's spread about nominal, by the SPEF's capacitance unit.
@@ -103,13 +111,22 @@ proc bisect {pins limit} {
   return [concat [bisect $first $limit] [bisect $second $limit]]
 }
 
-# A new net has no extracted wire, so the timer would see its registers' clock too early: each
-# gets a wire capacitance from its pins' half perimeter at 0.2 fF/um until it is routed.
-set ::new_nets {}
+# A new net has no extracted wire, so the timer would see its registers' clock too early and a
+# displaced buffer's wire not at all: each net that the extraction did not see gets a wire
+# capacitance from its pins' half perimeter at 0.25 fF/um until it is routed (a leaf net of the
+# first round with an 800 um half perimeter was extracted at 209 fF). Repair's own nets count too
+# (legalising moved hold buffers up to 524 um).
+proc extracted_nets {} {
+  set ::extracted [dict create]
+  foreach net [$::block getNets] {
+    dict set ::extracted [$net getName] 1
+  }
+}
 proc estimate_new_nets {} {
-  foreach name $::new_nets {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} continue
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[dict exists $::extracted $name] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] < 2} continue
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -120,7 +137,7 @@ proc estimate_new_nets {} {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set microns [expr {double($span) / [$::block getDbUnitsPerMicron]}]
-    set_load [expr {$microns * 0.0002}] [get_nets $name]
+    set_load [expr {$microns * 0.00025}] [get_nets $name]
   }
 }
 
@@ -130,7 +147,6 @@ proc new_clock_cell {master name source x y} {
   $net setSigType [$source getSigType]
   [$inst findITerm A] connect $source
   [output_of $inst] connect $net
-  lappend ::new_nets ${name}_net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $net
@@ -164,7 +180,10 @@ proc split_fanout {limit} {
 
 # Registers that the tree builder hung on a trunk net, beside the tree's own buffers, see the
 # trunk's long wire and arrive a buffer early. Each group of up to limit of them gets a leaf
-# buffer at its centre. Inverters and gates on a leaf net are sinks like the registers.
+# buffer at its centre. Inverters and gates on a leaf net are sinks like the registers; buffers
+# and delay cells of any name (the tree's, the balance's and repair's) are the tree, so that no
+# branch of the tree gets a buffer more (the first round put one ahead of the whole register
+# branch, 0.3 ns).
 proc leaf_strays {limit} {
   set made 0
   foreach net [$::block getNets] {
@@ -177,8 +196,7 @@ proc leaf_strays {limit} {
     foreach pin [input_loads $net] {
       set master [[$pin getInst] getMaster]
       if {[$master isBlock]} continue
-      if {[string match sg13g2_buf* [$master getName]] \
-          && [string match clkbuf_* [[$pin getInst] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         incr tree
       } else {
         lappend registers $pin
@@ -346,8 +364,92 @@ proc upsize {cells} {
   return $done
 }
 
+# SRAM OUTPUTS
+# Sign-off holds an SRAM output to the largest load of its delay tables, 64 fF. An output whose
+# extracted net already carries more than 40 fF, where a new route may add more, gets a buffer
+# at its pin that drives the old loads.
+proc sram_output_buffers {threshold} {
+  set made 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set loads [input_loads $net]
+      if {![llength $loads]} continue
+      set sta_net [get_nets [$net getName]]
+      if {[$sta_net capacitance slow max] * 1e15 <= $threshold} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      set name eco_sram_[incr ::eco_cells]
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+      set out [odb::dbNet_create $::block ${name}_net]
+      foreach pin $loads {
+        $pin disconnect
+        $pin connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [output_of $buffer] connect $out
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr made
+    }
+  }
+  return $made
+}
+
+# Buffers and inverters whose extracted load is within a quarter of their capacitance limit take
+# the next size, since the new route may lengthen their nets. The limit of an IHP buffer or
+# inverter is 0.3 pF for each unit of drive at the slow corner.
+proc near_limit_buffers {fraction} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} continue
+    set out [output_of $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    if {[[$out getNet] getSigType] ne "SIGNAL"} continue
+    set load [[get_nets [[$out getNet] getName]] capacitance slow max]
+    if {$load * 1e12 > $fraction * 0.3 * $drive} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# Cells that kept their master and place are locked, so that only new and resized cells move.
+# The log names the cells that moved furthest.
+proc legalize {places} {
+  set locked {}
+  set free {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] \
+        && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+      dict set free $name [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set moves {}
+  set unit [$::block getDbUnitsPerMicron]
+  dict for {name from} $free {
+    lassign $from x0 y0
+    lassign [[$::block findInst $name] getLocation] x1 y1
+    lappend moves [list $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $unit}]]
+  }
+  foreach move [lrange [lsort -real -decreasing -index 1 $moves] 0 9] {
+    puts [format "legalised: %s moved %.1f um" {*}$move]
+  }
+}
+
 # BEFORE
 extract eco_before
+extracted_nets
 summary "routed"
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
@@ -362,37 +464,36 @@ set ::eco_cells 0
 puts "eco: [split_fanout 8] buffer and inverter clones for fanout"
 puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
 puts "eco: [link_port_delays] delay cells taken off the link port registers"
+puts "eco: [sram_output_buffers 40] buffers at SRAM outputs"
 estimate_new_nets
 summary "after the clock edits"
 
 # REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
+puts "eco: [upsize [near_limit_buffers 0.75]] buffers near their capacitance limit upsized"
 repair_timing -setup -setup_margin 0.05 -repair_tns 50
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 summary "after repair, before routing"
+
+# PLACEMENT
+# Legalising moves the new cells, some of them far from where they were estimated, so their nets
+# are estimated again and hold and setup repaired once more, and the cells that this adds are
+# legalised in turn.
+legalize $places_before
+estimate_new_nets
+summary "after legalisation"
+set places_legal [inst_places]
+repair_timing -setup -setup_margin 0.05 -repair_tns 50
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+legalize $places_legal
+summary "after the second repair"
+
 # ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
 if {[info exists ::env(ECO_STOP)]} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   exit
 }
-
-# PLACEMENT
-# Cells that kept their master and place are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name]} continue
-  if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 save_stage eco_placed

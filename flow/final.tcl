@@ -1,8 +1,8 @@
 source flow/setup.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # FINAL VIEWS
-# The database and the DEF for the GDS, written before any extraction.
+# The database and the DEF for the GDS, from the ECO stage's routed and filled database.
 write_db $build_dir/final.odb.tmp
 file rename -force $build_dir/final.odb.tmp $build_dir/final.odb
 write_def $build_dir/final.def
