@@ -92,7 +92,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 # electrical limits, setup and hold at three corners on extracted wires, a new route and a second
 # antenna round. The final views are written from its database.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,ECO_PHASE=edit $(OPENROAD) flow/eco.tcl && ECO_PHASE=route $(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.sum
 	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)

@@ -8,8 +8,11 @@ source /opt/signoff/sdc.tcl
 # a leaf buffer, the link_clk port registers lose the delay cells that put them late, and then
 # slew, capacitance, setup and hold are repaired. Only new and changed cells move; the global
 # route follows the edits incrementally, and the detailed route is made again (see DETAILED ROUTE).
+# The stage runs in two sessions, so that the route can start again from the saved placement:
+# ECO_PHASE=edit (the default) ends with eco_placed.odb, and ECO_PHASE=route routes it.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
 dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
-load_corners route
+load_corners [dict get {edit route route eco_placed} $phase]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -447,56 +450,59 @@ proc legalize {places} {
   }
 }
 
-# BEFORE
-extract eco_before
-extracted_nets
-summary "routed"
-report_checks -path_delay min -group_path_count 5 -format end -digits 3
-report_checks -path_delay max -group_path_count 5 -format end -digits 3
+if {$phase eq "edit"} {
+  # BEFORE
+  extract eco_before
+  extracted_nets
+  summary "routed"
+  report_checks -path_delay min -group_path_count 5 -format end -digits 3
+  report_checks -path_delay max -group_path_count 5 -format end -digits 3
 
-set places_before [inst_places]
-remove_fillers
+  set places_before [inst_places]
+  remove_fillers
 
-routing_resources
-global_route -start_incremental
+  routing_resources
+  global_route -start_incremental
 
-set ::eco_cells 0
-puts "eco: [split_fanout 8] buffer and inverter clones for fanout"
-puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
-puts "eco: [link_port_delays] delay cells taken off the link port registers"
-puts "eco: [sram_output_buffers 40] buffers at SRAM outputs"
-estimate_new_nets
-summary "after the clock edits"
+  set ::eco_cells 0
+  puts "eco: [split_fanout 8] buffer and inverter clones for fanout"
+  puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
+  puts "eco: [link_port_delays] delay cells taken off the link port registers"
+  puts "eco: [sram_output_buffers 40] buffers at SRAM outputs"
+  estimate_new_nets
+  summary "after the clock edits"
 
-# REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
-puts "eco: [upsize [near_limit_buffers 0.75]] buffers near their capacitance limit upsized"
-repair_timing -setup -setup_margin 0.05 -repair_tns 50
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-summary "after repair, before routing"
+  # REPAIR
+  repair_design -slew_margin 10 -cap_margin 10
+  puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
+  puts "eco: [upsize [near_limit_buffers 0.75]] buffers near their capacitance limit upsized"
+  repair_timing -setup -setup_margin 0.05 -repair_tns 50
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  summary "after repair, before routing"
 
-# PLACEMENT
-# Legalising moves the new cells, some of them far from where they were estimated, so their nets
-# are estimated again and hold and setup repaired once more, and the cells that this adds are
-# legalised in turn.
-legalize $places_before
-estimate_new_nets
-summary "after legalisation"
-set places_legal [inst_places]
-repair_timing -setup -setup_margin 0.05 -repair_tns 50
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-legalize $places_legal
-summary "after the second repair"
+  # PLACEMENT
+  # Legalising moves the new cells, some of them far from where they were estimated, so their nets
+  # are estimated again and hold and setup repaired once more, and the cells that this adds are
+  # legalised in turn.
+  legalize $places_before
+  estimate_new_nets
+  summary "after legalisation"
+  set places_legal [inst_places]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 50
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  legalize $places_legal
+  summary "after the second repair"
 
-# ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
-if {[info exists ::env(ECO_STOP)]} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  # ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
+  if {[info exists ::env(ECO_STOP)]} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    exit
+  }
+
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  save_stage eco_placed
   exit
 }
-
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-save_stage eco_placed
 
 # DETAILED ROUTE
 # The router, given the routed wires of the untouched nets, stopped on nets at the SRAM and pad
@@ -513,6 +519,7 @@ proc eco_route {} {
   puts "eco: wires of $taken nets taken up"
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $::build_dir/eco_drc.rpt -verbose 1
 }
+routing_resources
 eco_route
 check_antennas -report_file $build_dir/antenna_eco.rpt
 set violations [ant::antenna_violation_count]
