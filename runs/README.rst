@@ -128,5 +128,15 @@ column gives the reports, the cause and what followed.
      - not run
      - 
      - r12_routed_eco
+   * - ee9ca64 to cb004a5
+     - register arrays keep their names; flow again from synthesis with the
+       ECO stage in the chain, to GDS
+     - -0.119
+     - see record
+     - -0.236
+     - 0 (router: 0 violations)
+     - see record
+     - 77,299
+     - r13_names_eco_chain
 
 The bench and the mutation check are recorded in r02_mutants.

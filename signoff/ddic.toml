@@ -12,9 +12,12 @@ odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
 # DECKS
-# The kit's density rules run on the filled GDS.
+# The kit's density rules run on the filled GDS. The kit's extra rules are left out, as a release
+# of over 10,000 cells leaves them out: with them a whole run held the machine for over three
+# hours, and their six parts took up to 9 GB each, beside the run's own 22 GB (runs/r13).
 [decks]
 density = true
+extra_rules = false
 
 # MODES
 

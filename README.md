@@ -10,13 +10,15 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 ![Routed layout of ddic, supply nets hidden](runs/final.png)
 
 The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze).
-`make signoff` from a clean checkout rebuilds every stage to a routed, filled
-GDS, runs the whole `signoff run` and the project's own checks
-(runs/r11_clean_signoff). The whole run has not yet reached a verdict: twice
-the machine's out-of-memory killer stopped it. `signoff/pending` lists each
-check that is still open, with its figure. Timing and electrical closure on the routed layout are
-the open work: a scripted ECO stage (`make eco`, runs/r12_routed_eco) has
-run one round and is not yet in the chain that `make signoff` follows.
+`make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
+stage on the routed database in the chain, runs the whole `signoff run`
+(four of its tools at a time, the kit's extra DRC rules left out as at a
+release) and then the project's own checks. No earlier whole run ended:
+three were stopped by the machine's out-of-memory killer and one, with the
+extra rules, was stopped by hand after 3 h 20 min (runs/r09, r11, r13).
+`signoff/pending` lists each check that is still open, with its figure.
+Timing closure on the routed layout is the open work: after the ECO, setup
+misses by 0.119 ns and hold by 0.236 ns on a few endpoints (runs/r13).
 
 ## Test command
 
@@ -45,7 +47,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
-| Cells | about 32,000 planned | 76,817 synthesized (64,863 logic) | `make synth`, e69ee2e |
+| Cells | about 32,000 planned | 77,299 synthesized (65,596 logic) | `make synth`, ee9ca64 |
 | Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
 | Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,187 unit, 4,108 group of 8,946) | `make gating` on the e69ee2e placement, 3426c12 |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
@@ -53,12 +55,13 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 4 antenna nets left | `make route`, 3cb06ea |
+| Detailed route | no violation | 0 router violations; 7 antenna nets after the route, 8 after the ECO's new route | `make route` and `make eco`, cb004a5 (runs/r13) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
-| The same after one ECO round (`make eco`, not yet in the chain) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
+| The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
+| After the ECO stage in the chain, on the new netlist (the stage's own extraction) | met | setup -0.119 ns on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns on 27 endpoints, shift inputs included | `make eco`, cb004a5 (runs/r13) |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | fail before the ECO (link port registers 2.006 ns from the mean); every item passes after one ECO round | runs/r09, runs/r12 |
 | Equivalence, gate-level bench, structure, crossings | pass | pass | `signoff run` at 3cb06ea and d2e4b3c |
-| Final netlist against the RTL (`rtl`) | pass | fail: 1,652 of 8,667 registers differ or stay unproved; cause not yet found | `signoff run` at d2e4b3c (runs/r11) |
+| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`), 358 more undecided or unmatched of 8,976, against 1,652 of 8,667 before the register arrays kept their names | `signoff run --only rtl` on the cb004a5 layout (runs/r13) |
 | Power, idle and partial load against full load (cells) | at most 15% and 30% | 14.7% and 15.7% (full load 40.4 mW, cells 32.4 mW) | `make power-workloads` on the 3cb06ea layout (runs/r10) |
 | Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.41% on VDD | `make ir-bist` on the 3cb06ea layout (runs/r10), and again on the d2e4b3c build (runs/r11) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the 3cb06ea netlist (runs/r10) |
@@ -92,9 +95,9 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | Command | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts grt route final` | flow stages, each saving `build/ddic/<stage>.odb`; a stage reruns when the content of its inputs changes |
-| `make eco` | ECO on the routed database (`flow/eco.tcl`): clock fanout, link port clock, electrical, setup and hold at three corners on extracted wires, a new route; not yet followed by `final` |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`, two sessions): clock fanout, leaf buffers, link port clock, SRAM output buffers, electrical, setup and hold at three corners on extracted wires with shift-mode port hold, a new route; `final` reads its database |
 | `make build/ddic/final.gds` | GDS of the routed design with the seal ring and fill (`flow/gds.py`) |
-| `make signoff` | flow to GDS, then the whole `signoff run` and, beside it, the project's own checks; any verdict but ERROR is reported |
+| `make signoff` | flow to GDS, then the whole `signoff run` (`-j 4`) and after it the project's own checks; any verdict but ERROR is reported |
 | `make check` | floorplan and scan target check on the placed database |
 | `make gating`, `make xcheck`, `make scan-sim` | clock-gating share on the placed database; four-state reset simulation in Icarus; scan shift through both chains of the final netlist (`SCAN_STAGE=place` for the placed one) |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
