@@ -146,3 +146,35 @@ come. It was stopped by hand. The configuration now leaves the kit's extra
 rules out (``extra_rules = false``), as a release of over 10,000 cells does,
 and ``make signoff`` runs four tools at a time (``-j 4``). The whole run on
 the new layout follows in the next section.
+
+Own checks on the new layout
+----------------------------
+
+``make -k -j1 own-checks`` on the cb004a5 layout (beside the whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan check and its failing copy
+     - pass (utilization 52.6%); the copy with bank 4 turned fails as it must
+   * - flops behind clock gates
+     - 95.4% (8,530 of 8,940; unit 7,181, group 4,109)
+   * - four-state reset simulation
+     - pass
+   * - scan shift through both chains, final netlist
+     - pass (4,469 cycles of delay each, 9,450 cycles)
+   * - full March, final netlist
+     - pass
+   * - power of the three workloads (typical, extracted)
+     - **fail**: idle 15.1% of full-load cell power (5.072 of 33.665 mW,
+       limit 15%); partial load 15.9%, pass. Before the ECO stage joined the
+       chain idle was 14.7% (r10, r11). The ECO's 206 leaf buffers are
+       ``sg13g2_buf_8`` and toggle with the clock in every workload; a
+       smaller leaf cell is the next change.
+   * - static IR drop, full load and BIST
+     - pass: 0.58 / 0.59% (VDD / VSS) at full load, 0.45 / 0.55% in BIST,
+       limit 1.6%
+   * - SRAM enables only on access
+     - pass

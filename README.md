@@ -49,9 +49,9 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 77,299 synthesized (65,596 logic) | `make synth`, ee9ca64 |
 | Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
-| Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,187 unit, 4,108 group of 8,946) | `make gating` on the e69ee2e placement, 3426c12 |
+| Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,181 unit, 4,109 group of 8,940) | `make gating` on the cb004a5 placement (runs/r13) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | chain 0: 4,472 flops, chain 1: 4,471 flops and 3 lockup latches, both pass on the final netlist | `make scan-sim` in `make signoff`, d2e4b3c (runs/r11) |
+| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,469 cycles of delay each) | `make scan-sim` on the cb004a5 layout (runs/r13); chain lengths 4,472 and 4,471 flops with 3 lockup latches at d2e4b3c (runs/r11) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
@@ -62,10 +62,10 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Clock checks (port registers near the mean, clock-pin slew) | pass | fail before the ECO (link port registers 2.006 ns from the mean); every item passes after one ECO round | runs/r09, runs/r12 |
 | Equivalence, gate-level bench, structure, crossings | pass | pass | `signoff run` at 3cb06ea and d2e4b3c |
 | Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`), 358 more undecided or unmatched of 8,976, against 1,652 of 8,667 before the register arrays kept their names | `signoff run --only rtl` on the cb004a5 layout (runs/r13) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | 14.7% and 15.7% (full load 40.4 mW, cells 32.4 mW) | `make power-workloads` on the 3cb06ea layout (runs/r10) |
-| Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.41% on VDD | `make ir-bist` on the 3cb06ea layout (runs/r10), and again on the d2e4b3c build (runs/r11) |
-| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the 3cb06ea netlist (runs/r10) |
-| Full March, final netlist | pass | pass | `make march-netlist` on the 3cb06ea netlist (runs/r10) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.1%, partial 15.9% (full load 41.9 mW, cells 33.7 mW) since the ECO's leaf buffers; 14.7% and 15.7% before | `make power-workloads` on the cb004a5 layout (runs/r13); 3cb06ea layout (runs/r10) |
+| Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | `make ir-bist` on the cb004a5 layout (runs/r13) |
+| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the cb004a5 netlist (runs/r13) |
+| Full March, final netlist | pass | pass | `make march-netlist` on the cb004a5 netlist (runs/r13) |
 | DRC, LVS | clean | not judged: both whole sign-off runs were stopped by the out-of-memory killer (runs/r09, runs/r11); the kit's density deck in the second found 4 Activ windows under 25% and every metal layer within its limits | `signoff run` at d2e4b3c (runs/r11) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
