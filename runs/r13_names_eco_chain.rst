@@ -178,3 +178,22 @@ Own checks on the new layout
        limit 1.6%
    * - SRAM enables only on access
      - pass
+
+Whole run on the new layout
+---------------------------
+
+``make signoff-run`` (``signoff run signoff/ddic.toml -j 4``, extra rules
+out) on the cb004a5 layout, started at 05:28 with the machine otherwise
+running only the own checks above. Its main process held 21.5 GB and the
+KLayout main, tiled and density decks 3 to 4.5 GB each; it stayed in
+memory. By the time this session's work landed (about 1 h 50 min in) it had
+printed lock, design, size, structure, bench, coverage, equiv, gatesim and
+mutants, all pass, and was in its DRC decks (over 40 minutes), with LVS and
+most of the timing still to come. It had not reached a verdict when the
+session ended.
+
+An earlier ``--only slack,clocks,electrical,antenna,rtl,equiv,crossings,structure``
+run on this layout printed structure and equiv (pass), rtl (the 2 differing
+registers above, 698 s) and antenna (8 nets, worst 480.2 on Metal2 at
+``fanout21633/A``, limit 200, 1,502 s) before it was stopped to start the
+whole run.
