@@ -197,3 +197,11 @@ run on this layout printed structure and equiv (pass), rtl (the 2 differing
 registers above, 698 s) and antenna (8 nets, worst 480.2 on Metal2 at
 ``fanout21633/A``, limit 200, 1,502 s) before it was stopped to start the
 whole run.
+
+Later in the same run, before the session ended: crossings pass (8 of 8,
+8,198 s); rtl open with the same 2 differing registers (8,434 s); drc open
+(9,076 s): AFil.g2 in 5 windows of 800 um in the logic area, M2.a on 8
+markers (Metal2 width, several on the line y = 1001.3 um) and M2.b on 9
+(Metal2 space or notch); the other three items pass. The kit's extra rules
+were not run. The Metal2 markers are not yet located against the layout.
+LVS, timing, ir and the rest had not printed.

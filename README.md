@@ -66,7 +66,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | `make ir-bist` on the cb004a5 layout (runs/r13) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the cb004a5 netlist (runs/r13) |
 | Full March, final netlist | pass | pass | `make march-netlist` on the cb004a5 netlist (runs/r13) |
-| DRC, LVS | clean | not judged: no whole sign-off run has ended (runs/r09, r11, r13); the kit's density deck on the d2e4b3c layout found 4 Activ windows under 25% and every metal layer within its limits | `signoff run` at d2e4b3c (runs/r11) |
+| DRC, LVS | clean | DRC open: AFil.g2 in 5 Activ windows, M2.a 8 and M2.b 9 markers, the rest of the main deck and every metal density rule pass (extra rules left out); LVS not judged yet | whole `signoff run` on the cb004a5 layout (runs/r13) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
