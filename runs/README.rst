@@ -138,5 +138,17 @@ column gives the reports, the cause and what followed.
      - see record
      - 77,299
      - r13_names_eco_chain
+   * - d2e4b3c layout; 53da2bb on the cb004a5 layout
+     - whole sign-off runs: -j 6 stopped by the out-of-memory killer, -j 3
+       with the extra rules stopped by hand after 3 h 20 min, -j 4 without
+       them stopped by hand after 2 h 39 min (DRC open, LVS and timing not
+       printed)
+     - 
+     - 
+     - 
+     - 
+     - AFil.g2, M2.a, M2.b
+     - 
+     - r13_names_eco_chain
 
 The bench and the mutation check are recorded in r02_mutants.

@@ -204,4 +204,7 @@ Later in the same run, before the session ended: crossings pass (8 of 8,
 markers (Metal2 width, several on the line y = 1001.3 um) and M2.b on 9
 (Metal2 space or notch); the other three items pass. The kit's extra rules
 were not run. The Metal2 markers are not yet located against the layout.
-LVS, timing, ir and the rest had not printed.
+LVS, timing, ir and the rest had not printed. The run was stopped by its
+process id at 2 h 39 min, before the session ended, with Magic's LVS
+extraction 25 minutes in and its timing sessions at shift mode, fast
+corner; it reached no verdict.

@@ -60,7 +60,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist (the stage's own extraction) | met | setup -0.119 ns on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns on 27 endpoints, shift inputs included | `make eco`, cb004a5 (runs/r13) |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | fail before the ECO (link port registers 2.006 ns from the mean); every item passes after one ECO round | runs/r09, runs/r12 |
-| Equivalence, gate-level bench, structure, mutants, coverage | pass | pass | whole `signoff run` on the cb004a5 layout, checks printed before the session's work landed (runs/r13) |
+| Equivalence, gate-level bench, structure, crossings, mutants, coverage | pass | pass | whole `signoff run` on the cb004a5 layout, checks it printed before it was stopped (runs/r13) |
 | Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`), 358 more undecided or unmatched of 8,976, against 1,652 of 8,667 before the register arrays kept their names | `signoff run --only rtl` on the cb004a5 layout (runs/r13) |
 | Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.1%, partial 15.9% (full load 41.9 mW, cells 33.7 mW) since the ECO's leaf buffers; 14.7% and 15.7% before | `make power-workloads` on the cb004a5 layout (runs/r13); 3cb06ea layout (runs/r10) |
 | Static IR drop at full load and in BIST | at most 1.6% | 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | `make ir-bist` on the cb004a5 layout (runs/r13) |
