@@ -150,5 +150,21 @@ column gives the reports, the cause and what followed.
      - AFil.g2, M2.a, M2.b
      - 
      - r13_names_eco_chain
+   * - 782b5e9 (cb004a5 layout)
+     - whole sign-off run to a verdict (4 h 13 min, -j 4, with --record):
+       SIGNOFF FAIL, the failed checks failing only on stale pending rows;
+       clean-checkout rebuild: same databases, same GDS by strmcmp
+     - -0.119
+     - -0.347
+     - -0.236
+     - 0 (router's checker: 19,573 markers, see record)
+     - AFil.g2 5, M2.a 8, M2.b 9
+     - 77,299
+     - r14_whole_run_verdict
 
 The bench and the mutation check are recorded in r02_mutants.
+
+``signoff.csv`` holds the main figures of the whole run in r14. It is
+written by the ``signoff`` command (``make signoff-run
+SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
+runs with it (within 2%).
