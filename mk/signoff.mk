@@ -12,7 +12,8 @@ SIGNOFF_JOBS := 4
 # make signoff-run SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the
 # record check of later runs compares with; commit the file after such a run.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workloads ir-bist sram-enables
+OWN_CHECKS := check check-fails gating xcheck scan-sim march-netlist power-workloads ir-bist sram-enables \
+	signal-layers signal-layers-fails
 
 .PHONY: signoff signoff-run own-checks
 
