@@ -186,7 +186,8 @@ proc split_fanout {limit} {
 # buffer at its centre. Inverters and gates on a leaf net are sinks like the registers; buffers
 # and delay cells of any name (the tree's, the balance's and repair's) are the tree, so that no
 # branch of the tree gets a buffer more (the first round put one ahead of the whole register
-# branch, 0.3 ns).
+# branch, 0.3 ns). The leaf buffer is sg13g2_buf_8: with sg13g2_buf_4, which would save clock
+# power, a trial on the same route ended with hold 0.11 ns worse, on 159 endpoints.
 proc leaf_strays {limit} {
   set made 0
   foreach net [$::block getNets] {
@@ -473,11 +474,11 @@ if {$phase eq "edit"} {
   summary "after the clock edits"
 
   # REPAIR
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
-  puts "eco: [upsize [near_limit_buffers 0.75]] buffers near their capacitance limit upsized"
-  repair_timing -setup -setup_margin 0.05 -repair_tns 50
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  puts "eco: [upsize [near_limit_buffers 0.6]] buffers near their capacitance limit upsized"
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
   summary "after repair, before routing"
 
   # PLACEMENT
@@ -488,8 +489,8 @@ if {$phase eq "edit"} {
   estimate_new_nets
   summary "after legalisation"
   set places_legal [inst_places]
-  repair_timing -setup -setup_margin 0.05 -repair_tns 50
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
   legalize $places_legal
   summary "after the second repair"
 
@@ -524,24 +525,33 @@ eco_route
 check_antennas -report_file $build_dir/antenna_eco.rpt
 set violations [ant::antenna_violation_count]
 puts "antennas after the ECO route: $violations nets"
-if {$violations} {
+# Up to three rounds of diodes, each followed by the router on the nets it changed.
+for {set round 1} {$violations && $round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $build_dir/eco_drc.rpt -verbose 1
   check_antennas -report_file $build_dir/antenna_eco.rpt
-  puts "antennas after repair: [ant::antenna_violation_count] nets"
+  set violations [ant::antenna_violation_count]
+  puts "antennas after repair round $round: $violations nets"
 }
 
 save_stage eco_routed
 
 # FILL
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# Widest fill cells first: sg13g2_fill_8 is 28.8% Activ, sg13g2_fill_2 21.5%. With only the two
+# narrow ones, five 800 um windows where the rows hold few cells had 21.5% to 24.7% Activ
+# (AFil.g2 asks for 25%, runs/r14); the fill in the GDS keeps off all cells, fill cells too. No
+# decap cells: they leak, and break the Metal1 spacing rule beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 puts "eco: [detailed_route_num_drvs] routing violations"
+
+# The database is saved before the extraction, which drops the router's patches: saved after
+# it, the sign-off's routing check counted 19,568 Min_Area markers (runs/r14).
+save_stage eco
 
 # AFTER
 extract eco_after
 summary "after the ECO"
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
-save_stage eco

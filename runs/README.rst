@@ -161,6 +161,19 @@ column gives the reports, the cause and what followed.
      - AFil.g2 5, M2.a 8, M2.b 9
      - 77,299
      - r14_whole_run_verdict
+   * - the commit that adds r15
+     - ECO stage with 0.1 ns margins, fill cells widest first, database
+       saved before extraction; flow rebuilt from synthesis to GDS;
+       ``signoff run --only`` of the layout checks; trial clock tree of
+       smaller buffers; a hold round that keeps the route, stopped in the
+       router
+     - +0.041
+     - 0
+     - -0.070
+     - 0 (router's checker: no marker)
+     - pass
+     - 77,299
+     - r15_eco_margins
 
 The bench and the mutation check are recorded in r02_mutants.
 

@@ -14,14 +14,15 @@ The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze).
 stage on the routed database in the chain, runs the whole `signoff run`
 (four of its tools at a time, the kit's extra DRC rules left out as at a
 release) and then the project's own checks. The first whole run to end
-took 4 h 13 min and read SIGNOFF FAIL: rtl, routing, antenna, drc, slack
-and electrical are open, and the checks that failed did so only on pending
-rows written before they had judged this layout (runs/r14). A clean
-checkout rebuilds the same layout: every database byte for byte, the GDS
-equal by KLayout's strmcmp (runs/r14). `signoff/pending` lists each check
-that is still open, with its figure. Timing closure on the routed layout is
-the open work: setup misses by 0.119 ns and hold by 0.236 ns on a few
-endpoints, and the ECO stage drops the router's patches (runs/r14).
+took 4 h 13 min and read SIGNOFF FAIL (runs/r14). On the layout of the
+current ECO stage, the layout checks of that run were repeated with
+`signoff run --only` (runs/r15): DRC, LVS, clocks and setup pass; hold
+misses by 0.070 ns on one endpoint (three at the fast corner), one antenna
+net and eleven slew and capacitance pins are over, and the routing check's
+only item is the bond pads' ports on TopMetal2, which the tool counts as
+nets (a `tool:` row, with `make signal-layers` standing in). The whole run
+has not been repeated on this layout. `signoff/pending` lists each check
+that is still open, with its figure.
 
 ## Test command
 
@@ -58,22 +59,23 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 7 antenna nets after the route, 8 after the ECO's new route | `make route` and `make eco`, cb004a5 (runs/r13) |
+| Detailed route | no violation | 0 router violations; 7 antenna nets after the route; after the ECO's new route 140, and 1 after three rounds of diodes | `make route` and `make eco` (runs/r15) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
-| Clock checks (port registers near the mean, clock-pin slew) | pass | pass; core_clk latency 3.64 ns at slow, clock-pin slew 144 ps | whole `signoff run`, 782b5e9 (runs/r14) |
-| Electrical (slew, capacitance) | pass | fail: 5 slew pins (worst SRAM `A_ADDR[6]` 0.824 ns for 0.595) and 10 capacitance pins (worst 404.3 fF for 300) at slow | whole `signoff run`, 782b5e9 (runs/r14) |
-| Equivalence, gate-level bench, structure, crossings, mutants, coverage, constraints, macros | pass | pass | whole `signoff run`, 782b5e9 (runs/r14) |
-| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`), 347 undecided, 71 RTL and 17 netlist registers without a partner, against 1,652 of 8,667 undecided or unmatched before the register arrays kept their names | whole `signoff run`, 782b5e9 (runs/r14) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.1%, partial 15.9% (full load 41.9 mW, cells 33.7 mW) since the ECO's leaf buffers; 14.7% and 15.7% before | `make power-workloads` on the cb004a5 layout (runs/r13); 3cb06ea layout (runs/r10) |
+| After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` on the current layout (runs/r15) |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | pass | `signoff run --only` (runs/r15); core_clk latency 3.64 ns at slow, clock-pin slew 144 ps in the whole run (runs/r14) |
+| Electrical (slew, capacitance) | pass | fail: 6 slew pins (worst SRAM `A_ADDR[6]` 0.781 ns for 0.595) and 5 capacitance pins (worst 383 fF for 300) at slow | `signoff run --only` (runs/r15) |
+| Equivalence, gate-level bench, structure, crossings, mutants, coverage, constraints, macros | pass | pass; equiv, structure, crossings, macros pass again on the current layout | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only` (runs/r15) |
+| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`) and 358 are unmatched, since synthesis merges the RTL's `u_refresh.phase[2]` into `pix_clk` and the check leaves it without a partner; an own cone comparison with that pairing finds the two equal | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only rtl` (runs/r15) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.02%, partial 15.9% (full load 42.0 mW, cells 33.77 mW); a trial tree of smaller buffers gave 14.3% and 15.2% (cells 30.57 mW) but broke the clock-pin slew limit | `make power-workloads` (runs/r15) |
 | Static IR drop at full load and in BIST | at most 1.6% | sign-off 0.32% (3.8 mV); own check 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | whole `signoff run`, 782b5e9 (runs/r14); `make ir-bist` on the cb004a5 layout (runs/r13) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the cb004a5 netlist (runs/r13) |
 | Full March, final netlist | pass | pass | `make march-netlist` on the cb004a5 netlist (runs/r13) |
-| DRC | clean | open: AFil.g2 in 5 Activ windows (21.5 to 24.7%, limit 25%), M2.a 8 and M2.b 9 markers; the rest of the main deck and every metal density rule pass (extra rules left out) | whole `signoff run`, 782b5e9 (runs/r14) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | whole `signoff run`, 782b5e9 (runs/r14) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | open: 19,573 markers, nearly all Min_Area where the ECO stage dropped the router's patches; the 59 signal pads' ports on TopMetal2 | whole `signoff run`, 782b5e9 (runs/r14) |
-| Antenna | ratio at most 200 | 8 nets over, worst 480.2 | whole `signoff run`, 782b5e9 (runs/r14) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only` (runs/r15) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only` (runs/r15) |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,656 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers` (runs/r15) |
+| Antenna | ratio at most 200 | 1 net over, 266.6 | `signoff run --only` (runs/r15) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
@@ -107,6 +109,7 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make signoff` | flow to GDS, then the whole `signoff run` (`-j 4`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, which the `record` check compares with) and after it the project's own checks; any verdict but ERROR is reported |
 | `make check` | floorplan and scan target check on the placed database |
 | `make gating`, `make xcheck`, `make scan-sim` | clock-gating share on the placed database; four-state reset simulation in Icarus; scan shift through both chains of the final netlist (`SCAN_STAGE=place` for the placed one) |
+| `make signal-layers` | routed wires and vias of every regular net in the final DEF on Metal1 to Metal5 (ports and supplies left out); it stands in for the routing check's `top_layer` item, which counts the bond pads' ports (`make signal-layers-fails` shows it failing on an altered DEF) |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
 | `make model` | Murphi models of bank ordering (outside CI) |
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
