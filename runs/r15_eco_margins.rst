@@ -142,7 +142,8 @@ risen from 34 and 70 pins to 96 and 85. The same ``--only`` checks and
   endpoints;
 - clocks: **fail**, clock-pin slew 168.4 ps (limit 150) at
   ``u_slice5.rdata[62]_reg/CLK``, 2 pins at typical in every mode;
-- drc and lvs: not finished when this record was written.
+- drc (main deck and density) and lvs: pass; setup +0.073 ns; cell area
+  1,495,200 um² against 1,514,600.
 
 It misses a check that passes now (clocks) and doubles the hold misses, so
 the tree stays as it was. It shows where the idle budget can be met: the
