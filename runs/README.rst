@@ -161,7 +161,7 @@ column gives the reports, the cause and what followed.
      - AFil.g2 5, M2.a 8, M2.b 9
      - 77,299
      - r14_whole_run_verdict
-   * - the commit that adds r15
+   * - bf5a3ea
      - ECO stage with 0.1 ns margins, fill cells widest first, database
        saved before extraction; flow rebuilt from synthesis to GDS;
        ``signoff run --only`` of the layout checks; trial clock tree of

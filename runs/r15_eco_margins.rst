@@ -1,8 +1,7 @@
 r15: ECO stage with wider margins; DRC clean; the rtl difference explained
 ==========================================================================
 
-Flow as at 457217e with ``flow/eco.tcl`` changed (the commit that adds this
-record). The layout was rebuilt from the start on a new machine (``make
+Flow as at 457217e with ``flow/eco.tcl`` changed: commit bf5a3ea. The layout was rebuilt from the start on a new machine (``make
 gds``, 8 threads): synth 98 s, floorplan 7, scan 2, pdn 15, place 324, cts
 426, grt 276, route 1,766, eco 3,183 (both sessions), final 13, gds 163.
 Every stage up to the route is the one of runs/r14.

@@ -16,7 +16,7 @@ stage on the routed database in the chain, runs the whole `signoff run`
 release) and then the project's own checks. The first whole run to end
 took 4 h 13 min and read SIGNOFF FAIL (runs/r14). On the layout of the
 current ECO stage, the layout checks of that run were repeated with
-`signoff run --only` (runs/r15): DRC, LVS, clocks and setup pass; hold
+`signoff run --only` at bf5a3ea (runs/r15): DRC, LVS, clocks and setup pass; hold
 misses by 0.070 ns on one endpoint (three at the fast corner), one antenna
 net and eleven slew and capacitance pins are over, and the routing check's
 only item is the bond pads' ports on TopMetal2, which the tool counts as
@@ -59,23 +59,23 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 7 antenna nets after the route; after the ECO's new route 140, and 1 after three rounds of diodes | `make route` and `make eco` (runs/r15) |
+| Detailed route | no violation | 0 router violations; 7 antenna nets after the route; after the ECO's new route 140, and 1 after three rounds of diodes | `make route` and `make eco` at bf5a3ea (runs/r15) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
-| After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` on the current layout (runs/r15) |
-| Clock checks (port registers near the mean, clock-pin slew) | pass | pass | `signoff run --only` (runs/r15); core_clk latency 3.64 ns at slow, clock-pin slew 144 ps in the whole run (runs/r14) |
-| Electrical (slew, capacitance) | pass | fail: 6 slew pins (worst SRAM `A_ADDR[6]` 0.781 ns for 0.595) and 5 capacitance pins (worst 383 fF for 300) at slow | `signoff run --only` (runs/r15) |
-| Equivalence, gate-level bench, structure, crossings, mutants, coverage, constraints, macros | pass | pass; equiv, structure, crossings, macros pass again on the current layout | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only` (runs/r15) |
-| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`) and 358 are unmatched, since synthesis merges the RTL's `u_refresh.phase[2]` into `pix_clk` and the check leaves it without a partner; an own cone comparison with that pairing finds the two equal | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only rtl` (runs/r15) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.02%, partial 15.9% (full load 42.0 mW, cells 33.77 mW); a trial tree of smaller buffers gave 14.3% and 15.2% (cells 30.57 mW) but broke the clock-pin slew limit | `make power-workloads` (runs/r15) |
+| After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` on the current layout at bf5a3ea (runs/r15) |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | pass | `signoff run --only` at bf5a3ea (runs/r15); core_clk latency 3.64 ns at slow, clock-pin slew 144 ps in the whole run (runs/r14) |
+| Electrical (slew, capacitance) | pass | fail: 6 slew pins (worst SRAM `A_ADDR[6]` 0.781 ns for 0.595) and 5 capacitance pins (worst 383 fF for 300) at slow | `signoff run --only` at bf5a3ea (runs/r15) |
+| Equivalence, gate-level bench, structure, crossings, mutants, coverage, constraints, macros | pass | pass; equiv, structure, crossings, macros pass again on the current layout | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only` at bf5a3ea (runs/r15) |
+| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`) and 358 are unmatched, since synthesis merges the RTL's `u_refresh.phase[2]` into `pix_clk` and the check leaves it without a partner; an own cone comparison with that pairing finds the two equal | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only rtl` on the 457217e netlist, the same as bf5a3ea's (runs/r15) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.02%, partial 15.9% (full load 42.0 mW, cells 33.77 mW); a trial tree of smaller buffers gave 14.3% and 15.2% (cells 30.57 mW) but broke the clock-pin slew limit | `make power-workloads` at bf5a3ea (runs/r15) |
 | Static IR drop at full load and in BIST | at most 1.6% | sign-off 0.32% (3.8 mV); own check 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | whole `signoff run`, 782b5e9 (runs/r14); `make ir-bist` on the cb004a5 layout (runs/r13) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the cb004a5 netlist (runs/r13) |
 | Full March, final netlist | pass | pass | `make march-netlist` on the cb004a5 netlist (runs/r13) |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only` (runs/r15) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only` (runs/r15) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,656 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers` (runs/r15) |
-| Antenna | ratio at most 200 | 1 net over, 266.6 | `signoff run --only` (runs/r15) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only` at bf5a3ea (runs/r15) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only` at bf5a3ea (runs/r15) |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,656 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers` at bf5a3ea (runs/r15) |
+| Antenna | ratio at most 200 | 1 net over, 266.6 | `signoff run --only` at bf5a3ea (runs/r15) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
