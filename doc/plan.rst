@@ -833,3 +833,26 @@ planned size in the sign-off limits is 64,000 cells, and a synthesized
 netlist may hold 1.5 times that, so the chip stays inside its size check.
 The outline grows with it, to a core of about 3.50 x 3.50 mm and a die of
 about 4.26 x 4.26 mm at 52% utilization.
+
+
+Outline
+-------
+
+The outline was fixed at the RTL freeze and is written as numbers in the
+floorplan script. The core holds the standard cells after scan insertion
+and the twelve SRAMs at 52% utilization:
+
+==============================  =================
+Item                            Area
+==============================  =================
+Standard cells before scan      1.108 mm²
+Scan increment                  0.130 mm²
+SRAMs (10 banks, 2 line RAMs)   5.218 mm²
+Total                           6.455 mm²
+==============================  =================
+
+A square core of sqrt(6.455 / 0.52) = 3.523 mm results. Its width is
+rounded up to the 0.48 um site (3523.68 um) and its height to the 3.78 um
+row (3526.74 um), which gives 51.9%. The pad ring adds 375 um a side
+(seal ring offset 70 um, bond pad 70 um, I/O cell 180 um and 55 um for the
+core ring), so the die is 4277 x 4277 um (18.29 mm²).

@@ -130,3 +130,9 @@ min = 66.0
 [[goal]]
 figure = "bench_refresh_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: core sized for 52% utilization after scan, die 4277 x 4277 um.
+[[goal]]
+figure = "die_area_um2"
+min = 18200000
+max = 18300000
