@@ -245,7 +245,8 @@ changes with the panel outputs, and it is constrained to reach its pin
 within 11.574 ns of that edge. It is asynchronous to the host, which must
 synchronize it. With the reset timing ``te`` is low for 320 lines (16.0 ms)
 and high for 13 lines (650 us) of each frame. It is also high while the
-display is off and while the core is in reset.
+core is in reset, and while the display is off unless VSW and VBP are
+both 0.
 
 
 Register ring

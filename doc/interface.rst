@@ -15,7 +15,8 @@ Inputs use the ``pad_in`` wrapper and outputs the ``pad_out`` wrapper.
 Cell names in the tables omit the ``sg13g2_`` prefix. Pad instances are
 named ``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit
 (``u_pad_link_d_3``). Input transitions are 1 ns. The timing column refers
-to the pins.
+to the pins. Bond-pad positions and the order of the pads along each edge
+are listed in *Pad list*.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +270,9 @@ For a DCS long write (DT 0x39), payload byte 0 is the DCS command.
    * - 0x39, any other command
      - Ignored.
      - yes
+   * - 0x39 with a word count of 0
+     - Ignored.
+     - yes
    * - EoTp (0x08), null (0x09), blanking (0x19)
      - Ignored.
      - no
@@ -403,13 +407,15 @@ Display off and black
 ~~~~~~~~~~~~~~~~~~~~~
 
 While CTRL.disp_on is 0, the counters are held at the start of a frame
-(line 0 of the vertical sync, h = 0). The syncs are high, ``pix_de`` and
-``pix_d`` are 0, ``te`` is 1, and no frame memory is read. ``pix_clk``
-keeps running. Setting disp_on starts a frame at once, and clearing it
-stops the frame at once. While BIST or a memory clear runs, the syncs go
-on and the active pixels are 0 (black). A block row that was black at any
-point stays black to its end, so the picture returns with the next block
-row after BIST or a clear ends.
+(h = 0 of the first line of the vertical sync, or of the first vertical
+region whose width is not 0). The syncs are high, ``pix_de`` and
+``pix_d`` are 0, and no frame memory is read. ``te`` is 1, except with VSW
+and VBP both 0, when the held line is an active line and ``te`` is 0.
+``pix_clk`` keeps running. Setting disp_on starts a frame at once, and
+clearing it stops the frame at once. While BIST or a memory clear runs, the
+syncs go on and the active pixels are 0 (black). A block row that was black
+at any point stays black to its end, so the picture returns with the next
+block row after BIST or a clear ends.
 
 
 Ring
@@ -607,8 +613,14 @@ BIST is used as follows:
 
 BIST runs March C- on two SRAMs at a time and destroys the frame content.
 A full run over all twelve SRAMs takes about 2.5 ms. While it runs the
-panel shows black and the FIFO is not read. A memory clear and BIST must
-not be started while the other is busy.
+panel shows black and the FIFO is not read. A BIST with no SRAM selected,
+or with an empty address range, ends at once with done and pass set and
+touches no SRAM.
+
+Before a memory clear or BIST the host ends its write sequence and waits
+6.5 us, so that no block is still on its way to the banks. A memory clear
+and BIST must not be started while the other is busy. The outcomes when
+these rules are broken are listed under Requests that meet.
 
 
 Resets
@@ -666,42 +678,202 @@ The first access after each reset is accepted:
 Requests that meet
 ------------------
 
+The tables give the outcome wherever two requests can meet on one
+register, address or resource, or state that their order is free. The
+last column names the testbench that checks the outcome: a run of the
+top-level bench (``windows``, ``bist``), or a unit bench under
+``tests/unit`` (``arb_tb``, ``ring_tb``). A row marked none follows from
+the RTL and is checked by no test.
+
+Frame memory accesses
+~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 30 54 16
 
    * - Requests
      - Outcome
-   * - Refresh read of a block with a write in the write queue
-     - The read returns the youngest queued word of that block at the cycle
-       of its grant.
+     - Checked by
+   * - Refresh read, merge read and the head of the write queue in one
+       bank and one cycle
+     - One access per bank per cycle, granted in the order refresh read,
+       merge read, write. The others wait. A write granted in an earlier
+       cycle is already in the bank.
+     - ``arb_tb``
+   * - Read (refresh or merge) of a block with a write in the write queue
+     - The read returns the youngest word of that block queued before the
+       cycle of its grant. A write that enters the queue in that same cycle
+       is not seen by it.
+     - ``arb_tb``
    * - Refresh read of a block whose write is still in the FIFO,
        ``blk_gather`` or the encoder
      - The read returns the word in memory. The new content appears at the
        next refresh of that block row.
-   * - Refresh read and a granted write in one bank
-     - Order is fixed by the grant, one access per bank per cycle. Refresh
-       goes first, and a write granted in an earlier cycle is already in
-       the bank.
+     - none
    * - Merge read of a block still in the encoder, or waiting for its own
        merge
      - The read waits until that block is in the write queue and returns
        its word.
+     - ``windows``
    * - The same block emitted twice
      - The writes reach the bank in emission order, and the later word
        stays.
-   * - Buffer A written and read at one address in one cycle
-     - The read takes the new pixel from the write register. The macro is
-       not written and read at one address on one edge.
-   * - Buffer B
+     - ``windows``
+   * - Buffer A write and read
+     - Never in one cycle. A pixel step either writes an upper-line pixel
+       or reads for a lower-line pixel, and flush reads run only while no
+       entry is taken.
+     - none
+   * - Buffer B write and read
      - Written during an upper line and read during the next lower line, so
        the two never meet.
-   * - Ring write while the ring is in reset
+     - none
+   * - Entry arriving as the idle time runs out
+     - The earlier in core cycles wins. An entry already at the FIFO output
+       stops the count and is taken, and one that arrives after the count
+       has run out waits in the FIFO until the flush has finished. Seen from
+       the host the order is free, and the resume rule of FIFO and overflow
+       covers both outcomes.
+     - none
+
+FIFO entries
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Entry written while the FIFO is full
+     - Dropped and counted, as in FIFO and overflow above.
+     - ``pix_fifo_tb``, ``errors``
+   * - Entry written while the FIFO reset handshake runs
+     - Dropped and not counted. The link side then discards up to the next
+       0x2A, 0x2B or 0x2C.
+     - ``pix_fifo_tb``
+   * - Link and core reset at once (CTRL bits 1 and 2 in one write)
+     - Each domain resets as it would alone. The FIFO opens once both have
+       left reset and the handshake has finished.
+     - ``pix_fifo_tb``
+   * - Counter clear and a counted event in one link cycle
+     - The clear wins, and the event is not counted. Seen from the host the
+       order is free, since the clear arrives asynchronously.
+     - none
+
+Clear and BIST requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Memory clear started with writes in flight
+     - Writes already in the write queue reach the banks first and are
+       cleared. Blocks still in the encoder or in ``blk_gather`` are written
+       after the clear, over the fill colour, and pending upper-line pixels
+       are flushed after it and merge with the fill colour. A merge read
+       may be granted during the clear and return either the old word or
+       the fill colour. The order is therefore free, and the host ends its
+       write sequence and waits 6.5 us before it starts a clear.
+     - ``arb_tb`` (queued writes only)
+   * - BIST started with writes in flight
+     - Queued writes and merge reads wait while BIST holds the banks and
+       reach the banks after it, over March data. Pending upper-line pixels
+       are overwritten by the March when buffer A is selected. Their writes
+       may reach the banks after a following memory clear has passed them,
+       so the host ends its write sequence and waits 6.5 us before it
+       starts BIST.
+     - none
+   * - BIST against refresh and writes
+     - BIST holds refresh, the arbiter and ``blk_gather`` from two cycles
+       before the first BIST_EN of a run until two cycles after the last,
+       so no SRAM sees a functional access in the cycle before or after its
+       BIST_EN changes. The BIST result does not depend on the traffic.
+     - ``mbist_tb``, ``bist``
+   * - Memory clear while BIST runs
+     - The clear waits while BIST holds the banks and then writes every
+       block, so the memory ends with the fill colour, apart from blocks
+       still in flight as in the first row.
+     - none
+   * - BIST while a memory clear runs
+     - BIST runs at once, and the clear pauses and resumes after it. Blocks
+       that the clear wrote before BIST began keep March data if they lie
+       in the tested range of a selected bank.
+     - none
+   * - MEMCMD bit 0 and BIST_CMD both delivered in one configuration word
+       (both written while the core is in reset)
+     - Both start in the same core cycle. BIST takes the banks at once, so
+       the clear writes at most block (0, 0) first, and then continues as
+       in the row above.
+     - none
+   * - MEMCMD bit 0 while a clear runs
+     - Ignored. The running clear continues.
+     - none
+   * - BIST_CMD while BIST runs
+     - Ignored. The running BIST continues with its own selection.
+     - none
+   * - FILL_RG or FILL_B written while a clear runs
+     - Blocks cleared after the new colour reaches the core take it, and
+       earlier blocks keep the old colour.
+     - none
+   * - BIST_SEL, BIST_LO or BIST_HI written while BIST runs
+     - No effect on the running BIST, which took its values at its start.
+       The next start uses the new values.
+     - none
+
+Ring frames
+~~~~~~~~~~~
+
+A frame executes at its end, so two frames never meet inside the ring.
+They meet the crossings to the other domains instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Frame while the ring is in reset
      - Ignored, with no response.
-   * - Ring write to a core or link register while that domain is in reset
-     - Stored, and delivered when the domain leaves reset. MEMCMD and
-       BIST_CMD commands are lost.
-   * - Counter clear and a counted event in the same cycle
-     - Order is free. The event may or may not be counted.
+     - ``ring_tb``
+   * - Frame that starts at the first ``ring_clk`` edge after the ring
+       leaves reset
+     - Executed. A frame already running when the reset ends is ignored.
+     - ``ring_tb``
+   * - Write to a core or link register, or a MEMCMD or BIST_CMD command,
+       while that domain is in reset
+     - Held in the ring and delivered once the domain has left reset, so
+       the command runs afterwards.
+     - ``ring_tb``
+   * - The same command written twice before it is delivered
+     - Delivered once.
+     - none
+   * - Commands in consecutive frames, and MEMCMD with both bits set
+     - Each command is delivered once, as a one-cycle pulse.
+     - ``ring_tb``
    * - Two configuration writes close together
-     - The domain ends with the later value.
+     - The domain ends with the later value and may skip the earlier one.
+     - ``ring_tb`` (final value)
+   * - Ring reset frame while a command waits
+     - The command is dropped, and the default configuration is sent.
+     - none
+   * - Read frame that ends in the ``ring_clk`` cycle in which a status
+       word arrives
+     - The read returns the status held before that cycle.
+     - none
+   * - BIST_STAT read within 2 us of a BIST_CMD write
+     - Busy reads 1 from the write on. Done, pass and the fail bits may
+       still show the previous run until the new run has reported.
+     - none
+   * - STATUS bit 0 or 1, BIST_STAT or a counter read while the domain
+       that reports it is in reset
+     - Returns the last value that the domain reported before the reset.
+       The values after the reset follow within 1 us of its end.
+     - none
