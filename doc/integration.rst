@@ -10,7 +10,7 @@ is specified in *DDIC interface*. These notes collect what the board and
 the system around the chip must provide.
 
 Where a figure comes from a run, the make target and commit are named.
-Timing figures are those of the constraints, which sign-off checks.
+Timing figures are those of the constraints.
 
 
 Supplies
@@ -320,7 +320,9 @@ These figures are the trace of ``tests/scan/chains.py`` (the trace step of
 ``make scan-sim``) on the final netlist of the bf5a3ea layout, and the
 log of ``make place`` of that build prints the same chain lengths and 3
 lockup latches. A bit on ``scan_in[k]`` appears on ``scan_out[k]`` after
-the shift cycles of its chain.
+the shift cycles of its chain. The shift itself is simulated by
+``make scan-sim``, which passed on the cb004a5 layout and has not been
+repeated on bf5a3ea.
 
 In shift the tester changes the inputs 1 to 10 ns after the rising clock
 edge at the pins, and ``scan_out`` is valid 0 to 10 ns after it. Every
@@ -331,11 +333,13 @@ constrained, and no test patterns are produced here.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs March C- with a solid and a checkerboard background on all
-twelve SRAMs, two at a time, and is started and read over the ring as in
+BIST runs March C- with a solid and a checkerboard background on the SRAMs
+selected in BIST_SEL (all twelve after reset), two at a time, and is
+started and read over the ring as in
 the Memory clear and BIST section of *DDIC interface*. A run over all
 twelve SRAMs takes 215,040 core cycles (about 2.5 ms). When no SRAM fails,
 BIST_STAT reads 0x0006 at the end (done and pass). A failing SRAM sets its
 bit in BIST_STAT[15:4] and clears pass. The panel shows black while BIST
 runs, and the frame content is lost, so the memory is cleared afterwards.
-The full March is run on the final netlist by ``make march-netlist``.
+The full March is run on the final netlist by ``make march-netlist``,
+which passed on the cb004a5 layout and has not been repeated on bf5a3ea.
