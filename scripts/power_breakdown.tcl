@@ -94,6 +94,7 @@ set clock_outputs 0
 set clock_type_disagree 0
 set clock_named_data 0
 set other_on_clock [dict create]
+set signal_pins [dict create]
 
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
@@ -105,6 +106,19 @@ foreach inst [get_cells *] {
   }
   if {[$inst liberty_cell] eq "NULL"} {
     dict incr excluded "no Liberty"
+    continue
+  }
+  if {![dict exists $signal_pins $master_name]} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr count
+      }
+    }
+    dict set signal_pins $master_name $count
+  }
+  if {[dict get $signal_pins $master_name] == 0} {
+    dict incr excluded filler
     continue
   }
   set name [$db_inst getName]
@@ -202,33 +216,39 @@ foreach db_inst $cells {
 }
 
 # GATED AND UNGATED
-# A clock net is gated when the first cell above it that is not a tree buffer or delay cell
-# is a clock gate. The walk ends at a pad, a port or any other cell.
-set gated_memo [dict create]
-proc net_gated {db_net} {
-  if {[dict exists $::gated_memo $db_net]} {
-    return [dict get $::gated_memo $db_net]
+# Walking up from a clock net through tree buffers and delay cells ends at a clock gate, a
+# pad, a port or another cell. The net below the last cell passed names the domain, and the
+# net is gated when that cell is a clock gate.
+set source_memo [dict create]
+set domain_gated [dict create]
+proc net_source {db_net} {
+  if {[dict exists $::source_memo $db_net]} {
+    return [dict get $::source_memo $db_net]
   }
-  set gated 0
+  set source [list 0 [$db_net getName]]
   set driver [driver_inst $db_net]
   if {$driver ne "NULL" && [dict exists $::class_of $driver]} {
     switch [dict get $::class_of $driver] {
-      clock_gate {set gated 1}
+      clock_gate {
+        set source [list 1 [$db_net getName]]
+      }
       tree_buffer - tree_delay {
         foreach iterm [$driver getITerms] {
           if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set gated [net_gated [$iterm getNet]]
+            set source [net_source [$iterm getNet]]
             break
           }
         }
       }
     }
   }
-  dict set ::gated_memo $db_net $gated
-  return $gated
+  dict set ::source_memo $db_net $source
+  dict set ::domain_gated [lindex $source 1] [lindex $source 0]
+  return $source
 }
 
 set flop_gated [dict create]
+set domain_of [dict create]
 set tree_counts [dict create]
 set input_capacitance [dict create]
 set pin_capacitance [dict create]
@@ -240,10 +260,10 @@ foreach db_inst $cells {
       dict set flop_gated $db_inst unclocked
       continue
     }
-    set db_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    dict set flop_gated $db_inst [expr {[net_gated $db_net] ? "gated" : "ungated"}]
+    lassign [net_source [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] gated domain
+    dict set flop_gated $db_inst [expr {$gated ? "gated" : "ungated"}]
+    dict set domain_of $db_inst $domain
   } elseif {$class in {tree_buffer tree_delay clock_gate}} {
-    set place above
     foreach iterm [$db_inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set mterm [$iterm getMTerm]
@@ -254,14 +274,14 @@ foreach db_inst $cells {
       }
       dict set input_capacitance $class [expr {[lookup $input_capacitance $class 0.0] \
         + [dict get $pin_capacitance $key]}]
-      if {($class ne "clock_gate" || [$mterm getName] eq "CLK") && [net_gated [$iterm getNet]]} {
-        set place below
+      if {$class ne "clock_gate" || [$mterm getName] eq "CLK"} {
+        lassign [net_source [$iterm getNet]] gated domain
+        dict set domain_of $db_inst $domain
+        dict incr tree_counts "$class [expr {$gated ? "below" : "above"}]"
       }
     }
-    dict incr tree_counts "$class $place"
   }
 }
-
 # POWER PER CELL
 proc add {dict_name key value} {
   upvar 1 $dict_name table
@@ -273,6 +293,7 @@ proc mw {watts} {
 }
 
 set sections {}
+set domain_power [dict create]
 foreach name [dict keys $workloads] {
   read_activity $name [dict get $workloads $name]
   set scene [sta::cmd_scene]
@@ -288,6 +309,7 @@ foreach name [dict keys $workloads] {
   set by_class [dict create]
   set by_unit [dict create]
   set by_flop [dict create]
+  set by_domain [dict create]
   set sum 0.0
   set leakage_sum 0.0
   foreach db_inst $cells {
@@ -300,6 +322,13 @@ foreach name [dict keys $workloads] {
     add by_class "$class leakage" $leakage
     add by_unit "$unit $class" $dynamic
     add by_unit "$unit leakage" $leakage
+    if {[dict exists $domain_of $db_inst]} {
+      set domain [dict get $domain_of $db_inst]
+      add by_domain "$domain [expr {$class eq "flop" ? "flop" : "tree"}]" [expr {$dynamic + $leakage}]
+      if {$class eq "tree_buffer"} {
+        add by_class "tree_buffer [expr {[dict get $domain_gated $domain] ? "below" : "above"}]" $dynamic
+      }
+    }
     if {$class eq "flop"} {
       set group [dict get $flop_gated $db_inst]
       add by_flop "$unit $group power" [expr {$dynamic + $leakage}]
@@ -324,7 +353,9 @@ foreach name [dict keys $workloads] {
     [format "%-12s %9s %9s %9s" sum [mw [expr {$sum - $leakage_sum}]] [mw $leakage_sum] [mw $sum]] \
     [format "%-12s %9s %9s %9s" report_power [mw [expr {$reference - $reference_leakage}]] \
       [mw $reference_leakage] [mw $reference]] \
-    "" [format "Sum against report_power: %.3f%% apart" [expr {100.0 * $difference}]] ""
+    "" [format "Sum against report_power: %.3f%% apart" [expr {100.0 * $difference}]] \
+    [format "Tree buffers above the clock gates: %s mW, below them: %s mW (dynamic)" \
+      [mw [lookup $by_class "tree_buffer above" 0.0]] [mw [lookup $by_class "tree_buffer below" 0.0]]] ""
 
   # UNIT TABLE
   lappend lines "Dynamic power by unit and class, leakage of all classes (mW)" ""
@@ -361,6 +392,7 @@ foreach name [dict keys $workloads] {
   }
   lappend lines ""
   lappend sections [join $lines "\n"]
+  dict set domain_power $name $by_domain
 
   if {$difference > 0.01} {
     set channel [open $power_dir/breakdown.txt w]
@@ -371,7 +403,64 @@ foreach name [dict keys $workloads] {
   }
 }
 
+# CLOCK DOMAINS
+# A domain is the tree below one clock gate, or below a clock root down to its first gates.
+# Its tree power holds the buffers and delay cells inside it and the gates it feeds.
+set sort_by [expr {[dict exists $workloads idle] ? "idle" : [lindex [dict keys $workloads] 0]}]
+set rows {}
+foreach domain [dict keys $domain_gated] {
+  lappend rows [list $domain [lookup [dict get $domain_power $sort_by] "$domain tree" 0.0]]
+}
+set rows [lsort -real -decreasing -index 1 $rows]
+set shown 30
+set lines [list "Clock domains by $sort_by tree power, the first $shown of [llength $rows] (mW)" ""]
+set header [format "%-34s %5s %6s" domain gated flops]
+foreach name [dict keys $workloads] {
+  append header [format " %12s %12s" "$name tree" "$name flops"]
+}
+lappend lines $header [string repeat - [string length $header]]
+set flop_count [dict create]
+dict for {db_inst domain} $domain_of {
+  if {[dict get $class_of $db_inst] eq "flop"} {
+    dict incr flop_count $domain
+  }
+}
+set rest [dict create]
+foreach row $rows {
+  set domain [lindex $row 0]
+  if {[incr shown -1] >= 0} {
+    set line [format "%-34s %5s %6d" $domain [expr {[dict get $domain_gated $domain] ? "yes" : "no"}] \
+      [lookup $flop_count $domain 0]]
+    foreach name [dict keys $workloads] {
+      foreach kind {tree flop} {
+        append line [format " %12s" [mw [lookup [dict get $domain_power $name] "$domain $kind" 0.0]]]
+      }
+    }
+    lappend lines $line
+  } else {
+    dict incr rest count
+    dict incr rest flops [lookup $flop_count $domain 0]
+    foreach name [dict keys $workloads] {
+      foreach kind {tree flop} {
+        add rest "$name $kind" [lookup [dict get $domain_power $name] "$domain $kind" 0.0]
+      }
+    }
+  }
+}
+if {[dict exists $rest count]} {
+  set line [format "%-34s %5s %6d" "[dict get $rest count] more domains" "" [dict get $rest flops]]
+  foreach name [dict keys $workloads] {
+    foreach kind {tree flop} {
+      append line [format " %12s" [mw [dict get $rest "$name $kind"]]]
+    }
+  }
+  lappend lines $line
+}
+lappend lines ""
+lappend sections [join $lines "\n"]
+
 # CLOCK TREE
+set unclocked [llength [lsearch -all [dict values $flop_gated] unclocked]]
 set lines [list "Clock tree" ""]
 set header [format "%-12s %7s %7s %10s" class above below "input pF"]
 lappend lines $header [string repeat - [string length $header]]
@@ -384,7 +473,7 @@ lappend lines "" "Above and below count the cells whose clock input is reached t
   "through one. Pins on the clock network whose net type is not CLOCK, or the reverse:\
   $clock_type_disagree. Cells named as clock-tree cells that drive data: $clock_named_data." \
   "Other cells driving the clock network: [expr {[dict size $other_on_clock] ? $other_on_clock : "none"}]." \
-  "Excluded instances: $excluded."
+  "Flops that no clock reaches: $unclocked. Excluded instances: $excluded."
 lappend sections [join $lines "\n"]
 
 set header [list "database: $power_db" "parasitics: $parasitics" "corner: typ_1p20V_25C, pads and SRAMs excluded" ""]
