@@ -29,7 +29,7 @@ proc lookup {table key default} {
 
 # CLOCK NETWORK
 # A pin belongs to the clock network when the timing graph propagates a clock to it
-# (sta::is_clock, after the clocks of constraints/func.sdc). An output pin on the network
+# (sta::is_clock, after the clocks of the functional constraints). An output pin on the network
 # makes its cell a clock-tree cell, whatever its name, and a flop's clock pin is the input
 # that the network reaches. The database's CLOCK net type is only counted against it.
 proc output_pins {inst} {
@@ -90,7 +90,6 @@ set class_of [dict create]
 set unit_of [dict create]
 set sta_inst [dict create]
 set excluded [dict create]
-set clock_outputs 0
 set clock_type_disagree 0
 set clock_named_data 0
 set other_on_clock [dict create]
@@ -102,6 +101,10 @@ foreach inst [get_cells *] {
   set master_name [$master getName]
   if {[$master isPad] || [$master isBlock] || [$master isCover]} {
     dict incr excluded [$master getType]
+    set unit [name_unit [$db_inst getName]]
+    if {[$master isBlock] && $unit ne ""} {
+      dict set unit_of $db_inst $unit
+    }
     continue
   }
   if {[$inst liberty_cell] eq "NULL"} {
@@ -137,7 +140,6 @@ foreach inst [get_cells *] {
       incr clock_type_disagree
     }
   }
-  incr clock_outputs $on_clock
 
   if {[regexp $clock_gate_pattern $master_name]} {
     set class clock_gate
@@ -171,9 +173,10 @@ foreach inst [get_cells *] {
 if {[llength $cells] == 0} {
   error "no standard cell classified"
 }
-puts "breakdown: [llength $cells] cells classified, [dict size $unit_of] by name"
+puts "breakdown: [llength $cells] cells classified, [dict size $unit_of] with a unit by name"
 
-# Unnamed logic takes the unit of the nearest named cell it drives, then of its drivers.
+# Unnamed logic takes the unit of the nearest named cell or SRAM it drives, then of its
+# drivers.
 set queue [dict keys $unit_of]
 while {[llength $queue] > 0} {
   set next {}
@@ -182,7 +185,7 @@ while {[llength $queue] > 0} {
     foreach iterm [$db_inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set db_net [$iterm getNet]
-      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      if {$db_net eq "NULL"} continue
       set driver [driver_inst $db_net]
       if {$driver eq "NULL" || [dict exists $unit_of $driver] || ![dict exists $class_of $driver]} continue
       if {[dict get $class_of $driver] ni {other hold_delay}} continue
@@ -250,6 +253,7 @@ proc net_source {db_net} {
 set flop_gated [dict create]
 set domain_of [dict create]
 set tree_counts [dict create]
+set tree_masters [dict create]
 set input_capacitance [dict create]
 set pin_capacitance [dict create]
 foreach db_inst $cells {
@@ -265,23 +269,30 @@ foreach db_inst $cells {
     dict set domain_of $db_inst $domain
   } elseif {$class in {tree_buffer tree_delay clock_gate}} {
     foreach iterm [$db_inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set mterm [$iterm getMTerm]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {$class eq "clock_gate" && [$mterm getName] ne "CLK"} continue
+      lassign [net_source [$iterm getNet]] gated domain
+      set place [expr {$gated ? "below" : "above"}]
+      dict set domain_of $db_inst $domain
+      dict incr tree_counts "$class $place"
+      if {$class eq "tree_buffer"} {
+        dict incr tree_masters "$place [[$db_inst getMaster] getName]"
+      }
       set key "[[$mterm getMaster] getName]/[$mterm getName]"
       if {![dict exists $pin_capacitance $key]} {
-        set lib_pin [lindex [get_lib_pins */$key] 0]
-        dict set pin_capacitance $key [expr {$lib_pin eq "" ? 0.0 : [get_property $lib_pin capacitance]}]
+        set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+        if {$lib_pin eq ""} {
+          error "no Liberty pin $key"
+        }
+        dict set pin_capacitance $key [get_property $lib_pin capacitance]
       }
-      dict set input_capacitance $class [expr {[lookup $input_capacitance $class 0.0] \
+      dict set input_capacitance "$class $place" [expr {[lookup $input_capacitance "$class $place" 0.0] \
         + [dict get $pin_capacitance $key]}]
-      if {$class ne "clock_gate" || [$mterm getName] eq "CLK"} {
-        lassign [net_source [$iterm getNet]] gated domain
-        dict set domain_of $db_inst $domain
-        dict incr tree_counts "$class [expr {$gated ? "below" : "above"}]"
-      }
     }
   }
 }
+
 # POWER PER CELL
 proc add {dict_name key value} {
   upvar 1 $dict_name table
@@ -298,6 +309,8 @@ foreach name [dict keys $workloads] {
   read_activity $name [dict get $workloads $name]
   set scene [sta::cmd_scene]
 
+  # The reference is report_power's total less the SRAMs and pads, at six digits. At the
+  # default three digits the idle cell figure moves by up to 0.05 mW, which is 1% of it.
   report_power -format json -digits 6 > $power_dir/$name.breakdown.json
   set channel [open $power_dir/$name.breakdown.json]
   set report [json::json2dict [read $channel]]
@@ -326,7 +339,9 @@ foreach name [dict keys $workloads] {
       set domain [dict get $domain_of $db_inst]
       add by_domain "$domain [expr {$class eq "flop" ? "flop" : "tree"}]" [expr {$dynamic + $leakage}]
       if {$class eq "tree_buffer"} {
-        add by_class "tree_buffer [expr {[dict get $domain_gated $domain] ? "below" : "above"}]" $dynamic
+        set place [expr {[dict get $domain_gated $domain] ? "below" : "above"}]
+        add by_class "tree_buffer $place internal" $internal
+        add by_class "tree_buffer $place switching" $switching
       }
     }
     if {$class eq "flop"} {
@@ -354,8 +369,16 @@ foreach name [dict keys $workloads] {
     [format "%-12s %9s %9s %9s" report_power [mw [expr {$reference - $reference_leakage}]] \
       [mw $reference_leakage] [mw $reference]] \
     "" [format "Sum against report_power: %.3f%% apart" [expr {100.0 * $difference}]] \
-    [format "Tree buffers above the clock gates: %s mW, below them: %s mW (dynamic)" \
-      [mw [lookup $by_class "tree_buffer above" 0.0]] [mw [lookup $by_class "tree_buffer below" 0.0]]] ""
+    "" "Tree buffers above and below the clock gates (mW)" ""
+  set header [format "%-12s %9s %9s %9s" place internal switching dynamic]
+  lappend lines $header [string repeat - [string length $header]]
+  foreach place {above below} {
+    set internal [lookup $by_class "tree_buffer $place internal" 0.0]
+    set switching [lookup $by_class "tree_buffer $place switching" 0.0]
+    lappend lines [format "%-12s %9s %9s %9s" $place [mw $internal] [mw $switching] \
+      [mw [expr {$internal + $switching}]]]
+  }
+  lappend lines ""
 
   # UNIT TABLE
   lappend lines "Dynamic power by unit and class, leakage of all classes (mW)" ""
@@ -462,18 +485,25 @@ lappend sections [join $lines "\n"]
 # CLOCK TREE
 set unclocked [llength [lsearch -all [dict values $flop_gated] unclocked]]
 set lines [list "Clock tree" ""]
-set header [format "%-12s %7s %7s %10s" class above below "input pF"]
+set header [format "%-12s %7s %7s %10s %10s" class above below "above pF" "below pF"]
 lappend lines $header [string repeat - [string length $header]]
 foreach class {tree_buffer tree_delay clock_gate} {
-  lappend lines [format "%-12s %7d %7d %10.3f" [dict get $class_titles $class] \
+  lappend lines [format "%-12s %7d %7d %10.3f %10.3f" [dict get $class_titles $class] \
     [lookup $tree_counts "$class above" 0] [lookup $tree_counts "$class below" 0] \
-    [lookup $input_capacitance $class 0.0]]
+    [lookup $input_capacitance "$class above" 0.0] [lookup $input_capacitance "$class below" 0.0]]
 }
-lappend lines "" "Above and below count the cells whose clock input is reached through no clock gate and" \
-  "through one. Pins on the clock network whose net type is not CLOCK, or the reverse:\
-  $clock_type_disagree. Cells named as clock-tree cells that drive data: $clock_named_data." \
-  "Other cells driving the clock network: [expr {[dict size $other_on_clock] ? $other_on_clock : "none"}]." \
-  "Flops that no clock reaches: $unclocked. Excluded instances: $excluded."
+lappend lines "" \
+  "Above and below count the cells whose clock input is reached through no clock gate and through" \
+  "one, and add up the Liberty capacitance of that input. Tree buffers by cell:" ""
+foreach key [lsort [dict keys $tree_masters]] {
+  lappend lines [format "  %-6s %-16s %5d" {*}$key [dict get $tree_masters $key]]
+}
+lappend lines "" \
+  "Output pins on the clock network whose net type is not CLOCK, or the reverse: $clock_type_disagree" \
+  "Cells named as clock-tree cells that drive data: $clock_named_data" \
+  "Other cells driving the clock network: [expr {[dict size $other_on_clock] ? $other_on_clock : "none"}]" \
+  "Flops that no clock reaches: $unclocked" \
+  "Instances left out: $excluded"
 lappend sections [join $lines "\n"]
 
 set header [list "database: $power_db" "parasitics: $parasitics" "corner: typ_1p20V_25C, pads and SRAMs excluded" ""]
