@@ -116,3 +116,32 @@ is not part of this repository. `make model` also needs rumur (Debian package
 
 The shift constraints read `/opt/signoff/sdc.tcl`, which the `signoff`
 command installs, to take their port budgets from the mean clock arrival.
+
+## Hand-off views
+
+`make -j 2 handoff` writes the views of the chip for its integration into
+`build/handoff/`, from `final.odb` and `final.gds` in `build/ddic` or in the
+folder that `HANDOFF_FROM` names. It runs no flow stage and stops when either
+file is missing. The views are built, never committed.
+
+| File | Contents |
+|---|---|
+| `ddic.gds` | the flow's GDS with seal ring and fill, read back for the EdgeSeal and seal ring layers and for fill on Activ, GatPoly and every metal |
+| `ddic.lef` | abstract of the die; the ports are the bond pads on TopMetal2 |
+| `ddic.v` | netlist without fill, antenna diodes, pad fillers, corners, bond pads and supply pads, and without supply pins |
+| `ddic_phys.v` | netlist of every instance, with supply pins |
+| `ddic_slow.spef`, `ddic_typ.spef`, `ddic_fast.spef` | OpenRCX with the kit's rules, capacitance 1.12, 1 and 0.88 times nominal, as in the ECO stage |
+| `ddic_slow.lib`, `ddic_typ.lib`, `ddic_fast.lib` | timing models in the func mode with propagated clocks, at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C |
+| `ddic_func.sdc`, `ddic_shift.sdc`, `ddic_bist.sdc` | each mode's constraints as read on the final database with propagated clocks, written out by the timer |
+| `MANIFEST.txt` | size and SHA-256 of each view, and the database and GDS it came from |
+
+Each timing model is written in a session of its own, with only that corner's
+cells, pads, SRAMs and SPEF loaded. The generated clock pix_clk is deleted
+before the model is written, so that pix_clk appears as a core_clk
+clock-to-output arc like the panel data, and the board defines the forwarded
+clock on that pin. The clock ports keep the 1 ns input transition of the
+constraints, and a driving cell on a clock port fails the view check.
+
+`make handoff-fails` shows the checks failing on a source folder without
+`final.gds`, on an empty Liberty, on a driving cell on `core_clk` and on a
+GDS without seal ring and fill.
