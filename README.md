@@ -136,12 +136,11 @@ file is missing. The views are built, never committed.
 | `MANIFEST.txt` | size and SHA-256 of each view, and the database and GDS it came from |
 
 Each timing model is written in a session of its own, with only that corner's
-cells, pads, SRAMs and SPEF loaded. The generated clock pix_clk is deleted
-before the model is written, so that pix_clk appears as a core_clk
-clock-to-output arc like the panel data, and the board defines the forwarded
-clock on that pin. The clock ports keep the 1 ns input transition of the
-constraints, and a driving cell on a clock port fails the view check.
-
-`make handoff-fails` shows the checks failing on a source folder without
-`final.gds`, on an empty Liberty, on a driving cell on `core_clk` and on a
-GDS without seal ring and fill.
+cells, pads, SRAMs and SPEF loaded. pix_clk appears in the models as a
+core_clk clock-to-output arc, on which the board defines the forwarded clock.
+The SPEF names the pins of the 1,049 antenna diodes that `ddic.v` leaves out,
+and OpenSTA then loses most of the wire capacitance of their nets: timing with
+`ddic.v` and `ddic_slow.spef` reads hold at -0.281 ns where the database reads
+-0.070 ns (at 04b99e2 on the layout of bf5a3ea). `make handoff-fails` shows the
+checks failing on a source folder without `final.gds`, an empty Liberty, a
+driving cell on `core_clk` and a GDS without seal ring and fill.
