@@ -32,9 +32,10 @@ switch $step {
     read_db $from/final.odb
 
     # NETLISTS
-    # The logical netlist leaves out fill, antenna diodes, pad fillers, corners, bond pads and
-    # supply pads, which have no signal pins. The physical one keeps every instance.
-    set physical_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_Filler* sg13g2_Corner
+    # The logical netlist leaves out fill, pad fillers, corners, bond pads and supply pads, which
+    # have no signal pins. Antenna diodes stay, since the SPEF names their pins and without them
+    # their nets lose most of their load. The physical one keeps every instance.
+    set physical_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_Filler* sg13g2_Corner
       bondpad_70x70 sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
     write_verilog -remove_cells $physical_cells $handoff_dir/ddic.v
     written $handoff_dir/ddic.v

@@ -114,8 +114,9 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make model` | Murphi models of bank ordering (outside CI) |
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
 
-The shift constraints read `/opt/signoff/sdc.tcl`, which the `signoff`
-command installs, to take their port budgets from the mean clock arrival.
+The tree and ECO stages read `/opt/signoff/sdc.tcl`, which the `signoff`
+command installs, for the clock arrivals that the branch balance and the link
+port registers are set by.
 
 ## Hand-off views
 
@@ -128,7 +129,7 @@ file is missing. The views are built, never committed.
 |---|---|
 | `ddic.gds` | the flow's GDS with seal ring and fill, read back for the EdgeSeal and seal ring layers and for fill on Activ, GatPoly and every metal |
 | `ddic.lef` | abstract of the die; the ports are the bond pads on TopMetal2 |
-| `ddic.v` | netlist without fill, antenna diodes, pad fillers, corners, bond pads and supply pads, and without supply pins |
+| `ddic.v` | netlist without fill, pad fillers, corners, bond pads and supply pads, and without supply pins; antenna diodes stay, since the SPEF names their pins |
 | `ddic_phys.v` | netlist of every instance, with supply pins |
 | `ddic_slow.spef`, `ddic_typ.spef`, `ddic_fast.spef` | OpenRCX with the kit's rules, capacitance 1.12, 1 and 0.88 times nominal, as in the ECO stage |
 | `ddic_slow.lib`, `ddic_typ.lib`, `ddic_fast.lib` | timing models in the func mode with propagated clocks, at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C |
@@ -138,9 +139,9 @@ file is missing. The views are built, never committed.
 Each timing model is written in a session of its own, with only that corner's
 cells, pads, SRAMs and SPEF loaded. pix_clk appears in the models as a
 core_clk clock-to-output arc, on which the board defines the forwarded clock.
-The SPEF names the pins of the 1,049 antenna diodes that `ddic.v` leaves out,
-and OpenSTA then loses most of the wire capacitance of their nets: timing with
-`ddic.v` and `ddic_slow.spef` reads hold at -0.281 ns where the database reads
--0.070 ns (at 04b99e2 on the layout of bf5a3ea). `make handoff-fails` shows the
+With the antenna diodes left out of `ddic.v`, OpenSTA lost most of the wire
+capacitance of their nets and read hold at -0.281 ns where the database reads
+-0.070 ns (at 04b99e2 on the layout of bf5a3ea), so the diodes stay in it.
+`make handoff-fails` shows the
 checks failing on a source folder without `final.gds`, an empty Liberty, a
 driving cell on `core_clk` and a GDS without seal ring and fill.
