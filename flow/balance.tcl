@@ -1,7 +1,9 @@
 # CLOCK GATE OUTPUTS
-# The tree builder puts the first buffer of a gated branch at the centre of its registers, so the
-# weak gate (sg13g2_slgcp_1) drives up to a millimetre of wire. That buffer is moved beside its
-# gate, and drives the long wire itself.
+# The weak gate (sg13g2_slgcp_1) must not drive the tree's wire itself. The tree builder puts the
+# first buffer of a gated branch at the centre of its registers, so a single buffer is moved beside
+# its gate. A unit's gate that feeds two trees (its registers and the gates below it) drove up to
+# 1.1 mm of wire, the encoder's at a slew of 0.88 ns (runs/r15), so such a gate gets a buffer of
+# its own beside it, which then drives the loads.
 proc hug_gates {} {
   set moved 0
   foreach inst [$::block getInsts] {
@@ -9,11 +11,38 @@ proc hug_gates {} {
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    set beside [expr {$x + [[$inst getMaster] getWidth]}]
+    if {[llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+      $buffer setLocation $beside $y
+      incr moved
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+      lassign [[$pin getInst] getLocation] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs $x] - [tcl::mathfunc::min {*}$xs $x] \
+      + [tcl::mathfunc::max {*}$ys $y] - [tcl::mathfunc::min {*}$ys $y]) / double([$::block getDbUnitsPerMicron])}]
+    if {$span < 50} continue
+    set master [expr {$span > 200 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    incr ::balance_count
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clkgate_$::balance_count]
+    set driven [odb::dbNet_create $::block clkgate_net_$::balance_count]
+    $driven setSigType CLOCK
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation $beside $y
+    $buffer setPlacementStatus PLACED
     incr moved
   }
   return $moved
@@ -152,3 +181,87 @@ proc balance_latency {clock quantile tolerance rounds} {
   return $inserted
 }
 set ::balance_count 0
+
+# TREE BUFFER SIZES
+# The builder gives most of the tree sg13g2_buf_16, whatever it drives, and the tree then drew
+# two thirds of the idle power (runs/r16). Each tree buffer takes the smallest size that drives
+# its net's estimated load at about 0.1 ns at the slow corner: sg13g2_buf_4 up to 50 fF and
+# sg13g2_buf_8 up to 100 fF. The ECO stage mends any sink that reads over 0.12 ns on the
+# extracted wires.
+proc size_tree_buffers {} {
+  set sizes [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm X]
+    if {[$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    set net [get_nets -quiet [[$out getNet] getName]]
+    if {$net eq ""} {
+      error "no timing net for [[$out getNet] getName]"
+    }
+    set load [expr {[$net capacitance slow max] * 1e15}]
+    set size [expr {$load <= 50 ? 4 : ($load <= 100 ? 8 : 16)}]
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    dict incr sizes $size
+  }
+  return $sizes
+}
+
+# LOCKUP LATCHES
+# The chains get a lockup latch wherever they pass from one clock branch to another, before the
+# branch latencies are known. A latch that hands the bit from a late branch to an early one only
+# takes half a cycle from the functional check of the scan input (a trial read -1.27 ns there,
+# runs/r16), and its hold needs none, so such latches are taken out again once the tree stands:
+# every latch whose next flop is clocked more than the given time before the latch's own branch
+# at the slow corner.
+proc scan_inputs_of {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "SCD" || [string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+        lappend found $pin
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend waiting [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+proc clock_rise {inst pin} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/$pin"] vertices] 0] rise]
+  return [dict get [lindex [dict values $times] 0] slow]
+}
+proc drop_lockups {lead} {
+  worst_slack -max
+  set dropped 0
+  foreach latch [$::block getInsts] {
+    if {![string match scan_lockup_*_* [$latch getName]] || ![string match sg13g2_dllrq* [[$latch getMaster] getName]]} continue
+    set launch [clock_rise $latch GATE_N]
+    # A latch at the end of a chain drives the scan_out pad and stays.
+    set loads [scan_inputs_of [[$latch findITerm Q] getNet]]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] > 1} {
+      error "[$latch getName] drives [llength $loads] scan inputs"
+    }
+    set next [[lindex $loads 0] getInst]
+    set capture [clock_rise $next [expr {[string match sg13g2_dllrq* [[$next getMaster] getName]] ? "GATE_N" : "CLK"}]]
+    if {$capture - $launch >= -$lead * 1e-9} continue
+    set source [[$latch findITerm D] getNet]
+    set out [[$latch findITerm Q] getNet]
+    foreach pin [lmap pin [$out getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] {
+      $pin disconnect
+      $pin connect $source
+    }
+    set tie [$::block findInst "[$latch getName]_tie"]
+    set reset [[$latch findITerm RESET_B] getNet]
+    odb::dbInst_destroy $latch
+    odb::dbNet_destroy $out
+    if {$tie ne "NULL"} { odb::dbInst_destroy $tie }
+    if {$reset ne "NULL" && ![llength [$reset getITerms]]} { odb::dbNet_destroy $reset }
+    incr dropped
+  }
+  return $dropped
+}

@@ -53,32 +53,73 @@ proc output_net {inst} {
   return [$pin getNet]
 }
 
+# CLOCK BRANCHES
+# The clock gate that a flop's clock passes through last, or "" for a flop on the free tree.
+# The tree builder and the balance give each gated branch its own latency, and the SRAM read
+# registers share the early branch of their bank, so a chain that hops from one branch to
+# another gets a lockup latch there as well (a hop from a read register straight into a lane
+# register of the encoder missed hold by 0.07 ns, runs/r15).
+proc clock_branch {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # FLOPS IN PLACEMENT ORDER
-# Flops are grouped by domain, so that a chain changes clock as seldom as possible. Inside a
-# domain they follow bands 60 um high from north to south, alternately west to east and back.
+# Flops are grouped by domain, so that a chain changes clock as seldom as possible, and inside a
+# domain by clock branch. Flops and branches follow bands 60 um high from north to south,
+# alternately west to east and back, branches by the centre of their flops.
 set band 60.0
+proc serpentine {x y} {
+  set row [expr {int(($::core_top - $y) / $::band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set key [clock_domain [$inst findITerm CLK]]
-  lassign [location $inst] x y
-  set row [expr {int(($core_top - $y) / $band)}]
-  set position [expr {$row % 2 ? -$x : $x}]
-  dict lappend domains $key [list $row $position $inst]
+  dict lappend domains $key [list [clock_branch [$inst findITerm CLK]] {*}[location $inst] $inst]
 }
 set order {}
 foreach key [lsort [dict keys $domains]] {
-  set flops [lsort -real -index 1 [dict get $domains $key]]
-  foreach flop [lsort -integer -index 0 $flops] {
-    lappend order [list $key [lindex $flop 2]]
+  set branches {}
+  foreach flop [dict get $domains $key] {
+    dict lappend branches [lindex $flop 0] [lrange $flop 1 end]
   }
-  puts "scan: [llength $flops] flops on [lindex $key 0] [expr {[lindex $key 1] ? "falling" : "rising"}]"
+  set ranked {}
+  dict for {branch flops} $branches {
+    set xs [lmap flop $flops {lindex $flop 0}]
+    set ys [lmap flop $flops {lindex $flop 1}]
+    set centre [serpentine [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lappend ranked [list {*}$centre $branch]
+  }
+  set ranked [lsort -integer -index 0 [lsort -real -index 1 $ranked]]
+  foreach entry $ranked {
+    set branch [lindex $entry 2]
+    set placed [lmap flop [dict get $branches $branch] {list {*}[serpentine {*}[lrange $flop 0 1]] [lindex $flop 2]}]
+    foreach flop [lsort -integer -index 0 [lsort -real -index 1 $placed]] {
+      lappend order [list [list {*}$key $branch] [lindex $flop 2]]
+    }
+  }
+  puts "scan: [llength [dict get $domains $key]] flops in [dict size $branches] branches on [lindex $key 0] [expr {[lindex $key 1] ? "falling" : "rising"}]"
 }
 
 # STITCHING
 # Two chains of equal length, scan_in[k] to scan_out[k]. Where a chain passes to another
-# domain, a latch that is open while the last clock is low holds the bit for half a cycle,
-# since the two trees are not balanced against each other in shift. No chain may end on the
+# domain or clock branch, a latch that is open while the last clock is low holds the bit for
+# half a cycle, since the trees and branches are not balanced against each other to better than
+# that in shift. No chain may end on the
 # first stage of a synchronizer.
 set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
 set lockup [[ord::get_db] findMaster sg13g2_dllrq_1]

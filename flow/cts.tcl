@@ -13,25 +13,36 @@ set_dont_use $dont_use_cells
 # most 8 flops. Root wires get a buffer every 500 um: at 100 um a 3 mm trunk became a chain of
 # 30 buffers, 3 ns long.
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 500 -apply_ndr none
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 500 -apply_ndr none
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 repair_clock_nets
+detailed_placement
+source /opt/signoff/sdc.tcl
+source flow/balance.tcl
+
+# BUFFER SIZES
+estimate_parasitics -placement
+puts "tree buffers by size: [size_tree_buffers]"
+detailed_placement
+
+# GATE OUTPUTS
+puts "balance: [hug_gates] gate buffers placed beside their gates"
 detailed_placement
 
 # BRANCH BALANCE
 # The builder balances each gated branch on its own. Registers behind two gates came out 2 ns
 # later than free ones, so early branches get delay cells at their gate.
-source /opt/signoff/sdc.tcl
-source flow/balance.tcl
-puts "balance: [hug_gates] gate buffers moved beside their gates"
-detailed_placement
 foreach clock {core_clk link_clk ring_clk} {
   puts "balance: [balance_latency $clock 0.95 0.15 16] delay cells on $clock"
   detailed_placement
 }
+
+# LOCKUP LATCHES
+estimate_parasitics -placement
+puts "scan: [drop_lockups 0.5] lockup latches taken out on hops to an earlier branch"
 global_connect
 save_stage cts_tree
 

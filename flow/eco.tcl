@@ -331,39 +331,30 @@ proc link_port_delays {} {
 }
 
 # ELECTRICAL LIMITS
-# Drivers of the pins left over the slew or capacitance limit after repair_design, which does not
-# rebuffer nets that carry extracted parasitics, take the next stronger cell of their kind.
-proc over_limit_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set cell [$driver getInst]
-    if {[[$cell getMaster] isBlock] || [[$cell getMaster] isPad]} continue
-    dict set drivers [$cell getName] $cell
-  }
-  return [dict values $drivers]
-}
-proc upsize {cells} {
+# A gate that comes in one size only (sg13g2_a22oi_1 drove an SRAM address pin at 0.78 ns, for
+# a limit of 0.6) gets a buffer beside it that drives its loads.
+proc buffer_unsizable {cells} {
   set done 0
   foreach cell $cells {
-    if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$cell getMaster] getName] -> kind drive]} continue
-    foreach stronger {2 4 8 16} {
-      if {$stronger <= $drive} continue
-      set master [[ord::get_db] findMaster ${kind}_$stronger]
-      if {$master eq "NULL" || "${kind}_$stronger" in $::dont_use_cells} continue
-      $cell swapMaster $master
-      incr done
-      break
+    set master [[$cell getMaster] getName]
+    if {[stronger_master $cell] ne "NULL" || [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} continue
+    set out [output_of $cell]
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set name eco_drive_[incr ::eco_cells]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set driven [odb::dbNet_create $::block ${name}_net]
+    $driven setSigType [$net getSigType]
+    foreach pin [input_loads $net] {
+      $pin disconnect
+      $pin connect $driven
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    lassign [$cell getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr done
   }
   return $done
 }
@@ -471,14 +462,25 @@ if {$phase eq "edit"} {
   puts "eco: [link_port_delays] delay cells taken off the link port registers"
   puts "eco: [sram_output_buffers 40] buffers at SRAM outputs"
   estimate_new_nets
+  puts "eco: [mend_clock_slew 0.12] tree buffers upsized for the clock-pin slew"
   summary "after the clock edits"
 
   # REPAIR
-  repair_design -slew_margin 20 -cap_margin 20
-  puts "eco: [upsize [over_limit_drivers]] drivers over the slew or capacitance limit upsized"
+  # Margins for what the new route moves: up to 0.17 ns of slack on a repaired path, and a fifth
+  # of a net's slew and capacitance.
+  set setup_margin 0.1
+  set hold_margin 0.15
+  set electrical_margin 20
+  proc repair_slack {} {
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
+  }
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  set over_limit [over_limit_drivers]
+  puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
+  puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
   puts "eco: [upsize [near_limit_buffers 0.6]] buffers near their capacitance limit upsized"
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+  repair_slack
   summary "after repair, before routing"
 
   # PLACEMENT
@@ -489,8 +491,7 @@ if {$phase eq "edit"} {
   estimate_new_nets
   summary "after legalisation"
   set places_legal [inst_places]
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+  repair_slack
   legalize $places_legal
   summary "after the second repair"
 

@@ -19,9 +19,14 @@ memory_collect
 memory_map
 opt_clean
 
+# Registers with the same next state stay apart (u_refresh.phase[2] and pix_clk, say), so that
+# every RTL register keeps its partner and its name in the netlist. Constant and unread ones
+# still go. State machines keep the RTL's encoding for the same reason.
+setattr -set keep 1 t:\$*dff*
+
 # Pads whose input nothing reads yet (scan_in before stitching) must stay.
 setattr -set keep 1 t:sg13g2_IOPad*
-synth -top $design -run :fine
+synth -top $design -nofsm -run :fine
 
 # HIERARCHY
 # Units keep their boundaries, so the statistics and the placement can name them. Wrappers,
@@ -34,8 +39,8 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
     }
   }
 }
-synth -top $design -flatten -run coarse:fine
-synth -top $design -run fine:check
+synth -top $design -nofsm -flatten -run coarse:fine
+synth -top $design -nofsm -run fine:check
 chformal -remove
 delete t:\$print
 opt_clean -purge
@@ -43,8 +48,15 @@ opt_clean -purge
 # CLOCK GATES
 # Registers that share an enable get one gate for each group. The new gates come with their
 # test enable tied low, and are joined to scan_en once the units are flattened below. The
-# gates that the RTL already has are marked so that they are left alone.
+# gates that the RTL already has are marked so that they are left alone. A synchronous reset
+# over an enable hides the enable from the gating pass, so such resets are taken into the data
+# path first and the enable found again, as the reset or the old enable. That gates 626 more
+# registers (4,748 against 4,122), the ring's configuration copies among them.
 setattr -set rtl_gate 1 t:$gate_cell
+dffunmap -srst-only
+opt_dff -nosdff
+opt_merge
+opt_clean
 clockgate -pos $gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
 
 # MAPPING

@@ -46,7 +46,7 @@ power-workloads-fails: power-database $(POWER_WORKLOADS:%=$(GATESIM_DIR)/%.saif)
 # IR DROP
 ir-bist: power-database $(GATESIM_DIR)/bist.saif $(GATESIM_DIR)/full_load.saif scripts/ir_bist.tcl $(POWER_SCRIPTS)
 	@$(call power_run,scripts/ir_bist.tcl,$(POWER_DIR)/ir,$(POWER_DIR)/ir/ir.log,\
-		IR_WORKLOADS="bist=$(GATESIM_DIR)/bist.saif full_load=$(GATESIM_DIR)/full_load.saif") \
+		IR_WORKLOADS="bist=$(GATESIM_DIR)/bist.saif full_load=$(GATESIM_DIR)/full_load.saif full_load_x1.25=$(GATESIM_DIR)/full_load.saif=1.25") \
 		|| { tail -n 20 $(POWER_DIR)/ir/ir.log; exit 1; }
 	@cp $(POWER_DIR)/ir/ir_summary.txt build/power/ir_summary.txt
 	@cat build/power/ir_summary.txt

@@ -51,20 +51,31 @@ set pads [dict create \
   VSS [write_sources VSS sg13g2_IOPadVss $power_dir/VSS.vsrc]]
 
 # DROP
-# The limit is 1.6% of the supply, the plan's 2% at 1.25 times full-load power. Each
-# workload in IR_WORKLOADS (NAME=SAIF) is solved for both rails.
-set limit_pct 1.6
+# The plan allows 2% of the supply at 1.25 times full-load power. Each workload in IR_WORKLOADS
+# (NAME=SAIF, or NAME=SAIF=SCALE) is solved for both rails, and judged against 2% times
+# SCALE / 1.25, so an unscaled one against 1.6%. The static solve is linear in the load
+# currents, so a workload at SCALE times the power of its activity, every instance alike, drops
+# SCALE times the solved figure: its power and drop are reported scaled. Setting scaled
+# instance powers instead (set_pdnsim_inst_power) doubled the drop at the same total power,
+# since the grid analysis then places each instance's current differently (runs/r16).
 set lines [list \
   "database: $power_db" \
   "parasitics: $parasitics" \
   "corner: typ_1p20V_25C, board loads left out, sources at [dict get $pads VDD] VDD and [dict get $pads VSS] VSS pads" \
   "" \
-  [format "%-10s %-4s %9s %9s %9s %9s %7s  %s" workload net "total mW" "cells mW" "SRAM mW" "drop mV" "drop" verdict]]
+  [format "%-16s %-4s %9s %9s %9s %9s %7s %7s  %s" workload net "total mW" "cells mW" "SRAM mW" "drop mV" "drop" limit verdict]]
 set failed 0
 foreach item $::env(IR_WORKLOADS) {
-  lassign [split $item =] name saif
+  lassign [split $item =] name saif scale
+  if {$scale eq ""} {
+    set scale 1.0
+  }
+  set limit_pct [expr {2.0 * $scale / 1.25}]
   read_activity $name $saif
   set groups [power_groups ir_$name]
+  dict for {key value} $groups {
+    dict set groups $key [expr {$scale * $value}]
+  }
   foreach net_name {VDD VSS} {
     analyze_power_grid -net $net_name -vsrc $power_dir/$net_name.vsrc \
       -voltage_file $power_dir/${name}_$net_name.voltage.csv -error_file $power_dir/${name}_$net_name.errors
@@ -87,22 +98,24 @@ foreach item $::env(IR_WORKLOADS) {
     if {$nodes == 0} {
       error "no node voltages for $net_name in $name"
     }
+    set worst [expr {$scale * $worst}]
     set pct [expr {100.0 * $worst / $supply}]
     set verdict [expr {$pct <= $limit_pct ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
       incr failed
     }
-    lappend lines [format "%-10s %-4s %9.3f %9.3f %9.3f %9.2f %6.2f%%  %s" $name $net_name \
+    lappend lines [format "%-16s %-4s %9.3f %9.3f %9.3f %9.2f %6.2f%% %6.2f%%  %s" $name $net_name \
       [expr {1e3 * [dict get $groups total]}] [expr {1e3 * [dict get $groups cells]}] \
-      [expr {1e3 * [dict get $groups sram]}] [expr {1e3 * $worst}] $pct $verdict]
+      [expr {1e3 * [dict get $groups sram]}] [expr {1e3 * $worst}] $pct $limit_pct $verdict]
   }
 }
-lappend lines "" "limit ${limit_pct}% of ${supply} V" "ir drop: [expr {$failed ? "FAIL" : "PASS"}]"
+lappend lines "" "limit 2% of ${supply} V at 1.25 times full-load power, scaled to each workload's power" \
+  "ir drop: [expr {$failed ? "FAIL" : "PASS"}]"
 
 set channel [open $power_dir/ir_summary.txt w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 if {$failed} {
-  error "static drop over ${limit_pct}% on $failed rails"
+  error "static drop over its limit on $failed rails"
 }

@@ -77,7 +77,7 @@ proc read_activity {name saif} {
 # standard cells as the rest.
 proc power_groups {name} {
   report_power > $::power_dir/$name.rpt
-  report_power -format json > $::power_dir/$name.json
+  report_power -format json -digits 6 > $::power_dir/$name.json
   set channel [open $::power_dir/$name.json]
   set report [json::json2dict [read $channel]]
   close $channel
