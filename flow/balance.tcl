@@ -77,14 +77,31 @@ proc entry_input {inst} {
   return [$inst findITerm A]
 }
 
+# A branch's delay goes below its gate where a single buffer or delay cell follows the gate, so
+# that it stops with the gate: above it, the delay cells would run in idle too.
+proc delay_point {inst} {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $loads] == 1} {
+      set next [[[lindex $loads 0] getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|dlygate)} [$next getName]]} {
+        return [lindex $loads 0]
+      }
+    }
+  }
+  return [entry_input $inst]
+}
+
 # LATENCY BALANCING
 # Registers of one clock are brought to about the same latency by delay cells at the highest
 # entry whose whole branch lies early, so that no register of the branch passes the target. The
 # target is the given quantile of the latencies before balancing, so a few very late registers do
 # not set it. Each round inserts at most one cell on an entry and times
-# the design again. SRAM clock pins are left out, so that each SRAM stays early against the
-# registers that drive its inputs, which is what its input hold needs.
-proc balance_latency {clock quantile tolerance rounds} {
+# the design again. SRAM clock pins are balanced to the given lead before the target, so that each
+# SRAM stays early against the registers that drive its inputs, which is what its input hold
+# needs, and its read registers capture that much later.
+proc balance_latency {clock quantile tolerance rounds {sram_lead 1.0}} {
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
@@ -93,15 +110,25 @@ proc balance_latency {clock quantile tolerance rounds} {
     set all {}
     dict for {pin corners} $latencies {
       set value [expr {[lindex [dict values $corners] 0] * 1e9}]
-      if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name]} continue
-      set inst [$::block findInst $inst_name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      lappend all $value
-      set clock_pin ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK GATE}} {
-          set clock_pin $iterm
-          break
+      # By the database's object: a register name with a bus index is escaped there, and was
+      # looked up by its timing name until runs/r16, which left every such register out.
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] isBlock]} {
+        regexp {([^/]+)$} [get_full_name $pin] -> pin_name
+        set clock_pin [$inst findITerm $pin_name]
+        if {$clock_pin eq "NULL"} continue
+        set value [expr {$value + $sram_lead}]
+      } else {
+        lappend all $value
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE}} {
+            set clock_pin $iterm
+            break
+          }
         }
       }
       if {$clock_pin eq ""} continue
@@ -156,7 +183,7 @@ proc balance_latency {clock quantile tolerance rounds} {
           set cell sg13g2_buf_4
         }
         set inst [$::block findInst $node]
-        set pin [entry_input $inst]
+        set pin [delay_point $inst]
         incr ::balance_count
         set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] clkdelay_$::balance_count]
         set delayed [odb::dbNet_create $::block clkdelay_net_$::balance_count]
