@@ -8,8 +8,9 @@ from .ddic_model import (
     CTRL_LINK_RST, Chip, DCS_WRITE_CONTINUE, DCS_WRITE_START, DT_DCS_LONG, DT_GENERIC_LONG,
     LINK_PERIOD_NS, MEMCMD_CLEAR, MEMCMD_COUNTERS, NEVER, REGISTERS, RING_IGNORED, RING_PERIOD_NS,
     RING_WRITE, STATUS_CLEAR_BUSY, STATUS_CORE_RESET, STATUS_LINK_RESET, STATUS_OVERFLOW, Timing,
-    bad_crc, blanking_packet, burst_bytes, column_set, dcs_long, dcs_short, end_of_transmission,
-    flip_bits, long_packet, null_packet, page_set, words_of, write_continue, write_start,
+    bad_crc, blanking_packet, block_index, burst_bytes, column_set, dcs_long, dcs_short,
+    end_of_transmission, flip_bits, long_packet, null_packet, page_set, words_of, write_continue,
+    write_start,
 )
 
 COMMAND = "make cases"
@@ -45,6 +46,9 @@ FAST_TIMING = Timing(hsw=10, hbp=30, hfp=20, vsw=1, vbp=1, vfp=5)
 # The paced burst starts this long after the panel line, so that the first block is written
 # about 24 core cycles after its refresh read and the writes then gain on the reads.
 CHASE_DELAY_NS = 3380.0
+# The BIST and clear commands go out on the ring this many link words before a full line of
+# pixels ends, so that BIST starts about 2 us into the flush of that line.
+FLUSH_LEAD_WORDS = 17
 
 
 class Program:
@@ -504,6 +508,40 @@ def bist():
                    end_of_transmission()])
     program.link_idle(16)
     program.wait_line(program.active_line(16))
+
+    # Line 20 alone is ended by a DCS short write, so its blocks are flushed in the foreground.
+    # BIST of the unused words of banks 8 and 9 arrives during the flush and keeps the blocks that
+    # reached the write queue there, and the clear arrives while BIST still runs. Row 10 may end
+    # with any mix of new pixels and fill colour, and every other block with the fill colour.
+    program.note("BIST and a memory clear started during the flush of line 20")
+    colour = (0x18, 0xA8, 0x48)
+    program.check(False)
+    program.ring_write("FILL_RG", (colour[0] << 8) | colour[1])
+    program.ring_write("FILL_B", colour[2])
+    program.ring_write("BIST_SEL", 0x300)
+    program.ring_write("BIST_LO", 1920)
+    program.ring_write("BIST_HI", 2047)
+    program.burst([column_set(0, COLUMNS - 1), page_set(20, 21), end_of_transmission()])
+    program.link_idle(16)
+    line = write_start(region(402, 0, COLUMNS - 1, 20, 20))
+    lead = len(line) // 4 - FLUSH_LEAD_WORDS
+    first = program.burst([line, dcs_short(0x29), end_of_transmission()],
+                          background=[(lead, "BIST_CMD", 1), (lead, "MEMCMD", MEMCMD_CLEAR)])
+    start = next(index for index in range(first, len(program.commands))
+                 if program.commands[index][1].startswith("background write MEMCMD"))
+    program.link_idle(16)
+    program.poll("STATUS", STATUS_CLEAR_BUSY, STATUS_CLEAR_BUSY, 40, 6, busy_bit=1)
+    done = program.poll("STATUS", STATUS_CLEAR_BUSY, 0, 500, 250, busy_bit=1)
+    program.ring_read("BIST_STAT", BIST_DONE | BIST_PASS, 0xFFF7)
+    program.chip.clear(start, done)
+    for column in range(COLUMNS // 4):
+        program.chip.frame.emit(block_index(column, 10), {}, start, NEVER, wild=True)
+
+    # A new frame brings block row 0 to the panel at once.
+    program.ring_write("CTRL", 0)
+    program.display_on()
+    program.check(True)
+    program.wait_line(program.active_line(2))
     program.finish()
     return program
 
