@@ -25,6 +25,7 @@ module refresh_tb;
   logic [7:0]  vbp = 8'd6;
   logic [7:0]  vfp = 8'd5;
   logic        hold = 1'b0;
+  logic        scan_en = 1'b0;
   logic        rr_valid;
   logic [14:0] rr_addr;
   logic        rr_rvalid;
@@ -40,7 +41,7 @@ module refresh_tb;
   refresh u_refresh (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .disp_on    (disp_on),
     .hsw        (hsw),
     .hbp        (hbp),
@@ -151,6 +152,24 @@ module refresh_tb;
       end
     end
   end
+
+  // BUFFER B UNDER HOLD
+  // Hold keeps refresh off both ports of buffer B, so that BIST may take the buffer two cycles later.
+  always @(posedge clk) begin
+    if (!rst && hold && (u_refresh.u_buf_b.u_sram.A_MEN || u_refresh.u_buf_b.u_sram.B_MEN)) begin
+      $display("ERROR cycle %0d: buffer B enabled under hold", cycle);
+      errors++;
+    end
+  end
+
+  // CLOCK GATES
+  localparam int GATES = 3;
+  localparam string GATE_NAMES [GATES] = '{"decoder", "buffer B port A", "buffer B port B"};
+  int gate_edges [GATES];
+
+  always @(posedge u_refresh.dec_clk) gate_edges[0]++;
+  always @(posedge u_refresh.u_buf_b.a_clk) gate_edges[1]++;
+  always @(posedge u_refresh.u_buf_b.b_clk) gate_edges[2]++;
 
   // LATENCY
   // Line start is the edge at which the counter reaches the first active pixel.
@@ -326,6 +345,23 @@ module refresh_tb;
     wait (frames_checked == target);
   endtask
 
+  // With the display off every gate is closed, and scan_en opens each of them on every edge.
+  task automatic gate_check(input bit scan, input int cycles);
+    @(negedge clk);
+    scan_en = scan;
+    foreach (gate_edges[g]) begin
+      gate_edges[g] = 0;
+    end
+    repeat (cycles) @(negedge clk);
+    scan_en = 1'b0;
+    foreach (gate_edges[g]) begin
+      if (gate_edges[g] != (scan ? cycles : 0)) begin
+        $display("ERROR: %s clock pulsed %0d times in %0d cycles with scan_en %0d", GATE_NAMES[g], gate_edges[g], cycles, scan);
+        errors++;
+      end
+    end
+  endtask
+
   task automatic idle_check(input int cycles);
     repeat (cycles) begin
       @(posedge clk);
@@ -368,6 +404,11 @@ module refresh_tb;
     rst = 1'b0;
     idle_check(200);
 
+    // Clock gates while the display is off
+    gate_check(1'b0, 100);
+    gate_check(1'b1, 100);
+    gate_check(1'b0, 100);
+
     // Default timing, two frames, new content between them
     restart(10, 30, 20, 2, 6, 5);
     frames(1);
@@ -385,6 +426,16 @@ module refresh_tb;
     run(3000);
     hold = 1'b1;
     run(9000);
+    hold = 1'b0;
+
+    // Hold just after a block read, while its lower pixels are on their way to buffer B
+    wait (u_refresh.v_region == 2'd2 && u_refresh.v_count == 9'd160);
+    do begin
+      @(posedge clk);
+    end while (!rr_valid);
+    run(2);
+    hold = 1'b1;
+    run(400);
     hold = 1'b0;
     frames(1);
     $display("hold: %0d black pixels accepted in touched rows", black_pixels);
