@@ -104,8 +104,8 @@ control logic, and five survivors::
     survivor 100 (control): rtl/refresh.sv:348: '~hold' stuck at 1 in 'write_active & ~hold' ...
     survivor 104 (control): rtl/mbist.sv:126: u_core.u_mbist.start inverted in 'if (start) begin' ...
 
-Only survivor 31 changes the pads under a stimulus that the top-level bench
-may apply. A bench of the sign-off may not reach inside ``dut``, and
+Of the five, only survivor 31 was found to change the pads under a
+stimulus that the top-level bench may apply. A bench of the sign-off may not reach inside ``dut``, and
 ``scan_en`` cannot be raised in a functional run, because in the scanned
 netlist it shifts every chain. The other four are therefore checked in unit
 benches, which the sign-off does not run. Each check below was shown to
@@ -131,7 +131,7 @@ bench.
        frame every block outside row 10 must show the new colour.
    * - 9, ``blk_gather`` gate enable stuck at 1
      - The gather clock runs in every cycle. No gather flop changes while
-       the unit is idle, so the pads are the same.
+       the unit is idle, so no run shows it at the pads.
      - New unit bench ``tests/unit/core`` (``idle_gates``): the ``idle``
        case of the top-level bench in a wrapper, which requires the pkt,
        gather, encoder, merge decoder and mbist clocks to stay still with
