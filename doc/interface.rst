@@ -781,7 +781,7 @@ Clear and BIST requests
        may be granted during the clear and return either the old word or
        the fill colour. The order is therefore free, and the host ends its
        write sequence and waits 6.5 us before it starts a clear.
-     - ``arb_tb`` (queued writes only)
+     - ``arb_tb`` (queued writes only), ``bist`` (a clear during a flush)
    * - BIST started with writes in flight
      - Queued writes and merge reads wait while BIST holds the banks and
        reach the banks after it, over March data. Pending upper-line pixels
@@ -789,7 +789,7 @@ Clear and BIST requests
        may reach the banks after a following memory clear has passed them,
        so the host ends its write sequence and waits 6.5 us before it
        starts BIST.
-     - none
+     - ``bist`` (a BIST during a flush of line 20)
    * - BIST against refresh and writes
      - BIST holds refresh, the arbiter and ``blk_gather`` from two cycles
        before the first BIST_EN of a run until two cycles after the last,
@@ -800,7 +800,7 @@ Clear and BIST requests
      - The clear waits while BIST holds the banks and then writes every
        block, so the memory ends with the fill colour, apart from blocks
        still in flight as in the first row.
-     - none
+     - ``bist``
    * - BIST while a memory clear runs
      - BIST runs at once, and the clear pauses and resumes after it. Blocks
        that the clear wrote before BIST began keep March data if they lie

@@ -84,7 +84,7 @@ keeps the run table and a record of each run that decided something.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, request collisions), `design_review.rst` |
+| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, requests that meet), `integration.rst` (supplies, clocks, resets, board, test modes), `pads.rst` (pad list, generated), `design_review.rst` |
 | `rtl/` | SystemVerilog, one module per file; `ddic.sv` is the pad level |
 | `model/` | Python reference model and case generator; Murphi models of bank ordering |
 | `tb/`, `tests/` | top-level testbench, generated cases (`tests/cases`), unit benches (`tests/unit`) |
@@ -113,6 +113,9 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
 | `make model` | Murphi models of bank ordering (outside CI) |
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
+| `make power-workloads`, `make ir-bist` | standard-cell, SRAM and pad power of the three workloads on the final netlist; static IR drop at full load, at 1.25 times full load and in BIST |
+| `make power-breakdown` | standard-cell power of each workload by class (tree buffers, gates, delay cells, flops, logic) and by unit, with the flops by clock source |
+| `make pads-doc`, `make pads-doc-check` | write `doc/pads.rst` from the final database, or compare the committed one with a fresh copy |
 
 The tree and ECO stages read `/opt/signoff/sdc.tcl`, which the `signoff`
 command installs, for the clock arrivals that the branch balance and the link
@@ -142,6 +145,6 @@ core_clk clock-to-output arc, on which the board defines the forwarded clock.
 With the antenna diodes left out of `ddic.v`, OpenSTA lost most of the wire
 capacitance of their nets and read hold at -0.281 ns where the database reads
 -0.070 ns (at 04b99e2 on the layout of bf5a3ea), so the diodes stay in it.
-`make handoff-fails` shows the
-checks failing on a source folder without `final.gds`, an empty Liberty, a
-driving cell on `core_clk` and a GDS without seal ring and fill.
+`make handoff-fails` shows the checks failing on a source folder without
+`final.gds`, an empty Liberty, a driving cell on `core_clk` and a GDS without
+seal ring and fill.
