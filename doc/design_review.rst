@@ -84,8 +84,8 @@ does not record test results.
      - high
      - BIST runs two SRAMs at a time, about 24 mW. SRAM enables are held
        low while ``scan_en`` is high.
-     - IR and power in BIST by our own script, the ``bist`` run, and the
-       full March on the final netlist
+     - ``make ir-bist`` (IR and power in BIST), the ``bist`` run, and
+       ``make march-netlist`` (the full March on the final netlist)
      - fixed
    * - 7
      - A burst that ends inside a packet leaves ``pkt`` in the payload
@@ -117,7 +117,8 @@ does not record test results.
      - All outputs use Out16mA, whose tables reach 15 pF. Its outside pin
        is exempt from the pad limit in the sign-off configuration, with
        that reason.
-     - electrical check of the sign-off run in all modes
+     - ``electrical`` of the sign-off in all modes (run records r14 and
+       r15)
      - fixed
    * - 10
      - If the read-data register shares the SRAM's MEN-gated clock, a lone
@@ -127,8 +128,8 @@ does not record test results.
      - medium
      - The read register has a separate gate, enabled by the read delayed one
        cycle, under the same local clock buffer.
-     - ``idle`` run with lone refresh reads against the model, and the
-       clock-gating script at 90% or more
+     - ``idle`` run with lone refresh reads against the model, and
+       ``make gating`` at 90% or more
      - fixed
    * - 11
      - SRAM input hold is about 1.05 ns on DIN and 0.85 ns on ADDR at slow.
@@ -146,7 +147,7 @@ does not record test results.
        stripes touch.
      - low
      - A 20 um gap between rows 2 and 3.
-     - DRC in the first full pass, and the floorplan check script
+     - ``drc`` of the sign-off (run record r15), and ``make check``
      - fixed
    * - 13
      - The SRAM forbids an access in the cycle before or after BIST_EN
@@ -197,8 +198,10 @@ does not record test results.
      - Each SRAM and its read register are clocked about 1 ns earlier than
        the registers that drive them, paid from about 5 ns of input setup
        slack. Hold is checked on the read bus.
-     - hold timing after the clock tree at slow and fast
-     - open, clock tree not built yet
+     - hold timing after the clock tree at slow and fast, and ``slack``
+       of the sign-off on the routed layout (run record r16)
+     - fixed: the branch balance places each SRAM clock 1 ns before the
+       registers' target latency
    * - 18
      - After a core reset with the byte clock stopped, the FIFO reset
        handshake can finish only once the byte clock runs. A window command
@@ -217,7 +220,7 @@ does not record test results.
        sample a stale value.
      - medium
      - Every crossing is bounded by the shorter period, 11.574 ns.
-     - timing sign-off
+     - ``slack`` and ``exceptions`` of the sign-off in every mode
      - fixed
    * - 20
      - A trial global route of the first macro placement (three columns and
@@ -230,7 +233,7 @@ does not record test results.
        in the south row and three in an east column, with buffer A in the
        west, all pin rows facing the open middle of the core. The core and
        die outline are unchanged.
-     - global route of the new placement without overflow
+     - ``make grt`` without overflow (run record r06 onwards)
      - fixed in the plan; routing result in the run records
 
 Figures the review recomputed and found to hold:

@@ -425,9 +425,15 @@ proc legalize {places} {
       dict set free $name [$inst getLocation]
     }
   }
-  detailed_placement
+  # Where the locked rows leave no room near a new cell (two hold buffers, runs/r16), the
+  # old cells are freed and all are legalised again. The route is made anew in any case.
+  set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "legalised: $message, again with every cell free"
+    detailed_placement
   }
   check_placement
   set moves {}
