@@ -425,15 +425,16 @@ proc legalize {places} {
       dict set free $name [$inst getLocation]
     }
   }
-  # Where the locked rows leave no room near a new cell (two hold buffers, runs/r16), the
-  # old cells are freed and all are legalised again. The route is made anew in any case.
+  # Two hold buffers found no site within the placer's default reach (500 sites, 100 rows) of
+  # where repair put them, locked rows or not (runs/r16). They are placed again with every cell
+  # free and a reach of a millimetre; the route is made anew in any case.
   set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   if {$failed} {
     puts "legalised: $message, again with every cell free"
-    detailed_placement
+    detailed_placement -max_displacement {1000 1000}
   }
   check_placement
   set moves {}
