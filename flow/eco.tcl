@@ -491,15 +491,23 @@ if {$phase eq "edit"} {
   summary "after repair, before routing"
 
   # PLACEMENT
-  # Legalising moves the new cells, some of them far from where they were estimated, so their nets
-  # are estimated again and hold and setup repaired once more, and the cells that this adds are
-  # legalised in turn.
+  # Legalising moves the new cells, some of them far from where they were estimated (a hold buffer
+  # by 634 um, which then drove an SRAM input at 2.0 ns of slew, runs/r16), so their nets are
+  # estimated again, slew, capacitance, clock-pin slew, hold and setup repaired once more, and the
+  # cells that this adds are legalised in turn.
   legalize $places_before
   estimate_new_nets
   summary "after legalisation"
   set places_legal [inst_places]
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  set over_limit [over_limit_drivers]
+  puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
+  puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
+  puts "eco: [mend_clock_slew 0.10] tree buffers upsized for the clock-pin slew"
+  estimate_new_nets
   repair_slack
   legalize $places_legal
+  estimate_new_nets
   summary "after the second repair"
 
   # ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
