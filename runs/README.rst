@@ -174,6 +174,29 @@ column gives the reports, the cause and what followed.
      - pass
      - 77,299
      - r15_eco_margins
+   * - 4f21013
+     - clock tree sized for power, branch balance on every register,
+       lockups by clock branch, names kept through synthesis; flow rebuilt
+       from synthesis to GDS; ``signoff run --only`` of the layout, timing,
+       power and netlist checks; own checks
+     - -0.013
+     - -0.013
+     - +0.081
+     - 0 (router's checker: no marker)
+     - pass
+     - 76,345
+     - r16_power_tree
+   * - 444f2c0
+     - ECO with its electrical and clock-pin slew repair repeated after
+       legalisation, on the route of 4f21013; ``signoff run --only`` and
+       own checks
+     - -0.172
+     - -0.195
+     - +0.083
+     - 0 (router's checker: no marker)
+     - pass
+     - 76,345
+     - r16_power_tree
 
 The bench and the mutation check are recorded in r02_mutants.
 

@@ -2,7 +2,8 @@ r16: clock tree for power, branch balance, lockups by branch, rtl pairing
 =========================================================================
 
 The layout was rebuilt from synthesis at 9529843, from the tree stage at
-ee0063e and from the ECO stage at 4f21013 (``make gds``, 8 threads). The
+ee0063e and from the ECO stage at 4f21013 (``make gds``, 8 threads); its
+figures below are those of 4f21013. The
 outline is now written as numbers in the floorplan script (core
 3523.68 x 3526.74 um, die 4277 um, from runs/r08).
 
@@ -159,3 +160,131 @@ off the routing grid (runs/r15). The SRAM's signal pins are 0.26 um squares
 on Metal2 whose x positions take every value modulo the 0.48 um track
 pitch, so no placement of the macro puts them all on tracks. The ECO
 keeps its full new route.
+
+Sign-off on the layout of 4f21013
+---------------------------------
+
+``signoff run signoff/ddic.toml --only
+slack,clocks,electrical,antenna,routing,drc,lvs,crossings,placement,macros,equiv,structure,rtl,goals,size,power,ir,grid,parasitics,corners,sdc,constrained,exceptions,gatesim
+-j 4``. The ECO stage's own extraction read setup -0.013 ns on one endpoint
+and hold +0.081 ns, 0 router violations, and 98 antenna nets after its new
+route, 5 after the first round of diodes and 0 after the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bf5a3ea (runs/r15)
+     - 4f21013
+   * - slack
+     - setup +0.041 ns; hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3
+       endpoints, every mode
+     - setup -0.013 ns on 1 endpoint (``u_gather.flush_state[0]`` to the
+       enable of clock gate ``_114406_``) in func and bist; hold met at
+       every corner in every mode
+   * - clocks
+     - pass
+     - fail: core_clk port registers 0.519 ns from their mean (limit
+       0.5, ``u_refresh.pix_d[20]``); clock-pin slew 181.9 ps at typical
+       on 8 of 9,176 pins (limit 150), the same register
+   * - electrical
+     - 6 slew and 5 capacitance pins at slow
+     - 16 slew pins (worst SRAM ``u_slice4`` ``A_DIN[45]`` 2.034 ns) and
+       10 capacitance pins (worst ``wire20951/X`` 578 fF) at slow
+   * - antenna
+     - 1 net, 266.6
+     - **pass**
+   * - rtl
+     - 2 registers differ, 358 unmatched
+     - **pass** (60 of 30,549 points on random runs)
+   * - drc
+     - pass
+     - pass
+   * - routing
+     - top_layer only (bond pads, a ``tool:`` row)
+     - the same
+   * - equiv, structure, crossings, placement, macros, grid, ir, power,
+       parasitics, corners, sdc, constrained, exceptions, gatesim, size
+     - pass (those run)
+     - pass
+
+The electrical misses follow the legalisation: the hold buffers that found
+no site near where repair put them moved by up to 634 um after the ECO's
+last slew and capacitance repair, and one of them then drove
+``u_slice4`` ``A_DIN[45]``. The clock misses are at one register group,
+whose leaf was not upsized after legalisation. The ECO now repeats its
+electrical and clock-pin slew repair after legalising (444f2c0).
+
+Own checks on this layout (``make -k own-checks``): all pass. Floorplan
+and scan targets; clock gating 98.0% of flops (8,997 of 9,178; was
+95.4%); four-state reset simulation; scan shift through both chains (4,505
+flops each, 98 and 68 lockup latches); the full March on the final
+netlist; SRAM enables only on access; signal layers; the pad list equals
+the database. ``make power-workloads``: idle 11.1% and partial load 11.9%
+of full-load standard-cell power (2.922 and 3.120 of 26.295 mW). ``make
+ir-bist``: at 1.25 times full-load power 0.67% on VDD and 1.05% on VSS
+(limit 2%); full load 0.53% and 0.84%, BIST 0.43% and 0.83% (limit 1.6%).
+
+ECO repeated after legalisation (444f2c0)
+-----------------------------------------
+
+The ECO stage was run again on the same route, with its slew, capacitance
+and clock-pin slew repair repeated after legalising (limit 0.10 ns for the
+clock pins, 105 tree buffers upsized). Its own extraction read setup
+-0.172 ns on 3 endpoints and hold +0.083 ns; 109 antenna nets after the new
+route, 5, 1 and 0 after three rounds of diodes; 0 router violations. The
+same ``signoff run --only`` set (without goals) on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 4f21013
+     - 444f2c0
+   * - electrical
+     - 16 slew and 10 capacitance pins at slow
+     - 2 slew pins (``_124331_/Y``, ``_124332_/B1`` 2.746 ns for 2.507) and
+       3 capacitance pins (worst ``u_slice6.rdata[34]_reg/Q`` 321.5 fF) at
+       slow; typical and fast pass
+   * - slack
+     - setup -0.013 ns, 1 endpoint
+     - setup -0.172 ns, 3 endpoints (TNS -0.195), the same clock gate
+       enable first; hold met everywhere
+   * - clocks
+     - port registers 0.519 ns from their mean; clock-pin slew 181.9 ps
+     - port registers 0.639 ns from their mean; clock-pin slew 195.5 ps,
+       8 pins at typical
+   * - drc, lvs
+     - pass
+     - pass (2,678 s and 3,552 s into the run)
+   * - antenna, rtl, equiv, structure, crossings, placement, macros,
+       grid, ir, power, parasitics, corners, sdc, constrained,
+       exceptions, gatesim, size
+     - pass
+     - pass
+
+Verdict of that run: SIGNOFF PARTIAL, 19 checks passed, open routing (the
+``tool:`` row), slack, clocks and electrical.
+
+The setup miss is the enable of clock gate ``_114406_``, launched by
+``u_gather.flush_state[0]`` at 3.99 ns and captured by the gate at 2.36 ns:
+the balance's delay cells stand below that gate, so its clock arrives
+1.6 ns before the registers' (the path has 9.3 ns of logic with three
+nets of 0.15 to 0.22 pF). The clock misses are the panel output registers:
+the tree's leaf buffer that drives three of them stands 1.15 mm from them,
+beside its dummy load, so they arrive late and at 195 ps of slew. Both want
+a change in the tree stage (the balance's delay above a gate whose enable
+path is long, and a leaf at the output registers), which a new tree stage
+and route would have to prove.
+
+Own checks on this layout: all pass. ``make power-workloads``: idle 11.3%
+and partial load 12.1% of full-load standard-cell power (2.996 and 3.195
+of 26.471 mW). ``make ir-bist``: at 1.25 times full-load power 0.70% on
+VDD and 1.05% on VSS (limit 2%). Scan shift, the full March, SRAM enables,
+signal layers and the pad list as on 4f21013.
+
+``make -j 2 handoff`` on the 444f2c0 layout built all 13 views (GDS, LEF,
+both netlists, SPEF and a timing model for each corner, an SDC for each
+mode) with their manifest; the models have 115 arcs each, worst clock to
+output 11.300 / 7.091 / 4.899 ns at slow / typical / fast into the 15 pF of
+``te``. The netlist without physical cells now keeps the antenna diodes.

@@ -9,20 +9,30 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 
 ![Routed layout of ddic, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze).
+The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze),
+and so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
 `make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
 stage on the routed database in the chain, runs the whole `signoff run`
 (four of its tools at a time, the kit's extra DRC rules left out as at a
-release) and then the project's own checks. The first whole run to end
-took 4 h 13 min and read SIGNOFF FAIL (runs/r14). On the layout of the
-current ECO stage, the layout checks of that run were repeated with
-`signoff run --only` at bf5a3ea (runs/r15): DRC, LVS, clocks and setup pass; hold
-misses by 0.070 ns on one endpoint (three at the fast corner), one antenna
-net and eleven slew and capacitance pins are over, and the routing check's
-only item is the bond pads' ports on TopMetal2, which the tool counts as
-nets (a `tool:` row, with `make signal-layers` standing in). The whole run
-has not been repeated on this layout. `signoff/pending` lists each check
-that is still open, with its figure.
+release) and then the project's own checks. The last whole run (4 h 13 min,
+runs/r14) read SIGNOFF FAIL on an older layout. On the layout that the flow
+builds now (444f2c0, runs/r16), `signoff run --only` of every check that
+judges the layout, its timing, power and netlists leaves four items open:
+
+- slack: setup -0.172 ns at slow on 3 endpoints, the enable of one clock
+  gate whose clock the branch balance left 1.6 ns early; hold is met at every
+  corner in every mode,
+- clocks: the panel output registers' leaf buffer stands 1.15 mm from them,
+  so they arrive 0.639 ns after the other port registers' mean (limit 0.5)
+  at 195.5 ps of clock slew (limit 150),
+- electrical: 2 slew and 3 capacitance pins at slow,
+- routing: the bond pads' ports on TopMetal2, which the tool counts as nets
+  above Metal5 (a `tool:` row, with `make signal-layers` standing in).
+
+Power meets its budgets with margin (idle 11.3% of full-load cell power),
+and the rtl comparison, antennas, IR drop, equivalence and the own checks
+pass. The whole run has not been repeated on this layout. `signoff/pending`
+lists each open item with its figure.
 
 ## Test command
 
@@ -43,39 +53,40 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load`, 0f22e6d |
 | FIFO overflows at full load | 0 | 0 | bench `full_load`, 0f22e6d |
 | Refresh latency | at most 12 core cycles | 8 | bench `full_load`, 0f22e6d |
-| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, 0f22e6d |
-| Mutants, all modules | at least 26 of 30 | 27 of 30 | `signoff --only mutants`, 0f22e6d |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, 0f22e6d |
-| Line and branch coverage | at least 90% | 98.1%, 97.4% | `signoff --only coverage`, 0f22e6d and 1a02499 |
+| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, bb7f681 |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants`, bb7f681 (runs/r02) |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, bb7f681 (runs/r02) |
+| Line and branch coverage | at least 90% | 98.5%, 97.9% | `signoff --only coverage`, bb7f681 |
 | Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
-| Cells | about 32,000 planned | 77,299 synthesized (65,596 logic) | `make synth`, ee9ca64 |
-| Utilization after scan | 52% | 51.95% after scan, 53% after repair | `make place`, 7603d82 and e69ee2e |
-| Flops behind clock gates | at least 90%, unit and group level | 95.4% (7,181 unit, 4,109 group of 8,940) | `make gating` on the cb004a5 placement (runs/r13) |
+| Cells | about 32,000 planned | 76,345 synthesized (64,955 logic) | `make synth`, 9529843 |
+| Utilization after scan | 52% | core 3523.68 x 3526.74 um and die 4277 x 4277 um fixed at the RTL freeze (51.9% after scan); 52.8% after scan and repair | `make check`, 444f2c0 |
+| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, 444f2c0 (runs/r16) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,469 cycles of delay each) | `make scan-sim` on the cb004a5 layout (runs/r13); chain lengths 4,472 and 4,471 flops with 3 lockup latches at d2e4b3c (runs/r11) |
+| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each, 98 and 68 lockup latches) | `make scan-sim`, 444f2c0 (runs/r16) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 7 antenna nets after the route; after the ECO's new route 140, and 1 after three rounds of diodes | `make route` and `make eco` at bf5a3ea (runs/r15) |
+| Detailed route | no violation | 0 router violations; 74 antenna nets after the route and 7 after its diode round; after the ECO's new route 109, and 0 after three rounds of diodes | `make route` at 4f21013 and `make eco` at 444f2c0 (runs/r16) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
-| After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` on the current layout at bf5a3ea (runs/r15) |
-| Clock checks (port registers near the mean, clock-pin slew) | pass | pass | `signoff run --only` at bf5a3ea (runs/r15); core_clk latency 3.64 ns at slow, clock-pin slew 144 ps in the whole run (runs/r14) |
-| Electrical (slew, capacitance) | pass | fail: 6 slew pins (worst SRAM `A_ADDR[6]` 0.781 ns for 0.595) and 5 capacitance pins (worst 383 fF for 300) at slow | `signoff run --only` at bf5a3ea (runs/r15) |
-| Equivalence, gate-level bench, structure, crossings, mutants, coverage, constraints, macros | pass | pass; equiv, structure, crossings, macros pass again on the current layout | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only` at bf5a3ea (runs/r15) |
-| Final netlist against the RTL (`rtl`) | pass | fail: 2 registers differ (`u_refresh.h_region`, `v_region`) and 358 are unmatched, since synthesis merges the RTL's `u_refresh.phase[2]` into `pix_clk` and the check leaves it without a partner; an own cone comparison with that pairing finds the two equal | whole `signoff run`, 782b5e9 (runs/r14); `signoff run --only rtl` on the 457217e netlist, the same as bf5a3ea's (runs/r15) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | **miss**: idle 15.02%, partial 15.9% (full load 42.0 mW, cells 33.77 mW); a trial tree of smaller buffers gave 14.3% and 15.2% (cells 30.57 mW) but broke the clock-pin slew limit | `make power-workloads` at bf5a3ea (runs/r15) |
-| Static IR drop at full load and in BIST | at most 1.6% | sign-off 0.32% (3.8 mV); own check 0.58% and 0.45% on VDD, 0.59% and 0.55% on VSS | whole `signoff run`, 782b5e9 (runs/r14); `make ir-bist` on the cb004a5 layout (runs/r13) |
-| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables` on the cb004a5 netlist (runs/r13) |
-| Full March, final netlist | pass | pass | `make march-netlist` on the cb004a5 netlist (runs/r13) |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only` at bf5a3ea (runs/r15) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,656 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers` at bf5a3ea (runs/r15) |
-| Antenna | ratio at most 200 | 1 net over, 266.6 | `signoff run --only` at bf5a3ea (runs/r15) |
+| After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
+| Tree sized for power, balance on every register, lockups by branch | met | **miss**: setup -0.172 ns at slow on 3 endpoints (a clock gate's enable); hold met at every corner in every mode | `signoff run --only`, 444f2c0 (runs/r16); 4f21013 read -0.013 ns on 1 endpoint |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | **miss**: core_clk port registers 0.639 ns from their mean (limit 0.5); clock-pin slew 195.5 ps on 8 pins at typical (limit 150), the panel output registers | `signoff run --only`, 444f2c0 (runs/r16) |
+| Electrical (slew, capacitance) | pass | **miss**: 2 slew pins (2.746 ns for 2.507) and 3 capacitance pins (worst 321.5 fF for 300) at slow; typical and fast pass | `signoff run --only`, 444f2c0 (runs/r16) |
+| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners | pass | pass | `signoff run --only`, 444f2c0 (runs/r16) |
+| Final netlist against the RTL (`rtl`) | pass | pass (60 of 30,549 points rest on random runs) | `signoff run --only`, 444f2c0 (runs/r16) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 11.3%, partial 12.1% (full load 35.5 mW, cells 26.47 mW) | `make power-workloads`, 444f2c0 (runs/r16, doc/power.rst) |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.70% VDD, 1.05% VSS; full load 0.56% and 0.84%; BIST 0.46% and 0.83%; sign-off `ir` pass | `make ir-bist` and `signoff run --only`, 444f2c0 (runs/r16) |
+| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, 444f2c0 |
+| Full March, final netlist | pass | pass | `make march-netlist`, 444f2c0 |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only`, 444f2c0 and 4f21013 (runs/r16) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only`, 444f2c0 and 4f21013 (runs/r16) |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,364 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers`, 444f2c0 (runs/r16) |
+| Antenna | ratio at most 200 | pass | `signoff run --only`, 444f2c0 (runs/r16) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
@@ -145,6 +156,8 @@ core_clk clock-to-output arc, on which the board defines the forwarded clock.
 With the antenna diodes left out of `ddic.v`, OpenSTA lost most of the wire
 capacitance of their nets and read hold at -0.281 ns where the database reads
 -0.070 ns (at 04b99e2 on the layout of bf5a3ea), so the diodes stay in it.
-`make handoff-fails` shows the checks failing on a source folder without
+On the 444f2c0 layout `make -j 2 handoff` built all 13 views in about two
+minutes; the slow model's worst clock to output is 11.300 ns, into the 15 pF
+of `te` (runs/r16). `make handoff-fails` shows the checks failing on a source folder without
 `final.gds`, an empty Liberty, a driving cell on `core_clk` and a GDS without
 seal ring and fill.
