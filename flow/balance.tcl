@@ -10,7 +10,7 @@ proc hug_gates {} {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set loads [input_loads $net]
     lassign [$inst getLocation] x y
     set beside [expr {$x + [[$inst getMaster] getWidth]}]
     if {[llength $loads] == 1} {
@@ -82,7 +82,7 @@ proc entry_input {inst} {
 proc delay_point {inst} {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
-    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set loads [input_loads $net]
     if {[llength $loads] == 1} {
       set next [[[lindex $loads 0] getInst] getMaster]
       if {[regexp {^sg13g2_(buf|dlygate)} [$next getName]]} {

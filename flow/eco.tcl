@@ -72,9 +72,6 @@ proc inst_places {} {
 }
 
 # CLOCK EDITS
-proc input_loads {net} {
-  lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
-}
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -482,10 +479,13 @@ if {$phase eq "edit"} {
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
   }
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  set over_limit [over_limit_drivers]
-  puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
-  puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
+  proc repair_electrical {} {
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    set over_limit [over_limit_drivers]
+    puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
+    puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
+  }
+  repair_electrical
   puts "eco: [upsize [near_limit_buffers 0.6]] buffers near their capacitance limit upsized"
   repair_slack
   summary "after repair, before routing"
@@ -499,10 +499,7 @@ if {$phase eq "edit"} {
   estimate_new_nets
   summary "after legalisation"
   set places_legal [inst_places]
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  set over_limit [over_limit_drivers]
-  puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
-  puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
+  repair_electrical
   puts "eco: [mend_clock_slew 0.10] tree buffers upsized for the clock-pin slew"
   estimate_new_nets
   repair_slack

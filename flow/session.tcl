@@ -24,6 +24,11 @@ proc routing_resources {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Input pins on a net, its driver left out.
+proc input_loads {net} {
+  lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
+}
+
 # ELECTRICAL LIMITS
 # Drivers of the pins left over the slew or capacitance limit after repair_design, which does not
 # rebuffer nets that carry extracted parasitics, take the next stronger cell of their kind.
