@@ -174,7 +174,7 @@ column gives the reports, the cause and what followed.
      - pass
      - 77,299
      - r15_eco_margins
-   * - 4f21013
+   * - fca1270
      - clock tree sized for power, branch balance on every register,
        lockups by clock branch, names kept through synthesis; flow rebuilt
        from synthesis to GDS; ``signoff run --only`` of the layout, timing,
@@ -188,7 +188,7 @@ column gives the reports, the cause and what followed.
      - r16_power_tree
    * - 444f2c0
      - ECO with its electrical and clock-pin slew repair repeated after
-       legalisation, on the route of 4f21013; ``signoff run --only`` and
+       legalisation, on the route of ee0063e; ``signoff run --only`` and
        own checks
      - -0.172
      - -0.195

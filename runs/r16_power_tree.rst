@@ -2,8 +2,8 @@ r16: clock tree for power, branch balance, lockups by branch, rtl pairing
 =========================================================================
 
 The layout was rebuilt from synthesis at 9529843, from the tree stage at
-ee0063e and from the ECO stage at 4f21013 (``make gds``, 8 threads); its
-figures below are those of 4f21013. The
+ee0063e and from the ECO stage at fca1270 (``make gds``, 8 threads); its
+figures below are those of fca1270. The
 outline is now written as numbers in the floorplan script (core
 3523.68 x 3526.74 um, die 4277 um, from runs/r08).
 
@@ -161,7 +161,19 @@ on Metal2 whose x positions take every value modulo the 0.48 um track
 pitch, so no placement of the macro puts them all on tracks. The ECO
 keeps its full new route.
 
-Sign-off on the layout of 4f21013
+Runs that stopped
+-----------------
+
+- 9529843, tree stage: setup -0.572 ns after repair (TNS -19.5), the SRAM
+  read registers 1.2 ns before their SRAM, which led to the balance fix
+  above. The run was stopped in global routing.
+- ee0063e, ECO stage: ``[ERROR DPL-0036] Detailed placement failed`` on
+  ``hold22122`` and ``hold22209`` in the first legalisation, with the old
+  cells locked. 4f21013's retry with every cell free stopped the same way
+  at the placer's default reach (500 sites, 100 rows); fca1270 retries with
+  a reach of 1 mm, and the two buffers moved 519 and 634 um.
+
+Sign-off on the layout of fca1270
 ---------------------------------
 
 ``signoff run signoff/ddic.toml --only
@@ -175,7 +187,7 @@ route, 5 after the first round of diodes and 0 after the second.
 
    * - Check
      - bf5a3ea (runs/r15)
-     - 4f21013
+     - fca1270
    * - slack
      - setup +0.041 ns; hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3
        endpoints, every mode
@@ -239,7 +251,7 @@ same ``signoff run --only`` set (without goals) on this layout:
    :header-rows: 1
 
    * - Check
-     - 4f21013
+     - fca1270
      - 444f2c0
    * - electrical
      - 16 slew and 10 capacitance pins at slow
@@ -281,7 +293,7 @@ Own checks on this layout: all pass. ``make power-workloads``: idle 11.3%
 and partial load 12.1% of full-load standard-cell power (2.996 and 3.195
 of 26.471 mW). ``make ir-bist``: at 1.25 times full-load power 0.70% on
 VDD and 1.05% on VSS (limit 2%). Scan shift, the full March, SRAM enables,
-signal layers and the pad list as on 4f21013.
+signal layers and the pad list as on fca1270.
 
 ``make -j 2 handoff`` on the 444f2c0 layout built all 13 views (GDS, LEF,
 both netlists, SPEF and a timing model for each corner, an SDC for each

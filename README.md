@@ -69,12 +69,12 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 74 antenna nets after the route and 7 after its diode round; after the ECO's new route 109, and 0 after three rounds of diodes | `make route` at 4f21013 and `make eco` at 444f2c0 (runs/r16) |
+| Detailed route | no violation | 0 router violations; 74 antenna nets after the route and 7 after its diode round; after the ECO's new route 109, and 0 after three rounds of diodes | `make route` at ee0063e and `make eco` at 444f2c0 (runs/r16) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Tree sized for power, balance on every register, lockups by branch | met | **miss**: setup -0.172 ns at slow on 3 endpoints (a clock gate's enable); hold met at every corner in every mode | `signoff run --only`, 444f2c0 (runs/r16); 4f21013 read -0.013 ns on 1 endpoint |
+| Tree sized for power, balance on every register, lockups by branch | met | **miss**: setup -0.172 ns at slow on 3 endpoints (a clock gate's enable); hold met at every corner in every mode | `signoff run --only`, 444f2c0 (runs/r16); fca1270 read -0.013 ns on 1 endpoint |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | **miss**: core_clk port registers 0.639 ns from their mean (limit 0.5); clock-pin slew 195.5 ps on 8 pins at typical (limit 150), the panel output registers | `signoff run --only`, 444f2c0 (runs/r16) |
 | Electrical (slew, capacitance) | pass | **miss**: 2 slew pins (2.746 ns for 2.507) and 3 capacitance pins (worst 321.5 fF for 300) at slow; typical and fast pass | `signoff run --only`, 444f2c0 (runs/r16) |
 | Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners | pass | pass | `signoff run --only`, 444f2c0 (runs/r16) |
@@ -83,8 +83,8 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.70% VDD, 1.05% VSS; full load 0.56% and 0.84%; BIST 0.46% and 0.83%; sign-off `ir` pass | `make ir-bist` and `signoff run --only`, 444f2c0 (runs/r16) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, 444f2c0 |
 | Full March, final netlist | pass | pass | `make march-netlist`, 444f2c0 |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only`, 444f2c0 and 4f21013 (runs/r16) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only`, 444f2c0 and 4f21013 (runs/r16) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only`, 444f2c0 and fca1270 (runs/r16) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only`, 444f2c0 and fca1270 (runs/r16) |
 | Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,364 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers`, 444f2c0 (runs/r16) |
 | Antenna | ratio at most 200 | pass | `signoff run --only`, 444f2c0 (runs/r16) |
 
