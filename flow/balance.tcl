@@ -78,12 +78,17 @@ proc entry_input {inst} {
 }
 
 # A branch's delay goes below its gate where a single buffer or delay cell follows the gate, so
-# that it stops with the gate: above it, the delay cells would run in idle too.
+# that it stops with the gate: above it, the delay cells would run in idle too. A gate whose
+# enable has less setup slack than the reserve takes the delay above it instead: below it, the
+# delay leaves the gate's clock early against the registers that compute the enable, by 1.6 ns
+# on the gate that missed setup by 0.17 ns at sign-off (runs/r16).
+set enable_reserve 1.0
 proc delay_point {inst} {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set slack [get_property [get_pins "[$inst getName]/GATE"] slack_max]
     set net [[$inst findITerm GCLK] getNet]
     set loads [input_loads $net]
-    if {[llength $loads] == 1} {
+    if {$slack >= $::enable_reserve && [llength $loads] == 1} {
       set next [[[lindex $loads 0] getInst] getMaster]
       if {[regexp {^sg13g2_(buf|dlygate)} [$next getName]]} {
         return [lindex $loads 0]
@@ -208,6 +213,58 @@ proc balance_latency {clock quantile tolerance rounds {sram_lead 1.0}} {
   return $inserted
 }
 set ::balance_count 0
+
+# FAR SINKS
+# The builder's upper buffers drive some sinks directly, far from them: a level-3 buffer of the
+# panel output branch drove three registers 1.15 mm away, whose clock pins then saw 195 ps of
+# slew and arrived 0.64 ns after the other port registers (runs/r16). Sinks further than reach
+# from their tree buffer get a leaf buffer for each group of at most 8 of them that spans at most
+# 100 um, at the group's centre. SRAM clock pins are left to the balance.
+proc leaf_far_sinks {reach} {
+  set unit [$::block getDbUnitsPerMicron]
+  set made 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![string match sg13g2_buf* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] source_x source_y
+    set far {}
+    foreach pin [input_loads $net] {
+      set master [[$pin getInst] getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+      lassign [[$pin getInst] getLocation] x y
+      if {abs($x - $source_x) + abs($y - $source_y) > $reach * $unit} {
+        lappend far $pin
+      }
+    }
+    foreach group [bisect $far 8 [expr {100 * $unit}]] {
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      incr ::balance_count
+      set leaf [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] clkleaf_$::balance_count]
+      set driven [odb::dbNet_create $::block clkleaf_net_$::balance_count]
+      $driven setSigType CLOCK
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $driven
+      }
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm X] connect $driven
+      $leaf setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $leaf setPlacementStatus PLACED
+      incr made
+    }
+  }
+  return $made
+}
 
 # TREE BUFFER SIZES
 # The builder gives most of the tree sg13g2_buf_16, whatever it drives, and the tree then drew

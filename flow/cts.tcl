@@ -23,6 +23,10 @@ detailed_placement
 source /opt/signoff/sdc.tcl
 source flow/balance.tcl
 
+# FAR SINKS
+puts "tree: [leaf_far_sinks 200] leaf buffers for sinks over 200 um from their tree buffer"
+detailed_placement
+
 # BUFFER SIZES
 estimate_parasitics -placement
 puts "tree buffers by size: [size_tree_buffers]"

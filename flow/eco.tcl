@@ -90,27 +90,6 @@ proc bypass {cell} {
   odb::dbNet_destroy $out
 }
 
-# Pins split into groups of at most limit by halving along the longer side, so that each group
-# lies together.
-proc bisect {pins limit} {
-  if {[llength $pins] <= $limit} { return [list $pins] }
-  set points {}
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] x y
-    lappend points [list $pin $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-  }
-  set points [lsort -index 3 $points]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set points [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
-  set half [expr {[llength $points] / 2}]
-  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
-  set second [lmap point [lrange $points $half end] {lindex $point 0}]
-  return [concat [bisect $first $limit] [bisect $second $limit]]
-}
-
 # A new net has no extracted wire, so the timer would see its registers' clock too early and a
 # displaced buffer's wire not at all: each net that the extraction did not see gets a wire
 # capacitance from its pins' half perimeter at 0.25 fF/um until it is routed (a leaf net of the
@@ -481,7 +460,7 @@ if {$phase eq "edit"} {
   }
   proc repair_electrical {} {
     repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
-    set over_limit [over_limit_drivers]
+    set over_limit [over_limit_drivers $::electrical_margin]
     puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
     puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
   }

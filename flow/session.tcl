@@ -29,25 +29,74 @@ proc input_loads {net} {
   lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
 }
 
+# Pins split into groups of at most limit by halving along the longer side, so that each group
+# lies together; with a span (in database units), also until each group's half perimeter is
+# within it.
+proc bisect {pins limit {span 0}} {
+  if {![llength $pins]} { return {} }
+  set points {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend points [list $pin $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && ($span <= 0 || $wide + $tall <= $span)} {
+    return [list $pins]
+  }
+  set points [lsort -index 3 $points]
+  set points [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [bisect $first $limit $span] [bisect $second $limit $span]]
+}
+
 # ELECTRICAL LIMITS
-# Drivers of the pins left over the slew or capacitance limit after repair_design, which does not
-# rebuffer nets that carry extracted parasitics, take the next stronger cell of their kind.
-proc over_limit_drivers {} {
+# Drivers of the pins over the slew or capacitance limit, or within margin percent of it, take
+# the next stronger cell of their kind: repair_design does not rebuffer nets that carry extracted
+# parasitics, so its own margin never reached them, and a new route lengthened some of them past
+# the limit (runs/r16). The timer lists the 30,000 pins of least slack for each check; the log
+# gives the slack of the last one, which bounds what the list left out. Timing names carry no
+# escapes, the database's escape a name's brackets.
+proc over_limit_drivers {{margin 0}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_count 30000 -digits 4
   set text [sta::redirect_string_end]
   set drivers [dict create]
+  set pins 0
+  set last [dict create]
+  set unknown {}
+  set kind ""
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    regexp {^max (slew|capacitance)$} $line -> kind
+    if {![regexp {^(\S+)/(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line \
+      -> name pin limit value slack]} continue
+    dict set last $kind $slack
+    if {$value <= $limit * (1 - $margin / 100.0)} continue
     set inst [$::block findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      lappend unknown $name
+      continue
+    }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
     if {[[$cell getMaster] isBlock] || [[$cell getMaster] isPad]} continue
+    incr pins
     dict set drivers [$cell getName] $cell
+  }
+  puts "electrical: $pins pins within $margin% of their limit, on [dict size $drivers] drivers;\
+    slack of the last pin listed: $last"
+  if {[llength $unknown]} {
+    error "electrical: no database instance for [llength $unknown] listed pins: [lrange $unknown 0 4]"
   }
   return [dict values $drivers]
 }
