@@ -306,6 +306,120 @@ proc link_port_delays {} {
   return $removed
 }
 
+# PANEL PORT REGISTERS
+# The panel output registers are port registers of core_clk, which sign-off holds within 0.5 ns
+# of the clock's mean arrival; they came out 0.64 ns after it at the slow corner (runs/r17). The
+# balance lifts each branch until its latest register meets the target, and the panel registers
+# spread over 0.36 ns below their branch's leaves, which puts the branch's latest registers well
+# after the clock's mean. One delay cell on the chain that all of them share is taken out, or a
+# dlygate4sd3 there becomes a dlygate4sd1, whichever brings the registers' furthest arrival
+# nearest the mean; nothing changes while that is within 0.3 ns. Their data goes to the panel 4
+# core cycles before the pixel clock edge and holds 4 cycles after it (constraints/func.sdc), so
+# a few tenths of a nanosecond earlier clock leaves the output checks met.
+proc port_drivers {patterns} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set match 1 }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
+      set net [[$pad findITerm c2p] getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+          set net [[$cell findITerm A] getNet]
+          continue
+        }
+        if {[$cell findITerm CLK] ne "NULL"} { lappend found $cell }
+        break
+      }
+    }
+  }
+  return $found
+}
+proc delay_chain {inst clock} {
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_* [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
+    if {[string match clkdelay_* [$cell getName]] && [llength [input_loads $net]] == 1} {
+      set delay [expr {([pin_arrival [$cell getName]/X $clock slow] \
+        - [pin_arrival [$cell getName]/A $clock slow]) * 1e9}]
+      lappend chain [list [$cell getName] $delay]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $chain
+}
+proc panel_port_delays {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set registers [port_drivers {pix_d* pix_hs pix_vs pix_de}]
+  if {[llength $registers] != 27} {
+    error "panel ports: [llength $registers] output registers found, 27 expected"
+  }
+  set arrivals [lmap register $registers {
+    expr {[pin_arrival "[$register getName]/CLK" core_clk slow] * 1e9 - $mean}
+  }]
+  set late [tcl::mathfunc::max {*}$arrivals]
+  set early [tcl::mathfunc::min {*}$arrivals]
+  puts [format "panel ports: %d registers from %+.3f to %+.3f ns against the core_clk mean %.3f" \
+    [llength $registers] $early $late $mean]
+  set now [expr {max($late, -$early)}]
+  if {$now <= 0.3} { return 0 }
+  # The delay cells above every one of them.
+  set shared [delay_chain [lindex $registers 0] core_clk]
+  foreach register [lrange $registers 1 end] {
+    set names [lmap entry [delay_chain $register core_clk] {lindex $entry 0}]
+    set shared [lmap entry $shared {expr {[lindex $entry 0] in $names ? $entry : [continue]}}]
+  }
+  set short 0.2
+  foreach entry $shared {
+    lassign $entry cell_name delay
+    if {[string match sg13g2_dlygate4sd1* [[[$::block findInst $cell_name] getMaster] getName]]} {
+      set short $delay
+    }
+  }
+  set best ""
+  set best_spread $now
+  foreach entry $shared {
+    lassign $entry cell_name delay
+    set master [[[$::block findInst $cell_name] getMaster] getName]
+    set options [list [list remove $delay]]
+    if {[string match sg13g2_dlygate4sd3* $master]} {
+      lappend options [list shorten [expr {$delay - $short}]]
+    }
+    foreach option $options {
+      lassign $option action shift
+      set spread [expr {max($late - $shift, $shift - $early)}]
+      if {$spread < $best_spread - 0.02} {
+        set best [list $cell_name $action $shift]
+        set best_spread $spread
+      }
+    }
+  }
+  if {$best eq ""} { return 0 }
+  lassign $best cell_name action shift
+  set cell [$::block findInst $cell_name]
+  if {$action eq "remove"} {
+    bypass $cell
+  } else {
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  }
+  puts [format "panel ports: %s %s, %.3f ns earlier, furthest arrival %.3f ns from the mean" \
+    $cell_name [expr {$action eq "remove" ? "taken out" : "made a dlygate4sd1"}] $shift $best_spread]
+  return 1
+}
+
 # ELECTRICAL LIMITS
 # A gate that comes in one size only (sg13g2_a22oi_1 drove an SRAM address pin at 0.78 ns, for
 # a limit of 0.6) gets a buffer beside it that drives its loads.
@@ -331,6 +445,107 @@ proc buffer_unsizable {cells} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr done
+  }
+  return $done
+}
+
+# Every library pin has the same 300 fF capacitance limit, so a stronger driver does not mend a
+# net over it: the loads of a driver within the margin of that limit are split into two groups
+# that lie together, each behind a buffer halfway between the driver and the group's centre
+# (register outputs at 326 fF after the new route, runs/r17). A net keeps its extracted wire in
+# the timer until it is routed again, so a driver is split only once.
+proc split_loads {cells} {
+  set done 0
+  foreach cell $cells {
+    set out [output_of $cell]
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $::split_nets [$net getName]]} continue
+    set loads [input_loads $net]
+    if {![llength $loads]} continue
+    dict set ::split_nets [$net getName] 1
+    lassign [$cell getLocation] x0 y0
+    foreach group [bisect $loads [expr {max(1, ([llength $loads] + 1) / 2)}]] {
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      set name eco_split_[incr ::eco_cells]
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set driven [odb::dbNet_create $::block ${name}_net]
+      $driven setSigType SIGNAL
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      $buffer setLocation [expr {($x0 + $sx / $count) / 2}] [expr {($y0 + $sy / $count) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr done
+    }
+  }
+  return $done
+}
+set split_nets [dict create]
+
+# LONG NETS ON CRITICAL PATHS
+# A weak gate that drives a load far away is at the mercy of the new route: a sg13g2_nand2_2
+# 1.39 mm from its only load read under the capacitance margin on the first route and 328 fF
+# after the ECO's, 1.2 ns of delay, which left setup at -0.045 ns (runs/r17). Where a driver of
+# drive 1 or 2 has a load over reach um away and less than the given setup slack at the slow
+# corner, its loads beyond half of reach go, in groups of at most 8 that span at most 200 um,
+# behind a sg13g2_buf_4 halfway between the driver and the group's centre.
+proc repeat_long_nets {reach slack_limit} {
+  set unit [$::block getDbUnitsPerMicron]
+  set done 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $::split_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[$master isBlock] || [$master isPad] || ![regexp {_(1|2)$} [$master getName]]} continue
+    lassign [$cell getLocation] x0 y0
+    set far 0
+    set distant {}
+    foreach pin [input_loads $net] {
+      lassign [[$pin getInst] getLocation] x y
+      set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $unit}]
+      set far [expr {max($far, $distance)}]
+      if {$distance > $reach / 2.0} { lappend distant $pin }
+    }
+    if {$far <= $reach} continue
+    set pin [get_pins "[$cell getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $pin slack_max] >= $slack_limit} continue
+    dict set ::split_nets [$net getName] 1
+    foreach group [bisect $distant 8 [expr {200 * $unit}]] {
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign [[$load getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      set name eco_repeat_[incr ::eco_cells]
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set driven [odb::dbNet_create $::block ${name}_net]
+      $driven setSigType SIGNAL
+      foreach load $group {
+        $load disconnect
+        $load connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      $buffer setLocation [expr {($x0 + $sx / $count) / 2}] [expr {($y0 + $sy / $count) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr done
+    }
   }
   return $done
 }
@@ -449,20 +664,30 @@ if {$phase eq "edit"} {
   summary "after the clock edits"
 
   # REPAIR
-  # Margins for what the new route moves: up to 0.17 ns of slack on a repaired path, and a fifth
-  # of a net's slew and capacitance.
-  set setup_margin 0.1
+  # Margins for what the new route moves: up to 0.17 ns of slack on a repaired path (0.13 ns at
+  # runs/r17, where a margin of 0.1 left setup at -0.029 ns), and a fifth of a net's slew and
+  # capacitance.
+  set setup_margin 0.2
   set hold_margin 0.15
   set electrical_margin 20
+  # Capacitance takes a wider margin: of the 907 nets at 150 to 240 fF on the first route, the
+  # ECO's new route read up to 1.60 times as much (median 0.98, 99th percentile 1.42), and four
+  # register outputs went from under 240 fF to over 300 (runs/r17).
+  set capacitance_margin 35
   proc repair_slack {} {
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
   }
   proc repair_electrical {} {
-    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
-    set over_limit [over_limit_drivers $::electrical_margin]
-    puts "eco: [buffer_unsizable $over_limit] drivers over the slew or capacitance limit buffered"
-    puts "eco: [upsize $over_limit] drivers over the slew or capacitance limit upsized"
+    repair_design -slew_margin $::electrical_margin -cap_margin $::capacitance_margin
+    set loaded [over_limit_drivers $::capacitance_margin max_capacitance]
+    puts "eco: [split_loads $loaded] buffers for drivers over the capacitance limit"
+    puts "eco: [repeat_long_nets 800 0.5] buffers on long nets of weak drivers on critical paths"
+    set slow [lmap cell [over_limit_drivers $::electrical_margin max_slew] {
+      expr {$cell in $loaded ? [continue] : $cell}
+    }]
+    puts "eco: [buffer_unsizable $slow] drivers over the slew limit buffered"
+    puts "eco: [upsize $slow] drivers over the slew limit upsized"
   }
   repair_electrical
   puts "eco: [upsize [near_limit_buffers 0.6]] buffers near their capacitance limit upsized"
@@ -481,6 +706,9 @@ if {$phase eq "edit"} {
   repair_electrical
   puts "eco: [mend_clock_slew 0.10] tree buffers upsized for the clock-pin slew"
   estimate_new_nets
+  # After every clock edit: the tree buffers upsized for slew and the leaf buffers move the
+  # clock's mean by up to 0.9 ns (4.939 ns before the edits, 4.072 at sign-off, runs/r17).
+  puts "eco: [panel_port_delays] delay cells changed above the panel output registers"
   repair_slack
   legalize $places_legal
   estimate_new_nets

@@ -55,15 +55,15 @@ proc bisect {pins limit {span 0}} {
 }
 
 # ELECTRICAL LIMITS
-# Drivers of the pins over the slew or capacitance limit, or within margin percent of it, take
-# the next stronger cell of their kind: repair_design does not rebuffer nets that carry extracted
+# Drivers of the pins over the slew or capacitance limit, or within margin percent of it, for the
+# ECO's repair (flow/eco.tcl): repair_design does not rebuffer nets that carry extracted
 # parasitics, so its own margin never reached them, and a new route lengthened some of them past
 # the limit (runs/r16). The timer lists the 30,000 pins of least slack for each check; the log
 # gives the slack of the last one, which bounds what the list left out. Timing names carry no
 # escapes, the database's escape a name's brackets.
-proc over_limit_drivers {{margin 0}} {
+proc over_limit_drivers {{margin 0} {checks {max_slew max_capacitance}}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_count 30000 -digits 4
+  report_check_types {*}[lmap check $checks {string cat - $check}] -max_count 30000 -digits 4
   set text [sta::redirect_string_end]
   set drivers [dict create]
   set pins 0
