@@ -29,7 +29,7 @@ their typical Liberty views: the kit's standard cells, its I/O cells at
 Results
 -------
 
-``make power-workloads`` on the layout of commit 444f2c0 (run record r16):
+``make power-workloads`` on the layout of the da9f420 flow (run record r17):
 
 .. list-table::
    :header-rows: 1
@@ -42,26 +42,29 @@ Results
      - Pads
      - Total
    * - full_load
-     - 26.471 mW
+     - 27.359 mW
      - 100%
      - 0.915 mW
      - 3.79 to 4.56 mW
-     - 8.141 mW
-     - 35.526 mW
+     - 8.140 mW
+     - 36.414 mW
    * - partial_load
-     - 3.195 mW
-     - 12.1% (limit 30%)
+     - 3.764 mW
+     - 13.8% (limit 30%)
      - 0.047 mW
      - 0.49 to 0.59 mW
-     - 2.337 mW
-     - 5.579 mW
+     - 2.336 mW
+     - 6.146 mW
    * - idle
-     - 2.996 mW
-     - 11.3% (limit 15%)
+     - 3.544 mW
+     - 13.0% (limit 15%)
      - 0.047 mW
      - 0.47 to 0.57 mW
-     - 7.888 mW
-     - 10.931 mW
+     - 7.887 mW
+     - 11.479 mW
+
+On the 444f2c0 layout (run record r16) idle was 11.3% and partial load
+12.1% of 26.471 mW.
 
 The totals hold the Liberty SRAM column. The timer weighs each SRAM access
 condition of the Liberty view from independent pin states, which
@@ -125,3 +128,12 @@ was sized for power (run record r16):
 
 The idle share fell from 14.9% to 11.3%. Of the idle tree power, 1.779 mW
 is the trunk above the clock gates, which runs in every workload.
+
+On the da9f420 layout (run record r17) idle is 3.544 mW, 13.0%: the tree
+buffers draw 2.336 mW in idle (1.902 before), 2.199 mW of it above the
+clock gates (1.779), and the balance delay cells 0.148 mW (0.043). The tree
+stage now adds leaf buffers for sinks far from their tree buffer, and puts
+a branch's delay above its gate where the gate's enable has little setup
+slack, so more of the tree runs in idle. Full load is 27.359 mW: tree
+buffers 7.558, flops 11.655, other logic 7.233, hold delay cells 0.430,
+clock gates 0.242, balance delay cells 0.241.

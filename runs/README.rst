@@ -197,10 +197,32 @@ column gives the reports, the cause and what followed.
      - pass
      - 76,345
      - r16_power_tree
+   * - 6e0aced
+     - tree stage with leaves for far sinks and balance delay above gates
+       with short enable slack; route; ECO judged by ``signoff run
+       --only slack,clocks,electrical``; clean clone equal through route
+     - -0.029
+     - -0.063
+     - +0.048
+     - 0
+     - not run
+     - 76,345
+     - r17_ports_electrical
+   * - da9f420 (96baae1)
+     - ECO with panel port step, load splitting, repeaters, 0.2 ns setup
+       margin; whole ``signoff run`` with ``--record`` (SIGNOFF OPEN:
+       electrical and the ``tool:`` routing row) and own checks
+     - +0.342
+     - 0
+     - +0.058
+     - 0 (router's checker: no marker)
+     - pass
+     - 76,398
+     - r17_ports_electrical
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r14. It is
+``signoff.csv`` holds the main figures of the whole run in r17. It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
 runs with it (within 2%).

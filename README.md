@@ -14,25 +14,22 @@ and so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
 `make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
 stage on the routed database in the chain, runs the whole `signoff run`
 (four of its tools at a time, the kit's extra DRC rules left out as at a
-release) and then the project's own checks. The last whole run (4 h 13 min,
-runs/r14) read SIGNOFF FAIL on an older layout. On the layout that the flow
-builds now (444f2c0, runs/r16), `signoff run --only` of every check that
-judges the layout, its timing, power and netlists leaves four items open:
+release) and then the project's own checks. The last whole run (runs/r17,
+flow of da9f420, 53 minutes) read **SIGNOFF OPEN**: 27 checks pass,
+timing (setup +0.342 ns, hold +0.058 ns in every mode and corner), clocks,
+DRC, LVS, antennas, IR drop, power and the rtl comparison among them. Two
+stay open, each under its row in `signoff/pending`:
 
-- slack: setup -0.172 ns at slow on 3 endpoints, the enable of one clock
-  gate whose clock the branch balance left 1.6 ns early; hold is met at every
-  corner in every mode,
-- clocks: the panel output registers' leaf buffer stands 1.15 mm from them,
-  so they arrive 0.639 ns after the other port registers' mean (limit 0.5)
-  at 195.5 ps of clock slew (limit 150),
-- electrical: 2 slew and 3 capacitance pins at slow,
+- electrical: 6 slew pins (worst 2.767 ns, limit 2.507) and 2 capacitance
+  pins (worst 305.9 fF, limit 300) at slow, on nets that the ECO's new
+  route lengthened; typical and fast pass,
 - routing: the bond pads' ports on TopMetal2, which the tool counts as nets
   above Metal5 (a `tool:` row, with `make signal-layers` standing in).
 
-Power meets its budgets with margin (idle 11.3% of full-load cell power),
-and the rtl comparison, antennas, IR drop, equivalence and the own checks
-pass. The whole run has not been repeated on this layout. `signoff/pending`
-lists each open item with its figure.
+The own checks pass on that layout (idle 13.0% of full-load cell power,
+limit 15%). That run was made in the working build, whose stages a clean
+checkout of 6e0aced reproduced byte for byte through routing; the release
+run from a clean checkout, with the hand-off views, has not been made.
 
 ## Test command
 
@@ -50,43 +47,44 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load`, 0f22e6d |
-| FIFO overflows at full load | 0 | 0 | bench `full_load`, 0f22e6d |
-| Refresh latency | at most 12 core cycles | 8 | bench `full_load`, 0f22e6d |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open electrical (8 pins) and routing (a `tool:` row) | whole `signoff run`, 96baae1 (runs/r17) |
+| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
+| FIFO overflows at full load | 0 | 0 | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
+| Refresh latency | at most 12 core cycles | 8 | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
 | Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, bb7f681 |
-| Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants`, bb7f681 (runs/r02) |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants`, bb7f681 (runs/r02) |
-| Line and branch coverage | at least 90% | 98.5%, 97.9% | `signoff --only coverage`, bb7f681 |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 | whole `signoff run`, 96baae1 (runs/r17); runs/r02 |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | whole `signoff run`, 96baae1 (runs/r17); runs/r02 |
+| Line and branch coverage | at least 90% | 98.5%, 97.9% | whole `signoff run`, 96baae1 (runs/r17) |
 | Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 76,345 synthesized (64,955 logic) | `make synth`, 9529843 |
 | Utilization after scan | 52% | core 3523.68 x 3526.74 um and die 4277 x 4277 um fixed at the RTL freeze (51.9% after scan); 52.8% after scan and repair | `make check`, 444f2c0 |
-| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, 444f2c0 (runs/r16) |
+| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, da9f420 layout (runs/r17) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each, 98 and 68 lockup latches) | `make scan-sim`, 444f2c0 (runs/r16) |
+| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each) | `make scan-sim`, da9f420 layout (runs/r17) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 74 antenna nets after the route and 7 after its diode round; after the ECO's new route 109, and 0 after three rounds of diodes | `make route` at ee0063e and `make eco` at 444f2c0 (runs/r16) |
+| Detailed route | no violation | 0 router violations; 8 antenna nets after the route's diode round; 0 router violations after the ECO's new route and its diode rounds | `make route` at 6e0aced and `make eco` at da9f420 (runs/r17) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Tree sized for power, balance on every register, lockups by branch | met | **miss**: setup -0.172 ns at slow on 3 endpoints (a clock gate's enable); hold met at every corner in every mode | `signoff run --only`, 444f2c0 (runs/r16); fca1270 read -0.013 ns on 1 endpoint |
-| Clock checks (port registers near the mean, clock-pin slew) | pass | **miss**: core_clk port registers 0.639 ns from their mean (limit 0.5); clock-pin slew 195.5 ps on 8 pins at typical (limit 150), the panel output registers | `signoff run --only`, 444f2c0 (runs/r16) |
-| Electrical (slew, capacitance) | pass | **miss**: 2 slew pins (2.746 ns for 2.507) and 3 capacitance pins (worst 321.5 fF for 300) at slow; typical and fast pass | `signoff run --only`, 444f2c0 (runs/r16) |
-| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners | pass | pass | `signoff run --only`, 444f2c0 (runs/r16) |
-| Final netlist against the RTL (`rtl`) | pass | pass (60 of 30,549 points rest on random runs) | `signoff run --only`, 444f2c0 (runs/r16) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 11.3%, partial 12.1% (full load 35.5 mW, cells 26.47 mW) | `make power-workloads`, 444f2c0 (runs/r16, doc/power.rst) |
-| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.70% VDD, 1.05% VSS; full load 0.56% and 0.84%; BIST 0.46% and 0.83%; sign-off `ir` pass | `make ir-bist` and `signoff run --only`, 444f2c0 (runs/r16) |
-| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, 444f2c0 |
-| Full March, final netlist | pass | pass | `make march-netlist`, 444f2c0 |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | `signoff run --only`, 444f2c0 and fca1270 (runs/r16) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | `signoff run --only`, 444f2c0 and fca1270 (runs/r16) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: 98,364 routed regular nets, none above Metal5 | `signoff run --only` and `make signal-layers`, 444f2c0 (runs/r16) |
-| Antenna | ratio at most 200 | pass | `signoff run --only`, 444f2c0 (runs/r16) |
+| Setup and hold, every mode and corner (sign-off) | met | setup +0.342 ns, hold +0.058 ns | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17); 444f2c0 read -0.172 ns (runs/r16) |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Electrical (slew, capacitance) | pass | **miss**: 6 slew pins (worst 2.767 ns for 2.507) and 2 capacitance pins (worst 305.9 fF for 300) at slow; typical and fast pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Final netlist against the RTL (`rtl`) | pass | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (full load 36.4 mW, cells 27.36 mW) | `make power-workloads`, da9f420 layout (runs/r17, doc/power.rst) |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.69% VDD, 1.23% VSS; full load 0.55% and 0.99%; BIST 0.45% and 0.98%; sign-off `ir` 0.25% and 0.27% | `make ir-bist` and whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, da9f420 layout (runs/r17) |
+| Full March, final netlist | pass | pass | `make march-netlist`, da9f420 layout (runs/r17) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) and `make signal-layers` |
+| Antenna | ratio at most 200 | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
@@ -115,7 +113,7 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | Command | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts grt route final` | flow stages, each saving `build/ddic/<stage>.odb`; a stage reruns when the content of its inputs changes |
-| `make eco` | ECO on the routed database (`flow/eco.tcl`, two sessions): clock fanout, leaf buffers, link port clock, SRAM output buffers, electrical, setup and hold at three corners on extracted wires with shift-mode port hold, a new route; `final` reads its database |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`, two sessions): clock fanout, leaf buffers, link port clock, panel output registers near the core_clk mean, SRAM output buffers, electrical (loads split under the 300 fF limit, upsizing for slew, repeaters on long critical nets of weak drivers), setup and hold at three corners on extracted wires with shift-mode port hold, a new route; `final` reads its database |
 | `make build/ddic/final.gds` | GDS of the routed design with the seal ring and fill (`flow/gds.py`) |
 | `make signoff` | flow to GDS, then the whole `signoff run` (`-j 4`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, which the `record` check compares with) and after it the project's own checks; any verdict but ERROR is reported |
 | `make check` | floorplan and scan target check on the placed database |
