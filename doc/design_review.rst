@@ -199,7 +199,8 @@ does not record test results.
        the registers that drive them, paid from about 5 ns of input setup
        slack. Hold is checked on the read bus.
      - hold timing after the clock tree at slow and fast, and ``slack``
-       of the sign-off on the routed layout (run record r16)
+       of the sign-off on the routed layout (run records r16 and r17;
+       the whole run of r17 meets hold at every corner)
      - fixed: the branch balance places each SRAM clock 1 ns before the
        registers' target latency
    * - 18

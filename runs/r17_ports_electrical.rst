@@ -117,9 +117,13 @@ capacitance pin (``u_slice6.rdata[55]_reg/Q`` 319.8 fF). Both
 ``sg13g2_o21ai_1`` drivers stand at x = 3492 to 3497 um, y = 1171 to
 1175 um, with their loads 420 um above them; the split buffer aimed at a
 third of the way was legalised to y = 1432 um, and the wire between them
-was routed at 163 fF or more, which points at an obstruction between the
-driver and its loads near the east edge. That is where the next electrical
-work starts; the flow keeps the da9f420 ECO.
+was routed at 163 fF or more. Between them stands the line buffer SRAM
+``u_refresh.u_buf_b.u_sram`` (x 3213 to 3899 um, y 1199 to 1419 um): the
+placer put the panel output multiplexers below it and the panel output
+registers above it, so the wire goes round or over the macro. That is
+where the next electrical work starts (the placement of the panel output
+path, or a buffer beside any weak driver whose net crosses a macro); the
+flow keeps the da9f420 ECO.
 
 Whole sign-off run (da9f420 flow, pending rows at 96baae1)
 -----------------------------------------------------------
@@ -170,3 +174,8 @@ standard-cell power (3.544 and 3.764 of 27.359 mW; limits 15% and 30%),
 up from 11.3% and 12.1% on the 444f2c0 layout. ``make ir-bist``: at 1.25
 times full-load power 0.69% on VDD and 1.23% on VSS (limit 2%); full load
 0.55% and 0.99%, BIST 0.45% and 0.98% (limit 1.6%).
+
+``make -j 2 handoff`` on this layout built all 13 views with their
+manifest; the timing models have 115 arcs each, worst clock to output
+10.941 / 6.877 / 4.760 ns at slow / typical / fast into the 15 pF of
+``te``.

@@ -154,8 +154,9 @@ core_clk clock-to-output arc, on which the board defines the forwarded clock.
 With the antenna diodes left out of `ddic.v`, OpenSTA lost most of the wire
 capacitance of their nets and read hold at -0.281 ns where the database reads
 -0.070 ns (at 04b99e2 on the layout of bf5a3ea), so the diodes stay in it.
-On the 444f2c0 layout `make -j 2 handoff` built all 13 views in about two
-minutes; the slow model's worst clock to output is 11.300 ns, into the 15 pF
-of `te` (runs/r16). `make handoff-fails` shows the checks failing on a source folder without
+On the da9f420 layout `make -j 2 handoff` built all 13 views in about two
+minutes; the worst clock to output is 10.941 / 6.877 / 4.760 ns at slow /
+typical / fast, into the 15 pF of `te` (runs/r17).
+`make handoff-fails` shows the checks failing on a source folder without
 `final.gds`, an empty Liberty, a driving cell on `core_clk` and a GDS without
 seal ring and fill.
