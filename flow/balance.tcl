@@ -240,26 +240,9 @@ proc leaf_far_sinks {reach} {
       }
     }
     foreach group [bisect $far 8 [expr {100 * $unit}]] {
-      set sx 0
-      set sy 0
-      foreach pin $group {
-        lassign [[$pin getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-      }
-      set count [llength $group]
       incr ::balance_count
-      set leaf [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] clkleaf_$::balance_count]
-      set driven [odb::dbNet_create $::block clkleaf_net_$::balance_count]
-      $driven setSigType CLOCK
-      foreach pin $group {
-        $pin disconnect
-        $pin connect $driven
-      }
-      [$leaf findITerm A] connect $net
-      [$leaf findITerm X] connect $driven
-      $leaf setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-      $leaf setPlacementStatus PLACED
+      buffer_loads $net $group sg13g2_buf_4 clkleaf_$::balance_count clkleaf_net_$::balance_count \
+        {*}[centre $group]
       incr made
     }
   }

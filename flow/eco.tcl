@@ -214,6 +214,25 @@ proc pin_arrival {pin_name clock corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [dict get $times $clock $corner]
 }
+# The balance's delay cells on the clock path above a register, each alone on its input net, with
+# their delay at the slow corner: {name delay} from the register up.
+proc delay_chain {inst clock} {
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_* [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
+    if {[string match clkdelay_* [$cell getName]] && [llength [input_loads $net]] == 1} {
+      set delay [expr {([pin_arrival [$cell getName]/X $clock slow] \
+        - [pin_arrival [$cell getName]/A $clock slow]) * 1e9}]
+      lappend chain [list [$cell getName] $delay]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $chain
+}
 # The register pins that the given input ports reach through their pads and buffers.
 proc port_loads {patterns} {
   set frontier {}
@@ -265,20 +284,9 @@ proc link_port_delays {} {
     [llength $values] $excess]
   # The delay cells above the first of them.
   set inst [$::block findInst [lindex [dict keys $rising] 0]]
-  set net [[$inst findITerm CLK] getNet]
-  set chain {}
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    if {![string match sg13g2_* [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
-    if {[string match clkdelay_* [$cell getName]] && [llength [input_loads $net]] == 1} {
-      set delay [expr {([pin_arrival [$cell getName]/X link_clk slow] \
-        - [pin_arrival [$cell getName]/A link_clk slow]) * 1e9}]
-      lappend chain [list $cell $delay]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
+  set chain [lmap entry [delay_chain $inst link_clk] {
+    list [$::block findInst [lindex $entry 0]] [lindex $entry 1]
+  }]
   set removed 0
   foreach entry [lsort -real -decreasing -index 1 $chain] {
     lassign $entry cell delay
@@ -342,23 +350,6 @@ proc port_drivers {patterns} {
     }
   }
   return $found
-}
-proc delay_chain {inst clock} {
-  set net [[$inst findITerm CLK] getNet]
-  set chain {}
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    if {![string match sg13g2_* [[$cell getMaster] getName]] || [$cell findITerm A] eq "NULL"} break
-    if {[string match clkdelay_* [$cell getName]] && [llength [input_loads $net]] == 1} {
-      set delay [expr {([pin_arrival [$cell getName]/X $clock slow] \
-        - [pin_arrival [$cell getName]/A $clock slow]) * 1e9}]
-      lappend chain [list [$cell getName] $delay]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return $chain
 }
 proc panel_port_delays {} {
   lassign [::clock_arrival::measure core_clk] name pins means
@@ -454,6 +445,11 @@ proc buffer_unsizable {cells} {
 # that lie together, each behind a buffer halfway between the driver and the group's centre
 # (register outputs at 326 fF after the new route, runs/r17). A net keeps its extracted wire in
 # the timer until it is routed again, so a driver is split only once.
+# A sg13g2_buf_4 halfway between the driver at x0 y0 and the centre of the loads it takes over.
+proc halfway_buffer {net loads name x0 y0} {
+  lassign [centre $loads] x y
+  buffer_loads $net $loads sg13g2_buf_4 $name ${name}_net [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]
+}
 proc split_loads {cells} {
   set done 0
   foreach cell $cells {
@@ -466,26 +462,8 @@ proc split_loads {cells} {
     dict set ::split_nets [$net getName] 1
     lassign [$cell getLocation] x0 y0
     foreach group [bisect $loads [expr {max(1, ([llength $loads] + 1) / 2)}]] {
-      set sx 0
-      set sy 0
-      foreach pin $group {
-        lassign [[$pin getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-      }
-      set count [llength $group]
       set name eco_split_[incr ::eco_cells]
-      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-      set driven [odb::dbNet_create $::block ${name}_net]
-      $driven setSigType SIGNAL
-      foreach pin $group {
-        $pin disconnect
-        $pin connect $driven
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $driven
-      $buffer setLocation [expr {($x0 + $sx / $count) / 2}] [expr {($y0 + $sy / $count) / 2}]
-      $buffer setPlacementStatus PLACED
+      halfway_buffer $net $group $name $x0 $y0
       incr done
     }
   }
@@ -524,26 +502,8 @@ proc repeat_long_nets {reach slack_limit} {
     if {[get_property $pin slack_max] >= $slack_limit} continue
     dict set ::split_nets [$net getName] 1
     foreach group [bisect $distant 8 [expr {200 * $unit}]] {
-      set sx 0
-      set sy 0
-      foreach load $group {
-        lassign [[$load getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-      }
-      set count [llength $group]
       set name eco_repeat_[incr ::eco_cells]
-      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-      set driven [odb::dbNet_create $::block ${name}_net]
-      $driven setSigType SIGNAL
-      foreach load $group {
-        $load disconnect
-        $load connect $driven
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $driven
-      $buffer setLocation [expr {($x0 + $sx / $count) / 2}] [expr {($y0 + $sy / $count) / 2}]
-      $buffer setPlacementStatus PLACED
+      halfway_buffer $net $group $name $x0 $y0
       incr done
     }
   }

@@ -54,6 +54,37 @@ proc bisect {pins limit {span 0}} {
   return [concat [bisect $first $limit $span] [bisect $second $limit $span]]
 }
 
+# The mean location of the pins' instances, in database units.
+proc centre {pins} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $pins]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# A buffer of the given master and name at x y, which takes the given loads of net onto a net of
+# its own (driven_name) of the same signal type. The tree stage's leaves and the ECO's splits and
+# repeaters are made by it.
+proc buffer_loads {net loads master name driven_name x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set driven [odb::dbNet_create $::block $driven_name]
+  $driven setSigType [$net getSigType]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $driven
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # ELECTRICAL LIMITS
 # Drivers of the pins over the slew or capacitance limit, or within margin percent of it, for the
 # ECO's repair (flow/eco.tcl): repair_design does not rebuffer nets that carry extracted
