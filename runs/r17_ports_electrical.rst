@@ -179,3 +179,10 @@ times full-load power 0.69% on VDD and 1.23% on VSS (limit 2%); full load
 manifest; the timing models have 115 arcs each, worst clock to output
 10.941 / 6.877 / 4.760 ns at slow / typical / fast into the 15 pF of
 ``te``.
+
+At 4e61898 the leaf, split and repeater buffers are made by one
+procedure (``buffer_loads`` in flow/session.tcl) and the link and panel
+port steps read one ``delay_chain``. The tree stage rebuilt from the same
+placement gave a byte-identical database, and the ECO's edit phase from the
+same route a byte-identical ``eco_placed.odb``; its route phase, which that
+change does not touch, was not rerun.
