@@ -440,15 +440,58 @@ proc buffer_unsizable {cells} {
   return $done
 }
 
-# Every library pin has the same 300 fF capacitance limit, so a stronger driver does not mend a
-# net over it: the loads of a driver within the margin of that limit are split into two groups
-# that lie together, each behind a buffer halfway between the driver and the group's centre
-# (register outputs at 326 fF after the new route, runs/r17). A net keeps its extracted wire in
-# the timer until it is routed again, so a driver is split only once.
-# A sg13g2_buf_4 halfway between the driver at x0 y0 and the centre of the loads it takes over.
+# A driver within the margin of its capacitance limit takes the next size where there is one: the
+# library's limit grows with drive (0.3 pF for each unit, sg13g2_sdfrbpq_1 0.3 pF, _2 0.6 pF).
+# A gate of one size only has the loads split into two groups that lie together, each behind a
+# buffer between the driver and the group's centre. A net keeps its extracted wire in the timer
+# until it is routed again, so a driver is split only once.
+proc sizable {cells} {
+  lmap cell $cells { expr {[stronger_master $cell] ne "NULL" ? $cell : [continue]} }
+}
+proc unsizable {cells} {
+  lmap cell $cells { expr {[stronger_master $cell] eq "NULL" ? $cell : [continue]} }
+}
+
+# Where the straight line from a driver to the loads crosses an SRAM, the route goes round the
+# macro: a split buffer placed halfway was legalised on the far side of the line buffer SRAM
+# u_refresh.u_buf_b.u_sram, and the sg13g2_o21ai_1 that drove it through 163 fF of routed wire
+# gave 2.77 ns of slew (runs/r17). Such a buffer stands beside the driver, so that it drives the
+# detour. The line is sampled every 5 um against the macros' outlines.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+proc crosses_macro {x0 y0 x1 y1} {
+  set steps [expr {int(hypot($x1 - $x0, $y1 - $y0) / (5.0 * [$::block getDbUnitsPerMicron])) + 1}]
+  for {set i 1} {$i < $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    foreach box $::macro_boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
+    }
+  }
+  return 0
+}
+set macro_boxes [macro_boxes]
+set beside_driver 0
+
+# A sg13g2_buf_4 halfway between the driver at x0 y0 and the centre of the loads it takes over,
+# or beside the driver where the line between them crosses a macro.
 proc halfway_buffer {net loads name x0 y0} {
   lassign [centre $loads] x y
-  buffer_loads $net $loads sg13g2_buf_4 $name ${name}_net [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]
+  if {[crosses_macro $x0 $y0 $x $y]} {
+    incr ::beside_driver
+    buffer_loads $net $loads sg13g2_buf_4 $name ${name}_net $x0 $y0
+  } else {
+    buffer_loads $net $loads sg13g2_buf_4 $name ${name}_net \
+      [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]
+  }
 }
 proc split_loads {cells} {
   set done 0
@@ -544,6 +587,37 @@ proc sram_output_buffers {threshold} {
   return $made
 }
 
+# SRAM INPUTS
+# An SRAM input pin is held to 0.595 ns of slew at the slow corner. A sg13g2_buf_2 that repair
+# placed across the SRAM from its pin was legalised 189 um further away and drove A_DIN[42] of
+# u_slice4 round the macro at 1.23 ns (wire22956, runs/r18). After the last legalisation, an
+# SRAM input driven by a cell of drive 1 or 2 from over reach um away gets a sg13g2_buf_4 at its
+# pin, and the weak driver keeps only the long wire, under its own 2.5 ns limit.
+proc sram_input_buffers {reach} {
+  set unit [$::block getDbUnitsPerMicron]
+  set made 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isPad] || ![regexp {_(1|2)$} [$master getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      lassign [$cell getLocation] x0 y0
+      if {abs($x - $x0) + abs($y - $y0) <= $reach * $unit} continue
+      set name eco_sram_in_[incr ::eco_cells]
+      buffer_loads $net [list $iterm] sg13g2_buf_4 $name ${name}_net $x $y
+      incr made
+    }
+  }
+  return $made
+}
+
 # Buffers and inverters whose extracted load is within a quarter of their capacitance limit take
 # the next size, since the new route may lengthen their nets. The limit of an IHP buffer or
 # inverter is 0.3 pF for each unit of drive at the slow corner.
@@ -630,18 +704,25 @@ if {$phase eq "edit"} {
   set setup_margin 0.2
   set hold_margin 0.15
   set electrical_margin 20
-  # Capacitance takes a wider margin: of the 907 nets at 150 to 240 fF on the first route, the
-  # ECO's new route read up to 1.60 times as much (median 0.98, 99th percentile 1.42), and four
-  # register outputs went from under 240 fF to over 300 (runs/r17).
-  set capacitance_margin 35
+  # Capacitance takes a wider margin: of the 977 nets at 150 to 240 fF on the first route, the
+  # ECO's new route read up to 1.69 times as much, and register outputs went from under 195 fF
+  # to over 300 (u_slice6.rdata[55]_reg/Q 306 fF, runs/r17). At 45% a 300 fF pin is mended
+  # from 165 fF.
+  set capacitance_margin 45
   proc repair_slack {} {
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
   }
   proc repair_electrical {} {
     repair_design -slew_margin $::electrical_margin -cap_margin $::capacitance_margin
+    # repair_design's own buffers carry no wire until estimated: one that drove loads 1.78 mm
+    # apart was read without it and routed at 301.5 fF (wire22706, runs/r17).
+    estimate_new_nets
     set loaded [over_limit_drivers $::capacitance_margin max_capacitance]
-    puts "eco: [split_loads $loaded] buffers for drivers over the capacitance limit"
+    set unsizable [unsizable $loaded]
+    puts "eco: [upsize [sizable $loaded]] drivers near the capacitance limit upsized"
+    puts "eco: [split_loads $unsizable] buffers for one-size drivers near the capacitance limit"
+    puts "eco: $::beside_driver split buffers and repeaters so far beside their driver"
     puts "eco: [repeat_long_nets 800 0.5] buffers on long nets of weak drivers on critical paths"
     set slow [lmap cell [over_limit_drivers $::electrical_margin max_slew] {
       expr {$cell in $loaded ? [continue] : $cell}
@@ -671,6 +752,10 @@ if {$phase eq "edit"} {
   puts "eco: [panel_port_delays] delay cells changed above the panel output registers"
   repair_slack
   legalize $places_legal
+  estimate_new_nets
+  set places_last [inst_places]
+  puts "eco: [sram_input_buffers 300] buffers at SRAM inputs with a weak driver far away"
+  legalize $places_last
   estimate_new_nets
   summary "after the second repair"
 
@@ -705,8 +790,11 @@ eco_route
 check_antennas -report_file $build_dir/antenna_eco.rpt
 set violations [ant::antenna_violation_count]
 puts "antennas after the ECO route: $violations nets"
-# Up to three rounds of diodes, each followed by the router on the nets it changed.
-for {set round 1} {$violations && $round <= 3} {incr round} {
+# Up to five rounds of diodes, each followed by the router on the nets it changed. Each round's
+# route moves other wires, so the count does not fall steadily: 122, 8, 2 and 4 nets after three
+# rounds, where the diodes of a long net stood at other gates than the one that then broke the
+# rule (runs/r18).
+for {set round 1} {$violations && $round <= 5} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $build_dir/eco_drc.rpt -verbose 1
   check_antennas -report_file $build_dir/antenna_eco.rpt
