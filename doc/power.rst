@@ -29,7 +29,8 @@ their typical Liberty views: the kit's standard cells, its I/O cells at
 Results
 -------
 
-``make power-workloads`` on the layout of the da9f420 flow (run record r17):
+``make power-workloads`` in the release run of 1.0 (run record r18,
+commit 2d3ce14, clean checkout):
 
 .. list-table::
    :header-rows: 1
@@ -42,27 +43,29 @@ Results
      - Pads
      - Total
    * - full_load
-     - 27.359 mW
+     - 27.301 mW
      - 100%
      - 0.915 mW
      - 3.79 to 4.56 mW
      - 8.140 mW
-     - 36.414 mW
+     - 36.355 mW
    * - partial_load
-     - 3.764 mW
+     - 3.758 mW
      - 13.8% (limit 30%)
      - 0.047 mW
      - 0.49 to 0.59 mW
      - 2.336 mW
-     - 6.146 mW
+     - 6.141 mW
    * - idle
-     - 3.544 mW
+     - 3.537 mW
      - 13.0% (limit 15%)
      - 0.047 mW
      - 0.47 to 0.57 mW
-     - 7.887 mW
-     - 11.479 mW
+     - 7.888 mW
+     - 11.472 mW
 
+On the da9f420 layout (run record r17) the same run read 27.359, 3.764
+and 3.544 mW of standard-cell power (idle 13.0%, partial load 13.8%).
 On the 444f2c0 layout (run record r16) idle was 11.3% and partial load
 12.1% of 26.471 mW.
 

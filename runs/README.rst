@@ -219,10 +219,21 @@ column gives the reports, the cause and what followed.
      - pass
      - 76,398
      - r17_ports_electrical
+   * - 2d3ce14 (release 1.0)
+     - ECO electrical at its causes; clean checkout, whole flow, whole
+       ``signoff run`` with ``--record`` (SIGNOFF OPEN: only the
+       ``tool:`` routing row), own checks, hand-off views, ``--release``
+     - +0.332
+     - 0
+     - +0.065
+     - 0 (router's checker: no marker)
+     - pass
+     - 76,398
+     - r18_electrical_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r17. It is
+``signoff.csv`` holds the main figures of the whole run in r18 (release 1.0). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
 runs with it (within 2%).

@@ -73,7 +73,8 @@ What each round found:
   r16 layout it found one. It now tries the escaped name and stops when a
   listed pin has no instance.
 - Every pin of the cell library carries the library's default capacitance
-  limit, 300 fF, so a stronger driver never mends a net over it. The ECO
+  limit, 300 fF, so a stronger driver never mends a net over it. (Wrong:
+  the limit is 0.3 pF per unit of drive; runs/r18 corrects it.) The ECO
   now splits the loads of such a driver into two groups, each behind a
   buffer between the driver and the group, and keeps upsizing for slew.
 - The route moves capacitance. Of the 907 nets at 150 to 240 fF on the

@@ -2,17 +2,17 @@ name,figure,value
 ddic,bench_fifo_overflows,0
 ddic,bench_link_mpx_s,66.17
 ddic,bench_refresh_latency_cycles,8
-ddic,cell_area_um2,1.48468e+06
+ddic,cell_area_um2,1.47067e+06
 ddic,core_area_um2,1.24271e+07
 ddic,die_area_um2,1.82927e+07
 ddic,excepted_endpoints,1808
 ddic,exceptions,32
-ddic,hold_slack_ns,0.058391
+ddic,hold_slack_ns,0.064724
 ddic,max_delays_ns,11.574
 ddic,multicycles,11
 ddic,period_ns,11.574
-ddic,power_mw,29.1362
-ddic,setup_slack_ns,0.342345
+ddic,power_mw,29.09
+ddic,setup_slack_ns,0.331911
 ddic,synth_cells,76398
 ddic,timed_endpoints,58659
-ddic,wire_length_um,7.3688e+06
+ddic,wire_length_um,7.26093e+06

@@ -9,27 +9,24 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 
 ![Routed layout of ddic, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. The RTL is frozen (runs/r08_rtl_freeze),
-and so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
+The design is **not signed off**. Release 1.0 is commit 2d3ce14
+(doc/release.rst, runs/r18). The RTL is frozen (runs/r08_rtl_freeze), and
+so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
 `make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
 stage on the routed database in the chain, runs the whole `signoff run`
 (four of its tools at a time, the kit's extra DRC rules left out as at a
-release) and then the project's own checks. The last whole run (runs/r17,
-flow of da9f420, 53 minutes) read **SIGNOFF OPEN**: 27 checks pass,
-timing (setup +0.342 ns, hold +0.058 ns in every mode and corner), clocks,
-DRC, LVS, antennas, IR drop, power and the rtl comparison among them. Two
-stay open, each under its row in `signoff/pending`:
+release) and then the project's own checks. The release run, from a clean
+checkout of 2d3ce14 with an empty HOME, read **SIGNOFF OPEN**: 27 checks
+pass, among them timing (setup +0.332 ns, hold +0.065 ns in every mode and
+corner), electrical, clocks, DRC, LVS, antennas, IR drop, power and the rtl
+comparison. One stays open, under its row in `signoff/pending`:
 
-- electrical: 6 slew pins (worst 2.767 ns, limit 2.507) and 2 capacitance
-  pins (worst 305.9 fF, limit 300) at slow, on nets that the ECO's new
-  route lengthened; typical and fast pass,
 - routing: the bond pads' ports on TopMetal2, which the tool counts as nets
   above Metal5 (a `tool:` row, with `make signal-layers` standing in).
 
-The own checks pass on that layout (idle 13.0% of full-load cell power,
-limit 15%). That run was made in the working build, whose stages a clean
-checkout of 6e0aced reproduced byte for byte through routing; the release
-run from a clean checkout, with the hand-off views, has not been made.
+Every own check passes on that layout (idle 13.0% of full-load cell power,
+limit 15%), and `make -j 2 handoff` built all 13 views from it.
+`signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (3,594 s; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
 
 ## Test command
 
@@ -47,44 +44,44 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open electrical (8 pins) and routing (a `tool:` row) | whole `signoff run`, 96baae1 (runs/r17) |
-| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
-| FIFO overflows at full load | 0 | 0 | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
-| Refresh latency | at most 12 core cycles | 8 | bench `full_load` in the whole `signoff run`, 96baae1 (runs/r17) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | release run, 2d3ce14 (runs/r18) |
+| Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
+| FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
+| Refresh latency | at most 12 core cycles | 8 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, bb7f681 |
-| Mutants, all modules | at least 26 of 30 | 28 of 30 | whole `signoff run`, 96baae1 (runs/r17); runs/r02 |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | whole `signoff run`, 96baae1 (runs/r17); runs/r02 |
-| Line and branch coverage | at least 90% | 98.5%, 97.9% | whole `signoff run`, 96baae1 (runs/r17) |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 | release run, 2d3ce14 (runs/r18); runs/r02 |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | release run, 2d3ce14 (runs/r18); runs/r02 |
+| Line and branch coverage | at least 90% | 98.5%, 97.9% | release run, 2d3ce14 (runs/r18) |
 | Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 76,345 synthesized (64,955 logic) | `make synth`, 9529843 |
 | Utilization after scan | 52% | core 3523.68 x 3526.74 um and die 4277 x 4277 um fixed at the RTL freeze (51.9% after scan); 52.8% after scan and repair | `make check`, 444f2c0 |
-| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, da9f420 layout (runs/r17) |
+| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, release run, 2d3ce14 (runs/r18) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each) | `make scan-sim`, da9f420 layout (runs/r17) |
+| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each) | `make scan-sim`, release run, 2d3ce14 (runs/r18) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
-| Detailed route | no violation | 0 router violations; 8 antenna nets after the route's diode round; 0 router violations after the ECO's new route and its diode rounds | `make route` at 6e0aced and `make eco` at da9f420 (runs/r17) |
+| Detailed route | no violation | 0 router violations after the ECO's new route; antenna nets after its diode rounds 125, 15, 4, 1, 1, 0 | `make eco` in the release run, 2d3ce14 (runs/r18) |
 | Setup and hold after routing, all modes and corners | met | func setup -0.438 ns (slow); hold -0.322 / -0.218 / -0.196 ns (slow / typical / fast); shift hold -1.616 ns | `signoff run` at 3cb06ea (runs/r09) and d2e4b3c (runs/r11) |
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Setup and hold, every mode and corner (sign-off) | met | setup +0.342 ns, hold +0.058 ns | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17); 444f2c0 read -0.172 ns (runs/r16) |
-| Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| Electrical (slew, capacitance) | pass | **miss**: 6 slew pins (worst 2.767 ns for 2.507) and 2 capacitance pins (worst 305.9 fF for 300) at slow; typical and fast pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| Final netlist against the RTL (`rtl`) | pass | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (full load 36.4 mW, cells 27.36 mW) | `make power-workloads`, da9f420 layout (runs/r17, doc/power.rst) |
-| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.69% VDD, 1.23% VSS; full load 0.55% and 0.99%; BIST 0.45% and 0.98%; sign-off `ir` 0.25% and 0.27% | `make ir-bist` and whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, da9f420 layout (runs/r17) |
-| Full March, final netlist | pass | pass | `make march-netlist`, da9f420 layout (runs/r17) |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) and `make signal-layers` |
-| Antenna | ratio at most 200 | pass | whole `signoff run`, 96baae1 on the da9f420 flow (runs/r17) |
+| Setup and hold, every mode and corner (sign-off) | met | setup +0.332 ns, hold +0.065 ns | release run, 2d3ce14 (runs/r18); da9f420 read +0.342 / +0.058 ns (runs/r17) |
+| Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | release run, 2d3ce14 (runs/r18) |
+| Electrical (slew, capacitance) | pass | pass, 28 of 28 items (da9f420 missed 6 slew and 2 capacitance pins at slow, runs/r17) | release run, 2d3ce14 (runs/r18) |
+| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | release run, 2d3ce14 (runs/r18) |
+| Final netlist against the RTL (`rtl`) | pass | pass | release run, 2d3ce14 (runs/r18) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (full load 36.4 mW, cells 27.30 mW) | `make power-workloads`, release run, 2d3ce14 (runs/r18, doc/power.rst) |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.69% VDD, 1.26% VSS; full load 0.55% and 1.01%; BIST 0.46% and 1.00%; sign-off `ir` 0.25% and 0.27% | `make ir-bist` and release run, 2d3ce14 (runs/r18) |
+| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release run, 2d3ce14 (runs/r18) |
+| Full March, final netlist | pass | pass | `make march-netlist`, release run, 2d3ce14 (runs/r18) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | release run, 2d3ce14 (runs/r18) |
+| LVS | match | match (kit's pads and SRAMs as black boxes) | release run, 2d3ce14 (runs/r18) |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | release run, 2d3ce14 (runs/r18) and `make signal-layers` |
+| Antenna | ratio at most 200 | pass | release run, 2d3ce14 (runs/r18) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
 keeps the run table and a record of each run that decided something.
@@ -93,7 +90,7 @@ keeps the run table and a record of each run that decided something.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, requests that meet), `integration.rst` (supplies, clocks, resets, board, test modes), `pads.rst` (pad list, generated), `design_review.rst` |
+| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, requests that meet), `integration.rst` (supplies, clocks, resets, board, test modes), `pads.rst` (pad list, generated), `design_review.rst`, `release.rst` (release 1.0) |
 | `rtl/` | SystemVerilog, one module per file; `ddic.sv` is the pad level |
 | `model/` | Python reference model and case generator; Murphi models of bank ordering |
 | `tb/`, `tests/` | top-level testbench, generated cases (`tests/cases`), unit benches (`tests/unit`) |
@@ -154,9 +151,9 @@ core_clk clock-to-output arc, on which the board defines the forwarded clock.
 With the antenna diodes left out of `ddic.v`, OpenSTA lost most of the wire
 capacitance of their nets and read hold at -0.281 ns where the database reads
 -0.070 ns (at 04b99e2 on the layout of bf5a3ea), so the diodes stay in it.
-On the da9f420 layout `make -j 2 handoff` built all 13 views in about two
-minutes; the worst clock to output is 10.941 / 6.877 / 4.760 ns at slow /
-typical / fast, into the 15 pF of `te` (runs/r17).
+In the release run (2d3ce14) `make -j 2 handoff` built all 13 views; the
+worst clock to output is 10.980 / 6.901 / 4.776 ns at slow /
+typical / fast, into the 15 pF of `te` (runs/r18).
 `make handoff-fails` shows the checks failing on a source folder without
 `final.gds`, an empty Liberty, a driving cell on `core_clk` and a GDS without
 seal ring and fill.
