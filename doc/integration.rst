@@ -46,9 +46,9 @@ and the pad drivers and receivers from IOVDD.
 
 The ranges are those of the sign-off corners (slow 1.08 V and 3.0 V at
 125 C, fast 1.32 V and 3.6 V at -40 C). At full load the chip draws
-42.0 mW at the typical corner, of which 7.32 mW is in the pads driving
-their board loads and 0.92 mW in the SRAMs (``make power-workloads`` at
-bf5a3ea).
+36.4 mW at the typical corner, of which 8.14 mW is in the pads driving
+their board loads and 0.92 mW in the SRAMs (``make power-workloads`` in
+the release run of 1.0, commit 2d3ce14, run record r18).
 
 Power-up
 ~~~~~~~~

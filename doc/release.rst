@@ -13,7 +13,7 @@ Verdict
 
 The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
 (not signed off): 27 passed; open: routing``. The release run reads:
-``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing`` (3,594 s; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the ``tool:`` routing row fails it; every other check passes.
+``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing`` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the ``tool:`` routing row fails it; every other check passes.
 
 Signed off by the whole run (each check passes): design, size,
 structure, bench, equiv, placement, crossings, coverage, antenna, grid,

@@ -219,6 +219,18 @@ column gives the reports, the cause and what followed.
      - pass
      - 76,398
      - r17_ports_electrical
+   * - 2d3ce14 (trials 1 and 2, own build folders)
+     - ECO on the flow's route: trial 1 (upsizing, buffers beside the
+       driver, estimates, 3 antenna rounds) failed antenna on 4 nets and
+       electrical on 1 SRAM input pin; trial 2 (SRAM input buffers, 5
+       rounds) passed ``--only slack,clocks,electrical,antenna``
+     - +0.332
+     - 0
+     - +0.065
+     - 0
+     - not run
+     - 76,398
+     - r18_electrical_release
    * - 2d3ce14 (release 1.0)
      - ECO electrical at its causes; clean checkout, whole flow, whole
        ``signoff run`` with ``--record`` (SIGNOFF OPEN: only the

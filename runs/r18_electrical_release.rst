@@ -102,7 +102,8 @@ input; the first legalisation failed (DPL-0036) and was done again with
 every cell free; antenna rounds 125, 15, 4, 1, 1, 0 nets; the new route
 ended with 0 violations.
 
-Whole run, ``signoff run signoff/ddic.toml -j 4 --record`` (3,118 s):
+Whole run, ``signoff run signoff/ddic.toml -j 4 --record`` (its last check, drc,
+ended 3,118 s into the run):
 
 ``SIGNOFF OPEN ddic (not signed off): 27 passed; open: routing; not
 applicable: lock, frozen, rebuilt, levels, faults, record``
@@ -157,7 +158,7 @@ manifest; the timing models have 115 arcs each, worst clock to output
 ``te``.
 
 ``signoff run signoff/ddic.toml --release -j 4 --out
-build/signoff/release`` in the same folder: ``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing`` (3,594 s; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the ``tool:`` routing row fails it; every other check passes.
+build/signoff/release`` in the same folder: ``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing`` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the ``tool:`` routing row fails it; every other check passes.
 
 Still open
 ----------

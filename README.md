@@ -26,7 +26,7 @@ comparison. One stays open, under its row in `signoff/pending`:
 
 Every own check passes on that layout (idle 13.0% of full-load cell power,
 limit 15%), and `make -j 2 handoff` built all 13 views from it.
-`signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (3,594 s; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
+`signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
 
 ## Test command
 
