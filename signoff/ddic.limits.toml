@@ -136,3 +136,10 @@ max = 12
 figure = "die_area_um2"
 min = 18200000
 max = 18300000
+
+# Release 1.1: standard-cell power at full load (the sign-off's power less SRAMs and pads),
+# 10% below release 1.0's 21.38 mW.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw - pad_power_mw"
+max = 19.2
