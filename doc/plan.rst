@@ -736,6 +736,50 @@ Power for the three workloads is computed from the final netlist with
 extracted parasitics and the SRAMs' characterized Liberty power. Until then
 these figures are estimates.
 
+Encoder stage gates
+~~~~~~~~~~~~~~~~~~~
+
+The encoder's pixel feed and lane pipelines have no state of their own to
+keep between blocks, yet under the unit gate they would be clocked in every
+cycle in which any block is in flight. We therefore give each of their
+stages a load enable, and synthesis gives each stage a group gate. A register that
+lies t stages down the pixel feed loads only on ages t to t + GROUPS - 1 of
+the encoder's timetable, which are the cycles that bring it a group of an
+accepted block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Registers
+     - Loads on ages
+   * - ``feed_line[i]``, i = 0 to 5
+     - i to i + GROUPS - 1
+   * - Mode 0 lane stage s (0 magnitudes, 1 distances, 2 pairs, 3 output)
+     - 5 + s to 4 + s + GROUPS
+   * - Mode 1 lane stage s
+     - 6 + s to 5 + s + GROUPS
+
+At ``ENC_LANES`` = 2 (GROUPS = 4) the mode 0 magnitudes load on ages 5 to 8.
+With three lanes the spare slot takes its palette entry on the last age of
+the same window, so every lane of a mode shares the four enables. The
+enables are ORs of the age flops and reach the gates early in the cycle.
+
+Between blocks a stage keeps its last group. The sums still read the lanes
+in every cycle, but the margin restarts at age 9 and the indices are taken
+only at the decision, so a held value never reaches a word and the encoder's
+outputs are unchanged in every cycle. A stage that reloaded the value it
+holds would differ only in its clock, so the ``blk_enc`` unit bench compares
+every stage enable with a timetable of its own and requires each stage to
+hold its value outside it.
+
+In the ``full_load`` run the unit gate is open in 40,572 of 107,926 core
+cycles after reset, and each stage loads in 30,720 of them (7,680 blocks of
+four groups). Blocks arrive 5 or 6 cycles apart on lower lines, so the stage
+gates remove about a quarter of the clock edges of these 2,020 flops, and
+the lane logic no longer switches in the cycles between blocks. Synthesis
+adds 22 gates, four in each lane and six on the feed.
+
 
 Test
 ----

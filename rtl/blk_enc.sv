@@ -263,6 +263,24 @@ module blk_enc
     end
   end
 
+  // STAGE LOADS
+  // A register t stages down the pixel feed takes a pixel only on ages t to
+  // t + GROUPS - 1, and load[t] enables it on those ages so that synthesis
+  // gates each stage. These are feed_line[t] and lane stage s at t = 5 + s
+  // (mode 0) or 6 + s (mode 1). The enables are decoded from the age flops
+  // alone to reach the gates early.
+  //
+  // Between blocks the stages keep their last group. The sums still read the
+  // lanes in every cycle, but the margin restarts at age 9 and the indices
+  // are taken only at the decision, so a held value never reaches a word.
+  logic [LANE0_AGE+4:0] load;
+
+  always_comb begin
+    for (int t = 0; t <= LANE0_AGE + 4; t++) begin
+      load[t] = |age[t +: GROUPS];
+    end
+  end
+
   // PIXEL FEED
   // Group g (pixels g*LANES and up) leaves the input register at age g, and
   // a delay line brings it to the mode 0 lanes at age 5 + g.
@@ -282,9 +300,13 @@ module blk_enc
   end
 
   always_ff @(posedge clk) begin
-    feed_line[0] <= feed;
+    if (load[0]) begin
+      feed_line[0] <= feed;
+    end
     for (int i = 1; i <= LANE0_AGE; i++) begin
-      feed_line[i] <= feed_line[i-1];
+      if (load[i]) begin
+        feed_line[i] <= feed_line[i-1];
+      end
     end
   end
 
@@ -311,6 +333,7 @@ module blk_enc
 
     blk_enc_lane u_lane0 (
       .clk     (clk),
+      .load    (load[LANE0_AGE +: 4]),
       .pixel   (pixel0),
       .palette (palette0),
       .index   (index0[j]),
@@ -319,6 +342,7 @@ module blk_enc
 
     blk_enc_lane u_lane1 (
       .clk     (clk),
+      .load    (load[LANE0_AGE+1 +: 4]),
       .pixel   (pixel1),
       .palette (palette1),
       .index   (index1[j]),

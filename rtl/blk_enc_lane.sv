@@ -1,6 +1,7 @@
 // Nearest palette entry of one pixel by squared RGB error, four cycles deep.
 module blk_enc_lane (
   input  logic         clk,
+  input  logic [3:0]   load,     // stage enables: magnitudes, distances, pairs, output
   input  logic [23:0]  pixel,
   input  logic [191:0] palette,
   output logic [2:0]   index,
@@ -40,9 +41,11 @@ module blk_enc_lane (
   logic [7:0] magnitude [8][3];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      for (int ch = 0; ch < 3; ch++) begin
-        magnitude[k][ch] <= absolute_difference(pixel[8*ch +: 8], palette[24*k + 8*ch +: 8]);
+    if (load[0]) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int ch = 0; ch < 3; ch++) begin
+          magnitude[k][ch] <= absolute_difference(pixel[8*ch +: 8], palette[24*k + 8*ch +: 8]);
+        end
       end
     end
   end
@@ -51,8 +54,10 @@ module blk_enc_lane (
   logic [17:0] distance [8];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      distance[k] <= 18'(square(magnitude[k][0])) + 18'(square(magnitude[k][1])) + 18'(square(magnitude[k][2]));
+    if (load[1]) begin
+      for (int k = 0; k < 8; k++) begin
+        distance[k] <= 18'(square(magnitude[k][0])) + 18'(square(magnitude[k][1])) + 18'(square(magnitude[k][2]));
+      end
     end
   end
 
@@ -60,20 +65,27 @@ module blk_enc_lane (
   // The lower entry wins on equal distance. The pairs are decided in one
   // cycle, and the four pair winners in the next, where every two of them are
   // compared at once so that a single select drives the output multiplexer.
+  logic [3:0] odd_nearer;
   logic [2:0] pair_index [4];
   logic [17:0] pair_distance [4];
   logic [3:0] nearest;
   logic [2:0] best_index;
   logic [17:0] best_distance;
 
-  always_ff @(posedge clk) begin
+  // Each pair register is written in one assignment. Written in an if-else
+  // between two constant indices, every index bit got an enable of its own
+  // in synthesis and stayed on the unit clock instead of the stage gate.
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (distance[2*j+1] < distance[2*j]) begin
-        pair_index[j] <= 3'(2*j + 1);
-        pair_distance[j] <= distance[2*j+1];
-      end else begin
-        pair_index[j] <= 3'(2*j);
-        pair_distance[j] <= distance[2*j];
+      odd_nearer[j] = distance[2*j+1] < distance[2*j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[2]) begin
+      for (int j = 0; j < 4; j++) begin
+        pair_index[j] <= {2'(j), odd_nearer[j]};
+        pair_distance[j] <= odd_nearer[j] ? distance[2*j+1] : distance[2*j];
       end
     end
   end
@@ -103,8 +115,10 @@ module blk_enc_lane (
   end
 
   always_ff @(posedge clk) begin
-    index <= best_index;
-    error <= best_distance;
+    if (load[3]) begin
+      index <= best_index;
+      error <= best_distance;
+    end
   end
 
 endmodule

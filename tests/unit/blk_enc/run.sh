@@ -14,7 +14,7 @@ for lanes in ${LANES_LIST:-2 3 4}; do
   verilator --binary --timing --timescale 1ns/100ps -j 4 -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
     -GLANES=$lanes --top-module tb_blk_enc -Mdir "$out" \
     "$root/rtl/ddic_pkg.sv" "$root/rtl/blk_enc_palette.sv" "$root/rtl/blk_enc_lane.sv" \
-    "$root/rtl/blk_enc.sv" "$root/rtl/blk_dec.sv" "$here/tb_blk_enc.sv" > "$out.build.log" 2>&1 \
+    "$root/rtl/blk_enc.sv" "$root/rtl/blk_dec.sv" "$here/lane_hold.sv" "$here/tb_blk_enc.sv" > "$out.build.log" 2>&1 \
     || { echo "LANES $lanes: build failed, see $out.build.log"; status=1; continue; }
   "$out/Vtb_blk_enc" +vectors="$build/vectors" $plusargs +verilator+seed+${SEED:-1} | tee "$out.log"
   grep -q '^TEST PASSED' "$out.log" || status=1

@@ -227,6 +227,92 @@ module tb_blk_enc;
     end
   end
 
+  // STAGE LOADS
+  // The bench keeps its own timetable of accepted blocks. A register t stages
+  // down the pixel feed loads on ages t to t + GROUPS - 1 and keeps its value
+  // on every other cycle: feed_line[t] for t up to 5, and lane stage s at
+  // 5 + s (mode 0) and 6 + s (mode 1). Their load enables are compared with
+  // the timetable too, since a stage that reloads the value it holds changes
+  // nothing but its clock.
+  localparam int FEED_STAGES = 6;
+  localparam int LANE0_STAGE = 5;
+  localparam int STAGES = LANE0_STAGE + 5;
+
+  logic [STAGES+GROUPS-2:0] timetable = '0;
+  logic [STAGES-1:0] expected_load;
+  logic [LANES*PIX_W-1:0] last_feed [FEED_STAGES];
+  logic [FEED_STAGES-1:0] last_feed_load = '1;
+
+  always_comb begin
+    for (int t = 0; t < STAGES; t++) begin
+      expected_load[t] = |timetable[t +: GROUPS];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      timetable <= '0;
+    end else begin
+      timetable <= {timetable[STAGES+GROUPS-3:0], in_valid && in_ready};
+      if (u_enc.load !== expected_load) begin
+        fail($sformatf("stage loads %b, timetable %b", u_enc.load, expected_load));
+      end
+      for (int i = 0; i < FEED_STAGES; i++) begin
+        if (!last_feed_load[i] && u_enc.feed_line[i] != last_feed[i]) begin
+          fail($sformatf("feed_line[%0d] changed on a cycle that loads nothing", i));
+        end
+      end
+    end
+    last_feed <= u_enc.feed_line;
+    last_feed_load <= rst ? '1 : expected_load[FEED_STAGES-1:0];
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic [3:0] changed0;
+    logic [3:0] changed1;
+
+    lane_hold u_hold0 (
+      .clk           (clk),
+      .load          (expected_load[LANE0_STAGE +: 4]),
+      .magnitude     (u_enc.g_lane[j].u_lane0.magnitude),
+      .distance      (u_enc.g_lane[j].u_lane0.distance),
+      .pair_index    (u_enc.g_lane[j].u_lane0.pair_index),
+      .pair_distance (u_enc.g_lane[j].u_lane0.pair_distance),
+      .index         (u_enc.g_lane[j].u_lane0.index),
+      .error         (u_enc.g_lane[j].u_lane0.error),
+      .changed       (changed0)
+    );
+
+    lane_hold u_hold1 (
+      .clk           (clk),
+      .load          (expected_load[LANE0_STAGE+1 +: 4]),
+      .magnitude     (u_enc.g_lane[j].u_lane1.magnitude),
+      .distance      (u_enc.g_lane[j].u_lane1.distance),
+      .pair_index    (u_enc.g_lane[j].u_lane1.pair_index),
+      .pair_distance (u_enc.g_lane[j].u_lane1.pair_distance),
+      .index         (u_enc.g_lane[j].u_lane1.index),
+      .error         (u_enc.g_lane[j].u_lane1.error),
+      .changed       (changed1)
+    );
+
+    always @(posedge clk) begin
+      if (!rst) begin
+        if (u_enc.g_lane[j].u_lane0.load !== expected_load[LANE0_STAGE +: 4]) begin
+          fail($sformatf("lane %0d mode 0 loads %b, timetable %b", j, u_enc.g_lane[j].u_lane0.load, expected_load[LANE0_STAGE +: 4]));
+        end
+        if (u_enc.g_lane[j].u_lane1.load !== expected_load[LANE0_STAGE+1 +: 4]) begin
+          fail($sformatf("lane %0d mode 1 loads %b, timetable %b", j, u_enc.g_lane[j].u_lane1.load, expected_load[LANE0_STAGE+1 +: 4]));
+        end
+        if (changed0 != '0) begin
+          fail($sformatf("lane %0d mode 0 stages %b changed on a cycle that loads nothing", j, changed0));
+        end
+        if (changed1 != '0) begin
+          fail($sformatf("lane %0d mode 1 stages %b changed on a cycle that loads nothing", j, changed1));
+        end
+      end
+    end
+  end
+
   // STIMULUS
   // The first blocks run back to back with the output always ready. Later
   // segments of 500 blocks mix input gaps, random output stalls and rare
