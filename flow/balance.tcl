@@ -219,7 +219,9 @@ set ::balance_count 0
 # panel output branch drove three registers 1.15 mm away, whose clock pins then saw 195 ps of
 # slew and arrived 0.64 ns after the other port registers (runs/r16). Sinks further than reach
 # from their tree buffer get a leaf buffer for each group of at most 8 of them that spans at most
-# 100 um, at the group's centre. SRAM clock pins are left to the balance.
+# 100 um, at the group's centre. SRAM clock pins are left to the balance. A clock gate is a
+# single light pin, so it stays on its tree buffer's wire: behind a leaf buffer of its own it
+# came 0.3 to 0.36 ns later (runs/r19).
 proc leaf_far_sinks {reach} {
   set unit [$::block getDbUnitsPerMicron]
   set made 0
@@ -233,7 +235,7 @@ proc leaf_far_sinks {reach} {
     set far {}
     foreach pin [input_loads $net] {
       set master [[$pin getInst] getMaster]
-      if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate|slgcp)} [$master getName]]} continue
       lassign [[$pin getInst] getLocation] x y
       if {abs($x - $source_x) + abs($y - $source_y) > $reach * $unit} {
         lappend far $pin
@@ -254,9 +256,11 @@ proc leaf_far_sinks {reach} {
 # two thirds of the idle power (runs/r16). Each tree buffer takes the smallest size that drives
 # its net's estimated load at about 0.1 ns at the slow corner: sg13g2_buf_4 up to 50 fF and
 # sg13g2_buf_8 up to 100 fF. The ECO stage mends any sink that reads over 0.12 ns on the
-# extracted wires.
+# extracted wires. Every load is read before any buffer is swapped: a swap drops the estimated
+# wire of the nets at its pins, and sized in one pass a trunk buffer that drove 263 fF read only
+# its pins' load and stayed sg13g2_buf_4, at 0.48 ns a stage (runs/r19).
 proc size_tree_buffers {} {
-  set sizes [dict create]
+  set chosen {}
   foreach inst [$::block getInsts] {
     if {![regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]]} continue
     set out [$inst findITerm X]
@@ -266,7 +270,10 @@ proc size_tree_buffers {} {
       error "no timing net for [[$out getNet] getName]"
     }
     set load [expr {[$net capacitance slow max] * 1e15}]
-    set size [expr {$load <= 50 ? 4 : ($load <= 100 ? 8 : 16)}]
+    lappend chosen $inst [expr {$load <= 50 ? 4 : ($load <= 100 ? 8 : 16)}]
+  }
+  set sizes [dict create]
+  foreach {inst size} $chosen {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
     dict incr sizes $size
   }
@@ -331,4 +338,99 @@ proc drop_lockups {lead} {
     incr dropped
   }
   return $dropped
+}
+
+# THIN LEVELS
+# The builder branches its tree in two at each level and buffers each branch point, so that a
+# third of its upper buffers drove one or two loads and the tree spent 1.3 mW in them. A buffer
+# whose loads fit on its driver's net within the fanout limit, with the merged net's half
+# perimeter within span um, is taken out and its loads hang on the driver's net. The root
+# buffers of the builder's register trees (clkbuf_regs_*) stay, since the balance delays a
+# register tree there.
+proc collapse_thin_buffers {limit span} {
+  set unit [$::block getDbUnitsPerMicron]
+  set removed 0
+  while {1} {
+    set candidates {}
+    foreach inst [$::block getInsts] {
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+      if {[string match clkbuf_regs_* [$inst getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      set in [[$inst findITerm A] getNet]
+      if {$out eq "NULL" || $in eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+      set driver [$in getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+      lappend candidates [list $inst [llength [input_loads $out]]]
+    }
+    set changed 0
+    set touched [dict create]
+    foreach candidate [lsort -integer -index 1 $candidates] {
+      lassign $candidate inst count
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm X] getNet]
+      if {[dict exists $touched [$in getName]] || [dict exists $touched [$out getName]]} continue
+      set parent [input_loads $in]
+      set loads [input_loads $out]
+      if {[llength $parent] - 1 + [llength $loads] > $limit} continue
+      set xs {}
+      set ys {}
+      foreach pin [concat $parent $loads [list [$in getFirstOutput]]] {
+        if {$pin eq [$inst findITerm A]} continue
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set perimeter [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+      if {$perimeter > $span} continue
+      dict set touched [$in getName] 1
+      foreach pin $loads {
+        $pin disconnect
+        $pin connect $in
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      incr changed
+    }
+    if {!$changed} break
+  }
+  return $removed
+}
+
+# GATE PLACES
+# The placer puts a clock gate by its enable logic, and the builder then starts the gate's
+# branch at the centre of its registers: a unit gate of the encoder sat 0.46 ns of trunk away
+# from its branch and a register-group gate 0.38 ns, each reached through a leaf buffer for far
+# sinks (runs/r19). Each gate is moved to the centre of its loads before the tree is built, the
+# gates lowest in the tree first, so that a unit gate follows its group gates.
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && $depth < 8} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} break
+    incr depth
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $depth
+}
+proc centre_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend gates [list $inst [gate_depth $inst]]
+    }
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 1 $gates] {
+    set inst [lindex $entry 0]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [input_loads $net]
+    if {![llength $loads]} continue
+    $inst setLocation {*}[centre $loads]
+    incr moved
+  }
+  return $moved
 }

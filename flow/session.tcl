@@ -177,3 +177,54 @@ proc mend_clock_slew {limit} {
   }
   return [upsize $weak]
 }
+
+# HOLD MARGINS
+# A register's clock pin takes the clock's hold uncertainty plus the margin of its unit, which
+# covers what the later stages move. From the tree stage to the route of release 1.0 (runs/r19),
+# hold slack fell by up to 0.45 ns at the bank arbiter, 0.38 ns at the FIFO and 0.22 ns in the
+# encoder for 95% of their endpoints, and by under 0.1 ns elsewhere: each unit's margin is that
+# fall and 0.1 ns. An SRAM clock pin takes only the given sram margin: its clock comes about
+# 1 ns early to pay its input hold, and only 10 of its 492 timed pins were under 0.15 ns after
+# that route. A pin's uncertainty replaces the clock's, so the clock's 0.05 ns is added here.
+set hold_unit_margins {u_arb 0.55 u_fifo 0.5 u_enc 0.3}
+proc hold_margins {margin sram {units {}}} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} continue
+    if {[[$inst getMaster] isBlock]} {
+      set_clock_uncertainty -hold [expr {0.05 + $sram}] $pin
+      continue
+    }
+    set unit [lindex [split [$inst getName] .] 1]
+    set extra $margin
+    if {[dict exists $units $unit]} {
+      set extra [expr {max($margin, [dict get $units $unit])}]
+    }
+    set_clock_uncertainty -hold [expr {0.05 + $extra}] $pin
+    incr count
+  }
+  return $count
+}
+
+# SHIFT-MODE INPUTS
+# In shift mode the tester drives scan_in and rst_n 1 ns after the clock edge at the pins
+# (constraints/shift.sdc), while the first flop of a chain and the reset synchronizers' first
+# stages are clocked after the tree's insertion delay. The functional constraints drop these
+# hold checks; the repair stages restore them, so that hold repair delays the two inputs before
+# the route.
+proc shift_port_hold {} {
+  unset_path_exceptions -hold -from [get_ports {scan_in[*] rst_n}]
+  set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*] rst_n}]
+}
+
+# LEGALISATION
+# Hold repair puts a buffer for a shift-mode input at its pad, outside the rows, and the placer
+# finds no site for it within its default reach (DPL-0036). The placement is then made again
+# with a millimetre of reach.
+proc legalise_stage {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalised: $message, again with a reach of 1000 um"
+    detailed_placement -max_displacement {1000 1000}
+  }
+}
