@@ -9,7 +9,8 @@ source /opt/signoff/sdc.tcl
 # slew, capacitance, setup and hold are repaired. Only new and changed cells move; the global
 # route follows the edits incrementally, and the detailed route is made again (see DETAILED ROUTE).
 # The stage runs in two sessions, so that the route can start again from the saved placement:
-# ECO_PHASE=edit (the default) ends with eco_placed.odb, and ECO_PHASE=route routes it.
+# ECO_PHASE=edit (the default) ends with eco_placed.odb, and ECO_PHASE=route routes it. Each
+# phase ends with a line that counts its edits by kind, and writes them to eco_counts.txt.
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
 dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 load_corners [dict get {edit route route eco_placed} $phase]
@@ -22,12 +23,7 @@ read_constraints
 set_dont_use $dont_use_cells
 
 # SHIFT-MODE INPUTS
-# In shift mode the tester drives scan_in and rst_n 1 ns after the clock edge at the pins
-# (constraints/shift.sdc), and the first flop of a chain and the reset synchronizers' first
-# stages are clocked after the tree's insertion delay. The functional constraints drop these
-# hold checks; here they stand, so that hold repair delays the two inputs.
-unset_path_exceptions -hold -from [get_ports {scan_in[*] rst_n}]
-set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*] rst_n}]
+shift_port_hold
 
 # PARASITICS
 # OpenRCX with the kit's rules. The slow corner reads the capacitance 12% higher and the fast
@@ -69,6 +65,56 @@ proc inst_places {} {
       [$inst getOrient]]
   }
   return $places
+}
+
+# EDIT COUNTS
+# Every kind of edit is added up under a name of its own. A repair command's edits are found by
+# comparing the cells and their masters before and after it: {added resized removed}.
+set counts [dict create]
+proc tally {name value} {
+  dict incr ::counts $name $value
+  return $value
+}
+proc inst_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc changes {before} {
+  set added 0
+  set resized 0
+  set insts [$::block getInsts]
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  return [list $added $resized [expr {[dict size $before] + $added - [llength $insts]}]]
+}
+# The route phase keeps the edit phase's lines in eco_counts.txt and adds its own.
+proc report_counts {phase} {
+  set file $::build_dir/eco_counts.txt
+  set all [dict create]
+  if {$phase eq "route" && [file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read -nonewline $channel] "\n"] {
+      dict set all {*}$line
+    }
+    close $channel
+  }
+  set all [dict merge $all $::counts]
+  set channel [open $file.tmp w]
+  dict for {name value} $all {
+    puts $channel "$name $value"
+  }
+  close $channel
+  file rename -force $file.tmp $file
+  puts "eco counts, $phase phase: [join [lmap {name value} $::counts {list $name $value}] {, }]"
 }
 
 # CLOCK EDITS
@@ -282,36 +328,61 @@ proc link_port_delays {} {
   set excess [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9 - $mean}]
   puts [format "link ports: %d rising-edge registers %.3f ns from the link_clk mean" \
     [llength $values] $excess]
-  # The delay cells above the first of them.
+  # The delay cells above the first of them, and above each register of the link data.
   set inst [$::block findInst [lindex [dict keys $rising] 0]]
   set chain [lmap entry [delay_chain $inst link_clk] {
     list [$::block findInst [lindex $entry 0]] [lindex $entry 1]
   }]
-  set removed 0
+  set above [dict create]
+  foreach endpoint $endpoints {
+    set inst [$endpoint getInst]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set above [$inst getName] [lmap entry [delay_chain $inst link_clk] {lindex $entry 0}]
+  }
+  set removed {}
   foreach entry [lsort -real -decreasing -index 1 $chain] {
     lassign $entry cell delay
     if {$excess - $delay < -0.3} continue
     puts [format "link ports: %s (%.3f ns) taken out" [$cell getName] $delay]
+    lappend removed [$cell getName]
     bypass $cell
     set excess [expr {$excess - $delay}]
-    incr removed
   }
-  # The hold buffers on the link data were sized for the late clock: they are taken out, and
-  # hold repair below puts back what the earlier clock needs.
+
+  # The hold buffers on the link data were sized for the clock before the edit. Only the
+  # registers below a delay cell taken out are clocked earlier: their pins are taken off the
+  # hold buffers, and hold repair below puts back what the earlier clock needs. A hold buffer
+  # that also drives a register whose clock stayed keeps that load.
+  set moved [lmap endpoint $endpoints {
+    set name [[$endpoint getInst] getName]
+    if {![dict exists $above $name]} continue
+    set shared 0
+    foreach cell $removed {
+      if {$cell in [dict get $above $name]} { set shared 1 }
+    }
+    expr {$shared ? $endpoint : [continue]}
+  }]
   set freed 0
-  foreach pin $endpoints {
+  foreach pin $moved {
     while {1} {
-      set driver [[$pin getNet] getFirstOutput]
+      set net [$pin getNet]
+      set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set cell [$driver getInst]
       if {![string match hold* [$cell getName]]} break
       if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
-      bypass $cell
-      incr freed
+      $pin disconnect
+      $pin connect [[$cell findITerm A] getNet]
+      if {![llength [input_loads $net]]} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        incr freed
+      }
     }
   }
-  puts "link ports: $freed hold buffers taken off the link data"
-  return $removed
+  puts "link ports: [llength $moved] of [llength $endpoints] data pins clocked earlier,\
+    [tally link_hold_buffers $freed] hold buffers taken off them"
+  return [llength $removed]
 }
 
 # PANEL PORT REGISTERS
@@ -634,8 +705,33 @@ proc near_limit_buffers {fraction} {
   return $cells
 }
 
+# The places of the cells that detailed_placement found no site for, read from its markers. The
+# log cannot be used: the logger prints a message at most 1,000 times in a session, so DPL-0035
+# lists no cell at all once earlier placements have used them up.
+proc place_free_cells {args} {
+  if {![catch {detailed_placement {*}$args} message]} { return {} }
+  set points {}
+  set tool [$::block findMarkerCategory DPL]
+  if {$message eq "DPL-0036" && $tool ne "NULL"} {
+    set category [$tool findMarkerCategory Placement_failures]
+    if {$category ne "NULL"} {
+      foreach marker [$category getMarkers] {
+        set box [$marker getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+    }
+  }
+  if {![llength $points]} { error "legalisation: $message" }
+  return $points
+}
+
 # Cells that kept their master and place are locked, so that only new and resized cells move.
-# The log names the cells that moved furthest.
+# A new cell that finds no site within the placer's default reach (500 sites, 100 rows) fails the
+# whole placement (DPL-0036): two hold buffers in runs/r16, and the first legalisation of both
+# trials and the release run in runs/r18. The placement is then repeated with the untouched cells
+# still locked and a reach of a millimetre, and then with the locked cells within 50 um, and then
+# 200 um, of the cells left over freed. If cells are still left, the stage stops: freeing every
+# cell would move routed cells all over the core. The log names the cells that moved furthest.
 proc legalize {places} {
   set locked {}
   set free {}
@@ -650,20 +746,65 @@ proc legalize {places} {
       dict set free $name [$inst getLocation]
     }
   }
-  # Two hold buffers found no site within the placer's default reach (500 sites, 100 rows) of
-  # where repair put them, locked rows or not (runs/r16). They are placed again with every cell
-  # free and a reach of a millimetre; the route is made anew in any case.
-  set failed [catch {detailed_placement} message]
+  set left [place_free_cells]
+  if {[llength $left]} {
+    tally legalise_retries 1
+    puts "legalised: [llength $left] cells found no site, again with a reach of 1 mm"
+    set left [place_free_cells -max_displacement {1000 1000}]
+  }
+
+  set unit [$::block getDbUnitsPerMicron]
+  foreach window {50 200} {
+    if {![llength $left]} break
+    # The cells left over in bins of the window's size, so that each locked cell is compared
+    # only with those in its own and the eight bins around it.
+    set size [expr {$window * $unit}]
+    set bins [dict create]
+    foreach point [lsort -unique $left] {
+      lassign $point x y
+      dict lappend bins [list [expr {$x / $size}] [expr {$y / $size}]] $point
+    }
+    set still {}
+    set unlocked 0
+    foreach inst $locked {
+      lassign [$inst getLocation] x y
+      set inside 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set bin [list [expr {$x / $size + $dx}] [expr {$y / $size + $dy}]]
+          if {![dict exists $bins $bin]} continue
+          foreach point [dict get $bins $bin] {
+            lassign $point x0 y0
+            if {abs($x - $x0) <= $size && abs($y - $y0) <= $size} { set inside 1 }
+          }
+        }
+      }
+      if {$inside} {
+        $inst setPlacementStatus PLACED
+        dict set free [$inst getName] [list $x $y]
+        incr unlocked
+      } else {
+        lappend still $inst
+      }
+    }
+    set locked $still
+    puts "legalised: [llength $left] cells found no site, again with\
+      [tally cells_unlocked $unlocked] locked cells within $window um of them freed"
+    set left [place_free_cells -max_displacement {1000 1000}]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  if {$failed} {
-    puts "legalised: $message, again with every cell free"
-    detailed_placement -max_displacement {1000 1000}
+  if {[llength $left]} {
+    set where [lmap point [lrange [lsort -unique $left] 0 4] {
+      format "%.1f %.1f" {*}[lmap value $point {expr {double($value) / $unit}}]
+    }]
+    error "legalisation: no site for [llength $left] cells with the locked cells within 200 um\
+      freed, at [join $where {, }] um"
   }
+
   check_placement
   set moves {}
-  set unit [$::block getDbUnitsPerMicron]
   dict for {name from} $free {
     lassign $from x0 y0
     lassign [[$::block findInst $name] getLocation] x1 y1
@@ -688,21 +829,32 @@ if {$phase eq "edit"} {
   routing_resources
   global_route -start_incremental
 
+  foreach name {
+    hold_buffers setup_added setup_resized setup_removed design_buffers design_resized
+    capacitance_upsized near_limit_upsized slew_upsized slew_buffers split_buffers repeaters
+    beside_driver clones leaf_buffers clock_slew_upsized link_delay_cells link_hold_buffers
+    panel_delay_cells sram_output_buffers sram_input_buffers legalise_retries cells_unlocked
+  } {
+    dict set counts $name 0
+  }
   set ::eco_cells 0
-  puts "eco: [split_fanout 8] buffer and inverter clones for fanout"
-  puts "eco: [leaf_strays 8] leaf buffers for registers on trunk nets"
-  puts "eco: [link_port_delays] delay cells taken off the link port registers"
-  puts "eco: [sram_output_buffers 40] buffers at SRAM outputs"
+  puts "eco: [tally clones [split_fanout 8]] buffer and inverter clones for fanout"
+  puts "eco: [tally leaf_buffers [leaf_strays 8]] leaf buffers for registers on trunk nets"
+  puts "eco: [tally link_delay_cells [link_port_delays]] delay cells taken off the link port\
+    registers"
+  puts "eco: [tally sram_output_buffers [sram_output_buffers 40]] buffers at SRAM outputs"
   estimate_new_nets
-  puts "eco: [mend_clock_slew 0.12] tree buffers upsized for the clock-pin slew"
+  puts "eco: [tally clock_slew_upsized [mend_clock_slew 0.12]] tree buffers upsized for the\
+    clock-pin slew"
   summary "after the clock edits"
 
   # REPAIR
   # Margins for what the new route moves: up to 0.17 ns of slack on a repaired path (0.13 ns at
   # runs/r17, where a margin of 0.1 left setup at -0.029 ns), and a fifth of a net's slew and
-  # capacitance.
+  # capacitance. Hold takes 0.15 ns on registers and 0.05 ns on SRAM pins, whose early clock
+  # leaves most of them far from the limit (HOLD MARGINS in flow/session.tcl).
   set setup_margin 0.2
-  set hold_margin 0.15
+  puts "eco: hold margins on [hold_margins 0.15 0.05] register clock pins"
   set electrical_margin 20
   # Capacitance takes a wider margin: of the 977 nets at 150 to 240 fF on the first route, the
   # ECO's new route read up to 1.69 times as much, and register outputs went from under 195 fF
@@ -710,28 +862,42 @@ if {$phase eq "edit"} {
   # from 165 fF.
   set capacitance_margin 45
   proc repair_slack {} {
+    set before [inst_masters]
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10
+    lassign [changes $before] added resized removed
+    puts "eco: setup repair added [tally setup_added $added], resized\
+      [tally setup_resized $resized] and removed [tally setup_removed $removed] cells"
+    set before [inst_masters]
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+    puts "eco: [tally hold_buffers [lindex [changes $before] 0]] hold buffers"
   }
   proc repair_electrical {} {
+    set before [inst_masters]
     repair_design -slew_margin $::electrical_margin -cap_margin $::capacitance_margin
+    lassign [changes $before] added resized
+    puts "eco: repair_design added [tally design_buffers $added] and resized\
+      [tally design_resized $resized] cells"
     # repair_design's own buffers carry no wire until estimated: one that drove loads 1.78 mm
     # apart was read without it and routed at 301.5 fF (wire22706, runs/r17).
     estimate_new_nets
     set loaded [over_limit_drivers $::capacitance_margin max_capacitance]
     set unsizable [unsizable $loaded]
-    puts "eco: [upsize [sizable $loaded]] drivers near the capacitance limit upsized"
-    puts "eco: [split_loads $unsizable] buffers for one-size drivers near the capacitance limit"
+    puts "eco: [tally capacitance_upsized [upsize [sizable $loaded]]] drivers near the\
+      capacitance limit upsized"
+    puts "eco: [tally split_buffers [split_loads $unsizable]] buffers for one-size drivers near\
+      the capacitance limit"
     puts "eco: $::beside_driver split buffers and repeaters so far beside their driver"
-    puts "eco: [repeat_long_nets 800 0.5] buffers on long nets of weak drivers on critical paths"
+    puts "eco: [tally repeaters [repeat_long_nets 800 0.5]] buffers on long nets of weak drivers\
+      on critical paths"
     set slow [lmap cell [over_limit_drivers $::electrical_margin max_slew] {
       expr {$cell in $loaded ? [continue] : $cell}
     }]
-    puts "eco: [buffer_unsizable $slow] drivers over the slew limit buffered"
-    puts "eco: [upsize $slow] drivers over the slew limit upsized"
+    puts "eco: [tally slew_buffers [buffer_unsizable $slow]] drivers over the slew limit buffered"
+    puts "eco: [tally slew_upsized [upsize $slow]] drivers over the slew limit upsized"
   }
   repair_electrical
-  puts "eco: [upsize [near_limit_buffers 0.6]] buffers near their capacitance limit upsized"
+  puts "eco: [tally near_limit_upsized [upsize [near_limit_buffers 0.6]]] buffers near their\
+    capacitance limit upsized"
   repair_slack
   summary "after repair, before routing"
 
@@ -745,28 +911,33 @@ if {$phase eq "edit"} {
   summary "after legalisation"
   set places_legal [inst_places]
   repair_electrical
-  puts "eco: [mend_clock_slew 0.10] tree buffers upsized for the clock-pin slew"
+  puts "eco: [tally clock_slew_upsized [mend_clock_slew 0.10]] tree buffers upsized for the\
+    clock-pin slew"
   estimate_new_nets
   # After every clock edit: the tree buffers upsized for slew and the leaf buffers move the
   # clock's mean by up to 0.9 ns (4.939 ns before the edits, 4.072 at sign-off, runs/r17).
-  puts "eco: [panel_port_delays] delay cells changed above the panel output registers"
+  puts "eco: [tally panel_delay_cells [panel_port_delays]] delay cells changed above the panel\
+    output registers"
   repair_slack
   legalize $places_legal
   estimate_new_nets
   set places_last [inst_places]
-  puts "eco: [sram_input_buffers 300] buffers at SRAM inputs with a weak driver far away"
+  puts "eco: [tally sram_input_buffers [sram_input_buffers 300]] buffers at SRAM inputs with a\
+    weak driver far away"
   legalize $places_last
   estimate_new_nets
   summary "after the second repair"
 
+  dict set counts beside_driver $beside_driver
+
   # ECO_STOP=1 ends the run here, with the electrical report, to judge edits before routing.
   if {[info exists ::env(ECO_STOP)]} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    exit
+  } else {
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+    save_stage eco_placed
   }
-
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-  save_stage eco_placed
+  report_counts edit
   exit
 }
 
@@ -782,7 +953,7 @@ proc eco_route {} {
     odb::dbWire_destroy [$net getWire]
     incr taken
   }
-  puts "eco: wires of $taken nets taken up"
+  puts "eco: wires of [tally nets_rerouted $taken] nets taken up"
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $::build_dir/eco_drc.rpt -verbose 1
 }
 routing_resources
@@ -794,6 +965,7 @@ puts "antennas after the ECO route: $violations nets"
 # route moves other wires, so the count does not fall steadily: 122, 8, 2 and 4 nets after three
 # rounds, where the diodes of a long net stood at other gates than the one that then broke the
 # rule (runs/r18).
+set before [inst_masters]
 for {set round 1} {$violations && $round <= 5} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -droute_end_iter 64 -or_seed 42 -output_drc $build_dir/eco_drc.rpt -verbose 1
@@ -801,6 +973,9 @@ for {set round 1} {$violations && $round <= 5} {incr round} {
   set violations [ant::antenna_violation_count]
   puts "antennas after repair round $round: $violations nets"
 }
+dict set counts antenna_rounds [expr {$round - 1}]
+dict set counts antenna_diodes [lindex [changes $before] 0]
+dict set counts antenna_nets $violations
 
 save_stage eco_routed
 
@@ -812,7 +987,7 @@ save_stage eco_routed
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-puts "eco: [detailed_route_num_drvs] routing violations"
+puts "eco: [tally routing_violations [detailed_route_num_drvs]] routing violations"
 
 # The database is saved before the extraction, which drops the router's patches: saved after
 # it, the sign-off's routing check counted 19,568 Min_Area markers (runs/r14).
@@ -823,3 +998,4 @@ extract eco_after
 summary "after the ECO"
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_counts route
