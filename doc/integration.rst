@@ -48,7 +48,10 @@ The ranges are those of the sign-off corners (slow 1.08 V and 3.0 V at
 125 C, fast 1.32 V and 3.6 V at -40 C). At full load the chip draws
 36.4 mW at the typical corner, of which 8.14 mW is in the pads driving
 their board loads and 0.92 mW in the SRAMs (``make power-workloads`` in
-the release run of 1.0, commit 2d3ce14, run record r18).
+the release run of 1.0, commit 2d3ce14, run record r18). The SRAM figure
+is the Liberty view's, which undercounts the accesses of a gated-clock
+SRAM. Priced per access, the SRAMs draw an estimated 3.79 to 4.56 mW, and
+the supply should be budgeted for 39.2 to 40.0 mW (doc/power.rst).
 
 Power-up
 ~~~~~~~~

@@ -41,7 +41,8 @@ commit 2d3ce14, clean checkout):
      - SRAMs, Liberty
      - SRAMs, per access (estimate)
      - Pads
-     - Total
+     - Total, Liberty SRAMs
+     - Total, per-access SRAMs (estimate)
    * - full_load
      - 27.301 mW
      - 100%
@@ -49,6 +50,7 @@ commit 2d3ce14, clean checkout):
      - 3.79 to 4.56 mW
      - 8.140 mW
      - 36.355 mW
+     - 39.23 to 40.00 mW
    * - partial_load
      - 3.758 mW
      - 13.8% (limit 30%)
@@ -56,6 +58,7 @@ commit 2d3ce14, clean checkout):
      - 0.49 to 0.59 mW
      - 2.336 mW
      - 6.141 mW
+     - 6.58 to 6.68 mW
    * - idle
      - 3.537 mW
      - 13.0% (limit 15%)
@@ -63,20 +66,28 @@ commit 2d3ce14, clean checkout):
      - 0.47 to 0.57 mW
      - 7.888 mW
      - 11.472 mW
+     - 11.90 to 12.00 mW
 
 On the da9f420 layout (run record r17) the same run read 27.359, 3.764
 and 3.544 mW of standard-cell power (idle 13.0%, partial load 13.8%).
 On the 444f2c0 layout (run record r16) idle was 11.3% and partial load
 12.1% of 26.471 mW.
 
-The totals hold the Liberty SRAM column. The timer weighs each SRAM access
-condition of the Liberty view from independent pin states, which
-undercounts the accesses of an SRAM whose clock is gated. The per-access
-column prices every edge of each SRAM's gated clock in the window at the
-characterized read energy (low figure) or write energy (high figure) of the
-same views, so it is an estimate. The pad column is the I/O cells driving
-the board loads of the constraints (15 pF on the panel pins and ``te``), so
-idle draws as much pad power as full load while the panel refreshes.
+The timer weighs each SRAM access condition of the Liberty view from
+independent pin states, which undercounts the accesses of an SRAM whose
+clock is gated. The per-access column prices every edge of each SRAM's
+gated clock in the window at the characterized read energy (low figure) or
+write energy (high figure) of the same views, so it is an estimate. The pad
+column is the I/O cells driving the board loads of the constraints (15 pF
+on the panel pins and ``te``), so idle draws as much pad power as full load
+while the panel refreshes.
+
+The table gives two totals. The Liberty total is the timer's own, summed
+before rounding (36.355 mW at full load, where the rounded columns add to
+36.356 mW). The per-access total adds the standard cells, the low and the
+high per-access SRAM figure and the pads, rounded to 0.01 mW like the SRAM
+estimate. It is the total to budget the supply with. At full load the
+Liberty total is 7% to 9% lower.
 
 Where the standard-cell power goes
 ----------------------------------

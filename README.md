@@ -74,7 +74,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Electrical (slew, capacitance) | pass | pass, 28 of 28 items (da9f420 missed 6 slew and 2 capacitance pins at slow, runs/r17) | release run, 2d3ce14 (runs/r18) |
 | Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | release run, 2d3ce14 (runs/r18) |
 | Final netlist against the RTL (`rtl`) | pass | pass | release run, 2d3ce14 (runs/r18) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (full load 36.4 mW, cells 27.30 mW) | `make power-workloads`, release run, 2d3ce14 (runs/r18, doc/power.rst) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (cells 27.30 mW; full load 36.4 mW with the SRAMs' Liberty power, 39.2 to 40.0 mW with their per-access estimate) | `make power-workloads`, release run, 2d3ce14 (runs/r18, doc/power.rst) |
 | Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.69% VDD, 1.26% VSS; full load 0.55% and 1.01%; BIST 0.46% and 1.00%; sign-off `ir` 0.25% and 0.27% | `make ir-bist` and release run, 2d3ce14 (runs/r18) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release run, 2d3ce14 (runs/r18) |
 | Full March, final netlist | pass | pass | `make march-netlist`, release run, 2d3ce14 (runs/r18) |
@@ -121,6 +121,7 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
 | `make power-workloads`, `make ir-bist` | standard-cell, SRAM and pad power of the three workloads on the final netlist; static IR drop at full load, at 1.25 times full load and in BIST |
 | `make power-breakdown` | standard-cell power of each workload by class (tree buffers, gates, delay cells, flops, logic) and by unit, with the flops by clock source |
+| `make worst-paths`, `make worst-paths-fails` | worst setup and hold path of each mode at the slow and fast corner on extracted parasitics of `PATHS_FROM` (final by default), in `build/paths/<stage>/worst_paths.txt` with a short excerpt; the second shows a placed database refused |
 | `make pads-doc`, `make pads-doc-check` | write `doc/pads.rst` from the final database, or compare the committed one with a fresh copy |
 
 The tree and ECO stages read `/opt/signoff/sdc.tcl`, which the `signoff`
