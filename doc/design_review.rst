@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work by readers who had
 only the requirements and the plan. They worked concrete cases through it
 and recomputed its budgets, and each fault below was shown with a failing
 case. The plan was then fixed. Rows 14 to 20 are cases found in later work
-on the plan.
+on the plan, and rows 21 to 25 faults found in the plan for release 1.1
+(power recovered in the core_clk tree, hold repaired before the route).
 
 The status column gives the state of the fix in *DDIC design plan*. It
 does not record test results.
@@ -236,6 +237,64 @@ does not record test results.
        die outline are unchanged.
      - ``make grt`` without overflow (run record r06 onwards)
      - fixed in the plan; routing result in the run records
+
+   * - 21
+     - The two full-load power figures weigh the cell classes differently.
+       The sign-off's power run of the whole ``full_load`` bench run sees
+       about 0.87 of the 16-line window's tree power but 0.77 of its flop
+       power and 0.71 of its logic, so an idea judged by one figure alone can
+       move the other the opposite way.
+     - medium
+     - Every tree and RTL idea is judged by both: ``make power-breakdown``
+       on the window and the sign-off's ``cell_power_mw``.
+     - run records r19 onwards, both figures side by side
+     - fixed in the plan
+   * - 22
+     - Idle has 0.149 mW of room. Were the window's full load 10% lower
+       (24.57 mW), the 15% idle limit would be 3.686 mW, and release 1.0
+       draws 3.537 mW in idle. A saving that runs only at full load raises
+       the idle share, and the tree change of run record r17 added
+       0.548 mW in idle.
+     - high
+     - Idle is budgeted in mW, and each tree idea is measured with the idle
+       activity too, since the trunk above the unit gates runs in every
+       workload.
+     - ``make power-workloads`` and ``make power-breakdown``, idle rows
+     - fixed in the plan
+   * - 23
+     - The routed ECO's 1,304 hold buffers of release 1.0 are set by its
+       0.15 ns margin and by the link data's buffers, which it took off and
+       placed again, not by the clock latency. A shorter tree alone would not
+       halve them.
+     - high
+     - Hold is repaired before the route with a margin for each unit from
+       what the route moved in release 1.0 (HOLD MARGINS in
+       ``flow/session.tcl``), the SRAM pins without one, and the ECO keeps the
+       link data's hold buffers where their clock did not move. The ECO's
+       log counts its edits.
+     - ``eco_counts.txt`` of the ECO stage, run records r19 onwards
+     - fixed in the flow
+   * - 24
+     - The 1,038 capacitance upsizes of the release 1.0 ECO are what made
+       its first legalisation fail (DPL-0036) and free every cell, which
+       moved routed cells all over the core before a full new route.
+     - high
+     - Drivers within 45% of their capacitance limit are upsized at global
+       route, with the ECO's margin. The ECO legalises with every untouched
+       cell locked, and frees only cells near a cell that found no site.
+     - ``grt.log`` and ``eco_counts.txt``, run records r19 onwards
+     - fixed in the flow
+   * - 25
+     - The ECO upsizes any tree buffer whose sinks read over 0.10 ns at the
+       slow corner, so leaves sized nearer the 150 ps pin limit would be
+       upsized again after the route and the saving lost.
+     - medium
+     - The leaves keep the tree stage's sizing to about 0.1 ns
+       (``sg13g2_buf_4`` up to 50 fF, whose slow-corner transition is about
+       0.03 ns plus 1.45 ns per pF), and the saving is taken from fewer and
+       better sized levels instead.
+     - the ECO's count of tree buffers upsized for clock-pin slew
+     - fixed in the flow
 
 Figures the review recomputed and found to hold:
 
