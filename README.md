@@ -121,6 +121,7 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
 | `make power-workloads`, `make ir-bist` | standard-cell, SRAM and pad power of the three workloads on the final netlist; static IR drop at full load, at 1.25 times full load and in BIST |
 | `make power-breakdown` | standard-cell power of each workload by class (tree buffers, gates, delay cells, flops, logic) and by unit, with the flops by clock source |
+| `make clock-tree`, `make clock-tree-fails` | table of the core_clk tree of `TREE_FROM` (final by default): arrival by class of sink at slow and typical, levels, cells by master and level, wire by layer, capacitance, and with `TREE_WORKLOADS` its power above and below the gates; the second shows a cut root net and a SAIF of one net refused |
 | `make worst-paths`, `make worst-paths-fails` | worst setup and hold path of each mode at the slow and fast corner on extracted parasitics of `PATHS_FROM` (final by default), in `build/paths/<stage>/worst_paths.txt` with a short excerpt; the second shows a placed database refused |
 | `make pads-doc`, `make pads-doc-check` | write `doc/pads.rst` from the final database, or compare the committed one with a fresh copy |
 
