@@ -18,11 +18,14 @@ detailed_placement
 # CLOCK TREES
 # IHP's Liberty limits every net to a fanout of 8, the tree's nets too, so sink clusters hold at
 # most 8 flops, within 100 um (at 60 um they held 5.1 on average). Root wires get a buffer
-# every 500 um: at 100 um a 3 mm trunk became a chain of 30 buffers, 3 ns long.
+# every 500 um: at 100 um a 3 mm trunk became a chain of 30 buffers, 3 ns long. The builder's
+# dummy loads, which pad light branches to the load of heavy ones, are left out: 980 of them hung
+# on the tree of release 1.0 and switched with it, and the balance evens out the branches.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 500 -apply_ndr none
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 500 -apply_ndr none \
+  -dont_use_dummy_load
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 repair_clock_nets
