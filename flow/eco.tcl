@@ -422,22 +422,34 @@ proc port_drivers {patterns} {
   }
   return $found
 }
-proc panel_port_delays {} {
+# The panel output registers' earliest and latest clock arrival against the core_clk mean at slow.
+proc panel_spread {registers} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set mean [expr {[dict get $means slow] * 1e9}]
+  set arrivals [lmap register $registers {
+    expr {[pin_arrival "[$register getName]/CLK" core_clk slow] * 1e9 - $mean}
+  }]
+  set early [tcl::mathfunc::min {*}$arrivals]
+  set late [tcl::mathfunc::max {*}$arrivals]
+  puts [format "panel ports: %d registers from %+.3f to %+.3f ns against the core_clk mean %.3f" \
+    [llength $registers] $early $late $mean]
+  return [list $early $late]
+}
+proc panel_registers {} {
   set registers [port_drivers {pix_d* pix_hs pix_vs pix_de}]
   if {[llength $registers] != 27} {
     error "panel ports: [llength $registers] output registers found, 27 expected"
   }
-  set arrivals [lmap register $registers {
-    expr {[pin_arrival "[$register getName]/CLK" core_clk slow] * 1e9 - $mean}
-  }]
-  set late [tcl::mathfunc::max {*}$arrivals]
-  set early [tcl::mathfunc::min {*}$arrivals]
-  puts [format "panel ports: %d registers from %+.3f to %+.3f ns against the core_clk mean %.3f" \
-    [llength $registers] $early $late $mean]
+  return $registers
+}
+proc panel_port_delays {} {
+  set registers [panel_registers]
+  lassign [panel_spread $registers] early late
   set now [expr {max($late, -$early)}]
   if {$now <= 0.3} { return 0 }
+  if {-$early > $late} {
+    return [delay_panel_leaves $registers [expr {-($early + $late) / 2}]]
+  }
   # The delay cells above every one of them.
   set shared [delay_chain [lindex $registers 0] core_clk]
   foreach register [lrange $registers 1 end] {
@@ -480,6 +492,33 @@ proc panel_port_delays {} {
   puts [format "panel ports: %s %s, %.3f ns earlier, furthest arrival %.3f ns from the mean" \
     $cell_name [expr {$action eq "remove" ? "taken out" : "made a dlygate4sd1"}] $shift $best_spread]
   return 1
+}
+
+# With a tree whose latest branch is short, the panel output registers came out 0.37 to 0.67 ns
+# before the core_clk mean (runs/r19). Each tree cell that drives one of them then gets a delay
+# cell at its clock input, the one nearest the shift that brings them about the mean: a
+# dlygate4sd3, dlygate4sd1 or buf_4 adds about 0.6, 0.23 or 0.16 ns at slow into a light load (the
+# slow Liberty view). The other sinks of those cells move with them, and the repair that follows
+# mends their paths.
+proc delay_panel_leaves {registers shift} {
+  set master [expr {$shift >= 0.42 ? "sg13g2_dlygate4sd3_1" \
+    : ($shift >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
+  set drivers [dict create]
+  foreach register $registers {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  dict for {name driver} $drivers {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    set delayed [new_clock_cell $master eco_panel_[incr ::eco_cells] [$input getNet] \
+      {*}[$driver getLocation]]
+    $input disconnect
+    $input connect $delayed
+  }
+  puts [format "panel ports: %d %s cells ahead of the tree cells that drive them, for %.3f ns" \
+    [dict size $drivers] $master $shift]
+  return [dict size $drivers]
 }
 
 # ELECTRICAL LIMITS
@@ -927,6 +966,7 @@ if {$phase eq "edit"} {
   legalize $places_last
   estimate_new_nets
   summary "after the second repair"
+  panel_spread [panel_registers]
 
   dict set counts beside_driver $beside_driver
 
