@@ -438,13 +438,33 @@ port, so the panel outputs are timed against it at the boundary.
 Clock tree
 ~~~~~~~~~~
 
-The clock roots sit at the north edge of the logic field, below their pads. The core_clk tree
-feeds the unit clock gates near its root, and each ``bank_slice`` and
-buffer wrapper gates its SRAM clock with MEN. Each SRAM and its read
-register are placed on a branch whose insertion delay is about 1 ns shorter
-than the rest of the core tree (see SRAM input hold below). ``link_clk``
-drives a short tree for ``link_rx`` beside the west pads, then ``pkt`` and
-the FIFO write side in the west of the field.
+The clock roots sit at the north edge of the logic field, below their
+pads. Each clock gate stands at the centre of the registers and gates it
+drives, so that its branch starts where the gate is, and the core_clk
+trunk runs from the pad to the gates and to the few ungated registers.
+Each ``bank_slice`` and buffer wrapper gates its SRAM clock with MEN. Each
+SRAM and its read register are placed on a branch whose insertion delay is
+about 1 ns shorter than the rest of the core tree (see SRAM input hold
+below). ``link_clk`` drives a short tree for ``link_rx`` beside the west
+pads, then ``pkt`` and the FIFO write side in the west of the field.
+
+The tree is built for the fanout limit of 8 of the cell library and for
+the sign-off's 150 ps clock-pin slew:
+
+- Sink clusters hold at most 8 registers within 100 um, each behind a
+  ``sg13g2_buf_4``.
+- Every tree buffer is sized to its estimated load for about 0.1 ns of
+  slew at slow (``sg13g2_buf_4`` up to 50 fF, ``sg13g2_buf_8`` up to
+  100 fF, ``sg13g2_buf_16`` above). The ECO upsizes a tree buffer whose
+  sinks read over 0.10 ns on the routed wires, so that the 50 ps left to
+  the limit covers what the final route adds.
+- A buffer whose loads fit on its driver's net is taken out, and the
+  builder places no dummy loads.
+- Branches are balanced by delay cells at their gates to the 95% point of
+  the register arrivals, and the SRAM branches 1 ns before it.
+
+In release 1.0 the latest flop was clocked 4.95 ns after the pad at slow.
+Its causes and the changes for release 1.1 are in run record r19.
 
 Crossings
 ~~~~~~~~~
@@ -702,8 +722,8 @@ Clock gating and power
 ----------------------
 
 Unit gates (``cg_cell`` on ``sg13g2_slgcp_1``, test enable from ``scan_en``)
-sit near the clock root for ``pkt``, ``blk_gather``, ``blk_enc``, the merge
-``blk_dec``, ``bank_arb``, each ``bank_slice``, ``mbist`` and ``ring``. A unit
+stand at the roots of their branches for ``pkt``, ``blk_gather``, ``blk_enc``,
+the merge ``blk_dec``, ``bank_arb``, each ``bank_slice``, ``mbist`` and ``ring``. A unit
 gate enable must be true in any cycle in which a flop of the unit would
 change, so the enables are written as busy or input valid. Register groups
 below them are gated by synthesis on the same cell. Each SRAM's MEN is high
@@ -724,8 +744,9 @@ and in partial load at most 30%.
   the core clock trunk up to the unit gates, the free-running flops, and the
   refresh path with one bank read and decode every 32 cycles on upper
   lines. The encoder alone is about 40% of the cells and is gated off. The
-  budget then depends mainly on the ungated clock trunk, and the unit gates
-  are placed near the root to keep it short.
+  budget then depends mainly on the ungated clock trunk up to the unit
+  gates, whose idle power is measured with every tree change (run record
+  r19).
 - Partial load writes 480 pixels per 16 lines against about 53,000 at full
   load, under 1% of the write activity. With the default idle time of
   47 us, each upper row of that pattern is flushed before its lower row
