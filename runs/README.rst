@@ -242,6 +242,28 @@ column gives the reports, the cause and what followed.
      - pass
      - 76,398
      - r18_electrical_release
+   * - 4bcd5f1 (rebuild of 1.0)
+     - flow to the final database in a folder of its own, for the tree
+       table and the power breakdown of release 1.0
+     - +0.332
+     - 0
+     - +0.065
+     - 0
+     - not run
+     - 76,345 synthesized
+     - r19_power_tree
+   * - 05ff689 to 03b34ef (first 1.1 layout)
+     - encoder stage gates, tree stage and pre-route hold and capacitance
+       repair, ECO counts; ``signoff run --only
+       power,slack,clocks,electrical,bench,goals``: clocks (port skew),
+       electrical (one slew pin) and ``cell_power_mw`` 19.437 fail
+     - +0.220
+     - 0
+     - +0.040
+     - 0
+     - not run
+     - 77,779 synthesized
+     - r19_power_tree
 
 The bench and the mutation check are recorded in r02_mutants.
 

@@ -10,8 +10,8 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 ![Routed layout of ddic, supply nets hidden](runs/final.png)
 
 The design is **not signed off**. Release 1.0 is commit 2d3ce14
-(doc/release.rst, runs/r18). The RTL is frozen (runs/r08_rtl_freeze), and
-so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
+(doc/release.rst, runs/r18). The RTL is frozen (runs/r08_rtl_freeze) but for
+the encoder's stage gates, added for release 1.1 (runs/r19), and so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
 `make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
 stage on the routed database in the chain, runs the whole `signoff run`
 (four of its tools at a time, the kit's extra DRC rules left out as at a
@@ -27,6 +27,15 @@ comparison. One stays open, under its row in `signoff/pending`:
 Every own check passes on that layout (idle 13.0% of full-load cell power,
 limit 15%), and `make -j 2 handoff` built all 13 views from it.
 `signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
+
+Release 1.1, which recovers standard-cell power at full load, is not made
+yet. Its first layout (runs/r19, built in the working build with the flow
+of 05ff689 to 03b34ef) reads `cell_power_mw` 19.437 mW against the goal of
+19.2 (1.0: 21.38), the latest flop at 3.838 ns (1.0: 4.950), 53 ECO hold
+buffers (1.0: 1,304) and 123 ECO capacitance upsizes (1.0: 1,038), with
+setup and hold met. Its clocks and electrical checks fail, and the goal,
+those checks and their causes stand in `signoff/pending`. The targets
+below are release 1.0's.
 
 ## Test command
 
@@ -44,6 +53,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
+| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 19.437 mW on the first 1.1 layout (1.0: 21.38 mW) | `signoff run --only power,...,goals`, 05ff689 to 03b34ef (runs/r19) |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | release run, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
