@@ -365,10 +365,10 @@ proc collapse_thin_buffers {limit span} {
     set changed 0
     set touched [dict create]
     foreach candidate [lsort -integer -index 1 $candidates] {
-      lassign $candidate inst count
+      set inst [lindex $candidate 0]
       set in [[$inst findITerm A] getNet]
       set out [[$inst findITerm X] getNet]
-      if {[dict exists $touched [$in getName]] || [dict exists $touched [$out getName]]} continue
+      if {[dict exists $touched [$in getName]]} continue
       set parent [input_loads $in]
       set loads [input_loads $out]
       if {[llength $parent] - 1 + [llength $loads] > $limit} continue

@@ -118,12 +118,6 @@ proc report_counts {phase} {
 }
 
 # CLOCK EDITS
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 # A buffer or delay cell taken out: its loads move to its input net.
 proc bypass {cell} {
   set source [[$cell findITerm A] getNet]
@@ -279,36 +273,6 @@ proc delay_chain {inst clock} {
   }
   return $chain
 }
-# The register pins that the given input ports reach through their pads and buffers.
-proc port_loads {patterns} {
-  set frontier {}
-  foreach bterm [$::block getBTerms] {
-    set match 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { set match 1 }
-    }
-    if {!$match || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set pad [$iterm getInst]
-      if {[string match sg13g2_IOPadIn* [[$pad getMaster] getName]]} {
-        lappend frontier [[$pad findITerm p2c] getNet]
-      }
-    }
-  }
-  set found {}
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    foreach pin [input_loads $net] {
-      set inst [$pin getInst]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-        lappend frontier [[output_of $inst] getNet]
-      } else {
-        lappend found $pin
-      }
-    }
-  }
-  return $found
-}
 
 proc link_port_delays {} {
   lassign [::clock_arrival::measure link_clk] name pins means
@@ -395,33 +359,7 @@ proc link_port_delays {} {
 # nearest the mean; nothing changes while that is within 0.3 ns. Their data goes to the panel 4
 # core cycles before the pixel clock edge and holds 4 cycles after it (constraints/func.sdc), so
 # a few tenths of a nanosecond earlier clock leaves the output checks met.
-proc port_drivers {patterns} {
-  set found {}
-  foreach bterm [$::block getBTerms] {
-    set match 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { set match 1 }
-    }
-    if {!$match || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set pad [$iterm getInst]
-      if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} continue
-      set net [[$pad findITerm c2p] getNet]
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set cell [$driver getInst]
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
-          set net [[$cell findITerm A] getNet]
-          continue
-        }
-        if {[$cell findITerm CLK] ne "NULL"} { lappend found $cell }
-        break
-      }
-    }
-  }
-  return $found
-}
+
 # The panel output registers' earliest and latest clock arrival against the core_clk mean at slow.
 proc panel_spread {registers} {
   lassign [::clock_arrival::measure core_clk] name pins means

@@ -9,15 +9,7 @@ set step $::env(HANDOFF_STEP)
 dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 
 # A session that timed with more than one corner would write the slow delays into the fast
-# view, so each reads the cells, pads and SRAMs of one corner only.
-proc read_corner {name} {
-  lassign [dict get $::corners $name] core io sram
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_$core.lib
-  read_liberty $::io_dir/lib/sg13g2_io_$io.lib
-  foreach master [list $::bank_master $::line_master] {
-    read_liberty $::sram_dir/lib/${master}_$sram.lib
-  }
-}
+# view, so each reads the cells, pads and SRAMs of one corner only (read_corner).
 
 proc written {path} {
   if {![file exists $path] || [file size $path] == 0} {

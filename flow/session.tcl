@@ -29,6 +29,72 @@ proc input_loads {net} {
   lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
 }
 
+# The output pin of a cell, or nothing.
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# PORT REGISTERS
+# The nets on the core side of the pads of the ports that match the patterns: pad_pin of each pad
+# whose master matches pad_master.
+proc port_pad_nets {patterns pad_master pad_pin} {
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set match 1 }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {![string match $pad_master [[$pad getMaster] getName]]} continue
+      set net [[$pad findITerm $pad_pin] getNet]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+  }
+  return $nets
+}
+
+# The register pins that the given input ports reach through their pads and buffers.
+proc port_loads {patterns} {
+  set frontier [port_pad_nets $patterns sg13g2_IOPadIn* p2c]
+  set found {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach pin [input_loads $net] {
+      set inst [$pin getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        lappend frontier [[output_of $inst] getNet]
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# The registers that drive the given output ports through buffers and their pads.
+proc port_drivers {patterns} {
+  set found {}
+  foreach net [port_pad_nets $patterns sg13g2_IOPadOut* c2p] {
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      if {[$cell findITerm CLK] ne "NULL"} { lappend found $cell }
+      break
+    }
+  }
+  return $found
+}
+
 # Pins split into groups of at most limit by halving along the longer side, so that each group
 # lies together; with a span (in database units), also until each group's half perimeter is
 # within it.

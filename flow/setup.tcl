@@ -60,16 +60,31 @@ set corners {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
+# The cells, pads and SRAMs of one corner, under the timer's corner of that name if given.
+proc read_corner {name {scene ""}} {
+  lassign [dict get $::corners $name] core io sram
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$option $::platform_dir/lib/sg13g2_stdcell_$core.lib
+  read_liberty {*}$option $::io_dir/lib/sg13g2_io_$io.lib
+  foreach master [list $::bank_master $::line_master] {
+    read_liberty {*}$option $::sram_dir/lib/${master}_$sram.lib
+  }
+}
 proc load_corners {stage} {
   define_corners {*}[dict keys $::corners]
-  dict for {name pair} $::corners {
-    lassign $pair core io sram
-    read_liberty -corner $name $::platform_dir/lib/sg13g2_stdcell_$core.lib
-    read_liberty -corner $name $::io_dir/lib/sg13g2_io_$io.lib
-    foreach master [list $::bank_master $::line_master] {
-      read_liberty -corner $name $::sram_dir/lib/${master}_$sram.lib
-    }
+  foreach name [dict keys $::corners] {
+    read_corner $name $name
   }
   read_db $::build_dir/$stage.odb
   source $::platform_dir/setRC.tcl
+}
+
+# A cell's unit: the u_core.<unit> prefix of its name, or none. Synthesis flattened the core, so
+# most combinational cells carry a bare number and have none.
+proc name_unit {name} {
+  set parts [split $name .]
+  if {[lindex $parts 0] ne "u_core" || [llength $parts] < 3} {
+    return ""
+  }
+  return [join [lrange $parts 0 1] .]
 }

@@ -48,12 +48,6 @@ set db_line "database: $tree_db ([clock format [file mtime $tree_db] -format {%Y
 proc is_tree_master {name} {
   return [regexp {^sg13g2_(buf_|inv_|dlygate|s?lgcp_)} $name]
 }
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
 proc walk_tree {} {
   set ::tree_nets [dict create]
   set ::tree_cells [dict create]
@@ -100,8 +94,8 @@ proc walk_tree {} {
           lappend unknown "$key ($master_name)"
           continue
         }
-        set driven [output_iterm $inst]
-        if {$driven eq "NULL" || [$driven getNet] eq "NULL" || ![llength [input_loads [$driven getNet]]]} {
+        set driven [output_of $inst]
+        if {$driven eq "" || [$driven getNet] eq "NULL" || ![llength [input_loads [$driven getNet]]]} {
           dict set ::tree_cells $inst [list dummy $net]
           continue
         }
@@ -153,16 +147,6 @@ proc cell_class {inst} {
 }
 proc cell_gated {inst} {
   return [expr {[lindex [dict get $::tree_nets [lindex [dict get $::tree_cells $inst] 1]] 1] > 0}]
-}
-
-# A register's unit, by the rule of scripts/power_breakdown.tcl: the u_core.<unit> prefix of its
-# name.
-proc name_unit {name} {
-  set parts [split $name .]
-  if {[lindex $parts 0] ne "u_core" || [llength $parts] < 3} {
-    return ""
-  }
-  return [join [lrange $parts 0 1] .]
 }
 
 # min, mean and max of a list, and its length.
@@ -297,45 +281,11 @@ if {$part eq "tree"} {
   }
 
   # PORT REGISTERS
-  # The registers that drive the panel outputs through their pads and buffers (as port_drivers in
-  # flow/eco.tcl finds them), and those that capture the link inputs (port_loads there).
-  proc port_nets {patterns pad_pattern pad_pin} {
-    set nets {}
-    foreach bterm [$::block getBTerms] {
-      set match 0
-      foreach pattern $patterns {
-        if {[string match $pattern [$bterm getName]]} { set match 1 }
-      }
-      if {!$match || [$bterm getNet] eq "NULL"} continue
-      foreach iterm [[$bterm getNet] getITerms] {
-        set pad [$iterm getInst]
-        if {![string match $pad_pattern [[$pad getMaster] getName]]} continue
-        set pin [$pad findITerm $pad_pin]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
-      }
-    }
-    return $nets
-  }
-  proc passes {inst} {
-    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
-  }
+  # The registers that drive the panel outputs, and those that capture the link inputs.
   set panel_ports {pix_d* pix_hs pix_vs pix_de}
-  set panel_nets [port_nets $panel_ports sg13g2_IOPadOut* c2p]
-  set panel_registers {}
-  foreach net $panel_nets {
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set cell [$driver getInst]
-      if {[passes $cell]} {
-        set net [[$cell findITerm A] getNet]
-        continue
-      }
-      if {[$cell findITerm CLK] ne "NULL"} { lappend panel_registers "[$cell getName]/CLK" }
-      break
-    }
-  }
-  set panel_registers [lsort -unique $panel_registers]
+  set panel_registers [lsort -unique [lmap cell [port_drivers $panel_ports] {
+    string cat [$cell getName] /CLK
+  }]]
   if {![llength $panel_registers]} {
     error "clock tree: no register drives the panel outputs $panel_ports"
   }
@@ -344,19 +294,10 @@ if {$part eq "tree"} {
       error "clock tree: panel output register $key is not on the core_clk tree"
     }
   }
-  set frontier [port_nets {link_d* link_valid} sg13g2_IOPadIn* p2c]
-  set link_registers {}
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {[passes $inst]} {
-        lappend frontier [[output_iterm $inst] getNet]
-      } elseif {[$inst findITerm CLK] ne "NULL"} {
-        lappend link_registers "[$inst getName]/CLK"
-      }
-    }
-  }
+  set link_registers [lmap pin [port_loads {link_d* link_valid}] {
+    set inst [$pin getInst]
+    expr {[$inst findITerm CLK] ne "NULL" ? "[$inst getName]/CLK" : [continue]}
+  }]
   set link_registers [lsort -unique $link_registers]
   if {![llength $link_registers]} {
     error "clock tree: no register captures the link inputs"

@@ -69,15 +69,8 @@ proc driver_inst {db_net} {
 
 # UNITS
 # Synthesis flattened the core, so most combinational cells carry a bare number. A cell takes
-# the unit of its own name, else of its output net's name, else of the nearest named cell in
-# its fanout, else of its drivers.
-proc name_unit {name} {
-  set parts [split $name .]
-  if {[lindex $parts 0] ne "u_core" || [llength $parts] < 3} {
-    return ""
-  }
-  return [join [lrange $parts 0 1] .]
-}
+# the unit of its own name (name_unit in flow/setup.tcl), else of its output net's name, else of
+# the nearest named cell in its fanout, else of its drivers.
 
 # CLASSIFICATION
 set clock_gate_pattern {^sg13g2_(s?lgcp)}

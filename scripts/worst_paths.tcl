@@ -7,15 +7,6 @@ set modes {func shift bist}
 set cap_units {slow 1.12 fast 0.88}
 set checks {setup max hold min}
 
-proc read_corner {name} {
-  lassign [dict get $::corners $name] core io sram
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_$core.lib
-  read_liberty $::io_dir/lib/sg13g2_io_$io.lib
-  foreach master [list $::bank_master $::line_master] {
-    read_liberty $::sram_dir/lib/${master}_$sram.lib
-  }
-}
-
 proc heading {mode corner check} {
   set library [lindex [dict get $::corners $corner] 0]
   set unit [dict get $::cap_units $corner]
