@@ -429,6 +429,11 @@ pre-route margins placed 1,259 of them at the tree stage and 62 at global
 route, and they draw 1.305 mW at full load, 0.744 mW of it in the encoder,
 whose 0.3 ns margin holds many of its short paths.
 
+Its routed layout, supply nets hidden, is ``runs/r19_final.png``
+(``final.png`` of the flow scaled to 900 pixels with ImageMagick's
+``convert -resize 900x900``, as ``make picture-final`` does for the
+release picture, which stays 1.0's).
+
 ``signoff run --only power,slack,clocks,electrical,bench,goals -j 4`` on
 this layout (1,179 s): bench, power and slack pass (45 of 45 items),
 ``cell_power_mw`` 19.437 (goal 19.2) fails, and:
