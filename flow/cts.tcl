@@ -78,7 +78,7 @@ puts "after the tree: setup [format %.3f [worst_slack -max]] ns, hold [format %.
 
 # TIMING REPAIR
 # Setup first at both corners, then hold with the margins of HOLD MARGINS in flow/session.tcl
-# (0.2 ns on registers, more in three units, none on SRAM pins) and the shift-mode inputs
+# (0.2 ns on registers, more in two units, none on SRAM pins) and the shift-mode inputs
 # restored, so that the routed ECO mends only what the route moves further. The SRAM clocks
 # arrive about 1 ns before the registers that drive them, which pays their input hold from the
 # 5 ns of setup slack on the write word and address.

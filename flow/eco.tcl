@@ -439,6 +439,12 @@ proc panel_port_delays {} {
 # slow Liberty view). The other sinks of those cells move with them, and the repair that follows
 # mends their paths.
 proc delay_panel_leaves {registers shift} {
+  set count [delay_leaves $registers $shift eco_panel_]
+  puts [format "panel ports: %d delay cells ahead of the tree cells that drive them, for %.3f ns" \
+    $count $shift]
+  return $count
+}
+proc delay_leaves {registers shift prefix} {
   set master [expr {$shift >= 0.42 ? "sg13g2_dlygate4sd3_1" \
     : ($shift >= 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4")}]
   set drivers [dict create]
@@ -449,14 +455,48 @@ proc delay_panel_leaves {registers shift} {
   dict for {name driver} $drivers {
     set input [$driver findITerm A]
     if {$input eq "NULL"} { set input [$driver findITerm CLK] }
-    set delayed [new_clock_cell $master eco_panel_[incr ::eco_cells] [$input getNet] \
+    set delayed [new_clock_cell $master $prefix[incr ::eco_cells] [$input getNet] \
       {*}[$driver getLocation]]
     $input disconnect
     $input connect $delayed
   }
-  puts [format "panel ports: %d %s cells ahead of the tree cells that drive them, for %.3f ns" \
-    [dict size $drivers] $master $shift]
   return [dict size $drivers]
+}
+
+# EARLY LINK PORT REGISTERS
+# Sign-off holds the link registers that capture on the rising edge within 0.6 ns of the link_clk
+# mean. With the 1.1 tree one of them came out 0.609 ns before it at slow (runs/r19), below a
+# leaf whose delay cells the balance had not lengthened. Each tree cell that drives a register
+# more than 0.4 ns early gets a delay cell at its input, chosen for the shift that brings its
+# earliest register to 0.2 ns before the mean (the delay cells of delay_leaves). Link hold buffers
+# below it stay: a later clock only adds hold slack on their paths.
+proc link_early_leaves {} {
+  lassign [::clock_arrival::measure link_clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set early [dict create]
+  foreach endpoint [port_loads {link_d* link_valid}] {
+    set inst [$endpoint getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} continue
+    set offset [expr {[pin_arrival "[$inst getName]/CLK" link_clk slow] * 1e9 - $mean}]
+    if {$offset >= -0.4} continue
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $early $leaf] || $offset < [lindex [dict get $early $leaf] 1]} {
+      dict set early $leaf [list $inst $offset]
+    }
+  }
+  set count 0
+  dict for {leaf entry} $early {
+    lassign $entry inst offset
+    set shift [expr {-$offset - 0.2}]
+    incr count [delay_leaves [list $inst] $shift eco_link_]
+    puts [format "link ports: %s %.3f ns before the link_clk mean %.3f, a delay cell for %.3f ns\
+      ahead of %s" [$inst getName] [expr {-$offset}] $mean $shift $leaf]
+  }
+  return $count
 }
 
 # ELECTRICAL LIMITS
@@ -810,7 +850,8 @@ if {$phase eq "edit"} {
     hold_buffers setup_added setup_resized setup_removed design_buffers design_resized
     capacitance_upsized near_limit_upsized slew_upsized slew_buffers split_buffers repeaters
     beside_driver clones leaf_buffers clock_slew_upsized link_delay_cells link_hold_buffers
-    panel_delay_cells sram_output_buffers sram_input_buffers legalise_retries cells_unlocked
+    link_early_cells panel_delay_cells sram_output_buffers sram_input_buffers legalise_retries
+    cells_unlocked
   } {
     dict set counts $name 0
   }
@@ -833,6 +874,7 @@ if {$phase eq "edit"} {
   set setup_margin 0.2
   puts "eco: hold margins on [hold_margins 0.15 0.05] register clock pins"
   set electrical_margin 20
+  set unsizable_slew_margin 30
   # Capacitance takes a wider margin: of the 977 nets at 150 to 240 fF on the first route, the
   # ECO's new route read up to 1.69 times as much, and register outputs went from under 195 fF
   # to over 300 (u_slice6.rdata[55]_reg/Q 306 fF, runs/r17). At 45% a 300 fF pin is mended
@@ -869,7 +911,13 @@ if {$phase eq "edit"} {
     set slow [lmap cell [over_limit_drivers $::electrical_margin max_slew] {
       expr {$cell in $loaded ? [continue] : $cell}
     }]
-    puts "eco: [tally slew_buffers [buffer_unsizable $slow]] drivers over the slew limit buffered"
+    # A gate of one size only takes a buffer within a wider margin: sg13g2_o21ai_1 driving
+    # 670 um passed the ECO and read 2.576 ns at sign-off against its limit of 2.507 (runs/r19).
+    set weak [lmap cell [unsizable [over_limit_drivers $::unsizable_slew_margin max_slew]] {
+      expr {$cell in $loaded ? [continue] : $cell}
+    }]
+    puts "eco: [tally slew_buffers [buffer_unsizable $weak]] one-size drivers near the slew limit\
+      buffered"
     puts "eco: [tally slew_upsized [upsize $slow]] drivers over the slew limit upsized"
   }
   repair_electrical
@@ -895,6 +943,8 @@ if {$phase eq "edit"} {
   # clock's mean by up to 0.9 ns (4.939 ns before the edits, 4.072 at sign-off, runs/r17).
   puts "eco: [tally panel_delay_cells [panel_port_delays]] delay cells changed above the panel\
     output registers"
+  puts "eco: [tally link_early_cells [link_early_leaves]] delay cells above early link port\
+    registers"
   repair_slack
   legalize $places_legal
   estimate_new_nets
