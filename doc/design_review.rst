@@ -268,11 +268,13 @@ does not record test results.
        halve them.
      - high
      - Hold is repaired before the route with a margin for each unit from
-       what the route moved in release 1.0 (HOLD MARGINS in
-       ``flow/session.tcl``), the SRAM pins without one, and the ECO keeps the
-       link data's hold buffers where their clock did not move. The ECO's
-       log counts its edits.
-     - ``eco_counts.txt`` of the ECO stage, run records r19 onwards
+       what the route moved (HOLD MARGINS in ``flow/session.tcl``): first
+       from release 1.0's route, then from the first 1.1 layout's, measured
+       pin by pin with ``make hold-fall`` (run record r20), the SRAM pins
+       without one. The ECO keeps the link data's hold buffers where their
+       clock did not move, and its log counts its edits.
+     - ``eco_counts.txt`` of the ECO stage and ``make hold-fall``, run
+       records r19 onwards
      - fixed in the flow
    * - 24
      - The 1,038 capacitance upsizes of the release 1.0 ECO are what made

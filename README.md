@@ -133,6 +133,7 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make power-breakdown` | standard-cell power of each workload by class (tree buffers, gates, delay cells, flops, logic) and by unit, with the flops by clock source |
 | `make clock-tree`, `make clock-tree-fails` | table of the core_clk tree of `TREE_FROM` (final by default): arrival by class of sink at slow and typical, levels, cells by master and level, wire by layer, capacitance, and with `TREE_WORKLOADS` its power above and below the gates; the second shows a cut root net and a SAIF of one net refused |
 | `make worst-paths`, `make worst-paths-fails` | worst setup and hold path of each mode at the slow and fast corner on extracted parasitics of `PATHS_FROM` (final by default), in `build/paths/<stage>/worst_paths.txt` with a short excerpt; the second shows a placed database refused |
+| `make hold-fall`, `make hold-fall-fails` | hold slack of every register data pin at global route (placement estimate) and at the route (the ECO's extraction before its edits) of `FALL_BUILD`, and the fall between them by unit with the margin that HOLD MARGINS in `flow/session.tcl` takes from it; the second shows two lists with no pin in common refused |
 | `make pads-doc`, `make pads-doc-check` | write `doc/pads.rst` from the final database, or compare the committed one with a fresh copy |
 
 The tree and ECO stages read `/opt/signoff/sdc.tcl`, which the `signoff`
