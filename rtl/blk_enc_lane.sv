@@ -66,7 +66,7 @@ module blk_enc_lane (
   // cycle, and the four pair winners in the next, where every two of them are
   // compared at once so that a single select drives the output multiplexer.
   logic [3:0] odd_nearer;
-  logic [2:0] pair_index [4];
+  logic [3:0] pair_odd;
   logic [17:0] pair_distance [4];
   logic [3:0] nearest;
   logic [2:0] best_index;
@@ -75,6 +75,10 @@ module blk_enc_lane (
   // Each pair register is written in one assignment. Written in an if-else
   // between two constant indices, every index bit got an enable of its own
   // in synthesis and stayed on the unit clock instead of the stage gate.
+  // Only the odd-entry bit of a pair's index is stored: its upper bits are
+  // the pair's number. Stored as registers that load a constant, synthesis
+  // tied them, and the netlist no longer matched the RTL register by
+  // register.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       odd_nearer[j] = distance[2*j+1] < distance[2*j];
@@ -84,7 +88,7 @@ module blk_enc_lane (
   always_ff @(posedge clk) begin
     if (load[2]) begin
       for (int j = 0; j < 4; j++) begin
-        pair_index[j] <= {2'(j), odd_nearer[j]};
+        pair_odd[j] <= odd_nearer[j];
         pair_distance[j] <= odd_nearer[j] ? distance[2*j+1] : distance[2*j];
       end
     end
@@ -109,7 +113,7 @@ module blk_enc_lane (
     best_index = '0;
     best_distance = '0;
     for (int j = 0; j < 4; j++) begin
-      best_index = best_index | ({3{nearest[j]}} & pair_index[j]);
+      best_index = best_index | ({3{nearest[j]}} & {2'(j), pair_odd[j]});
       best_distance = best_distance | ({18{nearest[j]}} & pair_distance[j]);
     end
   end
