@@ -463,8 +463,19 @@ the sign-off's 150 ps clock-pin slew:
 - Branches are balanced by delay cells at their gates to the 95% point of
   the register arrivals, and the SRAM branches 1 ns before it.
 
+Hold is repaired after the tree and again at global route, on the
+placement estimate, with a margin on each register's clock pin for what the
+route moves: the fall of hold slack that 95% of the unit's data pins saw
+from global route to the route, and 0.1 ns, at least 0.2 ns (``make
+hold-fall``; HOLD MARGINS in ``flow/session.tcl``). SRAM pins take none.
+The routed ECO then mends what the route moved further.
+
 In release 1.0 the latest flop was clocked 4.95 ns after the pad at slow.
-Its causes and the changes for release 1.1 are in run record r19.
+Its causes and the changes for release 1.1 are in run record r19. On the
+1.1 candidate layout (run record r20) the latest flop is clocked at
+3.738 ns and the register mean at 3.289 ns; the tree holds 2,404 cells
+(3,862 in 1.0) and draws 5.995 mW at full load (7.283 mW) and 1.826 mW in
+idle (2.041 mW), 1.612 mW of it above the gates.
 
 Crossings
 ~~~~~~~~~

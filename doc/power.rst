@@ -29,6 +29,49 @@ their typical Liberty views: the kit's standard cells, its I/O cells at
 Results
 -------
 
+``make power-workloads`` on the 1.1 candidate layout (run record r20,
+94d7277 from a clean checkout; not released):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells
+     - Share of full load
+     - SRAMs, Liberty
+     - SRAMs, per access (estimate)
+     - Pads
+     - Total, Liberty SRAMs
+     - Total, per-access SRAMs (estimate)
+   * - full_load
+     - 24.031 mW
+     - 100%
+     - 0.915 mW
+     - 3.79 to 4.56 mW
+     - 7.361 mW
+     - 32.307 mW
+     - 35.18 to 35.95 mW
+   * - partial_load
+     - 3.490 mW
+     - 14.5% (limit 30%)
+     - 0.047 mW
+     - 0.49 to 0.59 mW
+     - 2.326 mW
+     - 5.862 mW
+     - 6.31 to 6.41 mW
+   * - idle
+     - 3.320 mW
+     - 13.8% (limit 15%)
+     - 0.047 mW
+     - 0.47 to 0.57 mW
+     - 7.884 mW
+     - 11.252 mW
+     - 11.67 to 11.77 mW
+
+The sign-off's power run of the whole ``full_load`` bench run reads
+``cell_power_mw`` 18.865 mW on this layout (goal at most 19.2; 1.0:
+21.38 mW) and ``power_mw`` 26.002 mW (29.09).
+
 ``make power-workloads`` in the release run of 1.0 (run record r18,
 commit 2d3ce14, clean checkout):
 
@@ -151,3 +194,13 @@ a branch's delay above its gate where the gate's enable has little setup
 slack, so more of the tree runs in idle. Full load is 27.359 mW: tree
 buffers 7.558, flops 11.655, other logic 7.233, hold delay cells 0.430,
 clock gates 0.242, balance delay cells 0.241.
+
+The 1.1 candidate layout (run record r20) against 1.0 (the rebuild of r19), full load
+and idle in mW: tree buffers 6.655 and 2.178 (7.550 and 2.333), clock
+gates 0.309 and 0.093 (0.242, 0.091), balance delay cells 0.152 and 0.081
+(0.241, 0.148), flops 10.228 and 0.707 (11.646, 0.706), hold delay cells
+0.871 and 0.023 (0.431, 0.013), other logic 5.816 and 0.238 (7.192,
+0.248). The tree is smaller and has no dummy loads, the encoder's pipeline
+stages load only when a pixel group arrives, and the hold delay cells,
+which the first 1.1 layout had raised to 1.305 mW with its pre-route
+margins, fell with margins taken from the 1.1 route.

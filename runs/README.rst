@@ -264,6 +264,18 @@ column gives the reports, the cause and what followed.
      - not run
      - 77,779 synthesized
      - r19_power_tree
+   * - 94d7277, sign-off run at a64247b (1.1 candidate, clean checkout)
+     - GDS, whole ``signoff run``, own checks, hand-off; hold margins from
+       r19's route, ECO link and slew fixes; ``cell_power_mw`` 18.865
+       (goal 19.2); SIGNOFF FAIL on rtl (constant pair-index registers of
+       eff4a55), routing open under its ``tool:`` row
+     - +0.447
+     - 0
+     - +0.042
+     - 0
+     - pass
+     - 77,779 synthesized
+     - r20_release_candidate
 
 The bench and the mutation check are recorded in r02_mutants.
 

@@ -7,19 +7,20 @@ block 3:1 into a 64-bit word, keeps the frame in ten 2048x64 SRAM banks and
 refreshes the panel at 60 Hz from an 86.4 MHz core clock. It is one flat
 level with 75 pads, twelve SRAMs and about 77,000 cells.
 
-![Routed layout of ddic, supply nets hidden](runs/final.png)
+![Routed layout of ddic, release 1.0, supply nets hidden](runs/final.png)
 
 The design is **not signed off**. Release 1.0 is commit 2d3ce14
 (doc/release.rst, runs/r18). The RTL is frozen (runs/r08_rtl_freeze) but for
-the encoder's stage gates, added for release 1.1 (runs/r19), and so is the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um).
-`make signoff` rebuilds every stage to a routed, filled GDS, with an ECO
-stage on the routed database in the chain, runs the whole `signoff run`
-(four of its tools at a time, the kit's extra DRC rules left out as at a
-release) and then the project's own checks. The release run, from a clean
-checkout of 2d3ce14 with an empty HOME, read **SIGNOFF OPEN**: 27 checks
-pass, among them timing (setup +0.332 ns, hold +0.065 ns in every mode and
-corner), electrical, clocks, DRC, LVS, antennas, IR drop, power and the rtl
-comparison. One stays open, under its row in `signoff/pending`:
+the encoder's stage gates of release 1.1, and so is the outline (core
+3523.68 x 3526.74 um, die 4277 x 4277 um). `make signoff` rebuilds every
+stage to a routed, filled GDS, with an ECO stage on the routed database in
+the chain, runs the whole `signoff run` (four of its tools at a time, the
+kit's extra DRC rules left out as at a release) and then the project's own
+checks. The release run of 1.0, from a clean checkout of 2d3ce14 with an
+empty HOME, read **SIGNOFF OPEN**: 27 checks pass, among them timing (setup
++0.332 ns, hold +0.065 ns in every mode and corner), electrical, clocks,
+DRC, LVS, antennas, IR drop, power and the rtl comparison. One stays open,
+under its row in `signoff/pending`:
 
 - routing: the bond pads' ports on TopMetal2, which the tool counts as nets
   above Metal5 (a `tool:` row, with `make signal-layers` standing in).
@@ -28,14 +29,39 @@ Every own check passes on that layout (idle 13.0% of full-load cell power,
 limit 15%), and `make -j 2 handoff` built all 13 views from it.
 `signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
 
-Release 1.1, which recovers standard-cell power at full load, is not made
-yet. Its first layout (runs/r19, built in the working build with the flow
-of 05ff689 to 03b34ef) reads `cell_power_mw` 19.437 mW against the goal of
-19.2 (1.0: 21.38), the latest flop at 3.838 ns (1.0: 4.950), 53 ECO hold
-buffers (1.0: 1,304) and 123 ECO capacitance upsizes (1.0: 1,038), with
-setup and hold met. Its clocks and electrical checks fail, and the goal,
-those checks and their causes stand in `signoff/pending`. The targets
-below are release 1.0's.
+Release 1.1, which recovers standard-cell power at full load, is **not made
+yet**. Its candidate layout, built from a clean checkout of 94d7277
+(runs/r20, picture `runs/r20_final.png`), meets the power goal and the
+other 1.1 targets (the latest arrival read on flops: the scan lockup
+latches come at 4.859 ns on their falling edge), but its whole `signoff run` reads `SIGNOFF FAIL ddic (not
+signed off): 26 passed; failed: rtl; open: routing`. The rtl comparison,
+which 1.0 passed, fails on 8 lane index registers of the encoder: the
+rewrite of the lane's pair registers for the stage gates (eff4a55) stored
+the pair's constant index bits in registers, which synthesis tied, so the
+netlist no longer matched the RTL register by register. The lane now
+stores only the odd-entry bit (bf02a34): with it, rtl passes on the
+synthesized, scan-stitched netlist, and the layout with it is not built.
+
+The 1.1 candidate against release 1.0, with the function, the testbench
+and its cases unchanged:
+
+| Figure | Release 1.0 (2d3ce14, runs/r18) | 1.1 candidate (94d7277, runs/r20) |
+|---|---|---|
+| Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF FAIL: 26 passed; failed rtl; open routing (the `tool:` row) |
+| `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.865 mW |
+| `power_mw` at typical, sign-off | 29.09 mW | 26.002 mW |
+| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 24.031 mW |
+| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.8%, 14.5% |
+| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.18 to 35.95 mW |
+| Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.738 ns |
+| Tree cells (dummy loads); tree power full load / idle | 3,862 (980); 7.283 / 2.041 mW | 2,404 (0); 5.995 / 1.826 mW |
+| ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 212, 130 |
+| ECO legalisation | failed, then every cell freed | every untouched cell locked, no retry |
+| Setup / hold, every mode and corner | +0.332 / +0.065 ns | +0.447 / +0.042 ns |
+| Own checks; hand-off views | all pass; 13 views | all pass (IR drop at 1.25 times full load 0.43% VDD, 0.39% VSS); 13 views |
+| `signoff run --release` | FAIL on the `tool:` routing row only | not run (the whole run fails rtl) |
+
+The targets table below is release 1.0's, with the 1.1 goal's row.
 
 ## Test command
 
@@ -53,7 +79,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 19.437 mW on the first 1.1 layout (1.0: 21.38 mW) | `signoff run --only power,...,goals`, 05ff689 to 03b34ef (runs/r19) |
+| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 18.865 mW on the 1.1 candidate layout (first 1.1 layout 19.437 mW, 1.0: 21.38 mW) | whole `signoff run` on the layout of 94d7277 at a64247b (runs/r20); r19 |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | release run, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
