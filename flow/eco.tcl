@@ -468,8 +468,9 @@ proc delay_leaves {registers shift prefix} {
 # mean. With the 1.1 tree one of them came out 0.609 ns before it at slow (runs/r19), below a
 # leaf whose delay cells the balance had not lengthened. Each tree cell that drives a register
 # more than 0.4 ns early gets a delay cell at its input, chosen for the shift that brings its
-# earliest register to 0.2 ns before the mean (the delay cells of delay_leaves). Link hold buffers
-# below it stay: a later clock only adds hold slack on their paths.
+# earliest register to 0.2 ns before the mean (the delay cells of delay_leaves). The link data's
+# hold buffers stay: a later capture clock takes hold slack from their paths, and the hold repair
+# that follows adds what they then need.
 proc link_early_leaves {} {
   lassign [::clock_arrival::measure link_clk] name pins means
   set mean [expr {[dict get $means slow] * 1e9}]
