@@ -77,11 +77,11 @@ report_clock_skew -hold
 puts "after the tree: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # TIMING REPAIR
-# Setup first at both corners, then hold with the margins of HOLD MARGINS in flow/session.tcl
-# (0.2 ns on registers, more in two units, none on SRAM pins) and the shift-mode inputs
-# restored, so that the routed ECO mends only what the route moves further. The SRAM clocks
-# arrive about 1 ns before the registers that drive them, which pays their input hold from the
-# 5 ns of setup slack on the write word and address.
+# Setup first at both corners, then hold with the margins of HOLD MARGINS in flow/session.tcl (0.2
+# ns on registers, more where the route moved hold further, none on SRAM pins) and the shift-mode
+# inputs restored, so that the routed ECO mends only what the route moves further. The SRAM clocks
+# arrive about 1 ns before the registers that drive them, which pays their input hold from the 5 ns
+# of setup slack on the write word and address.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 50
 repair_timing -hold -hold_margin 0 -max_buffer_percent 20

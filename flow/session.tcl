@@ -248,14 +248,14 @@ proc mend_clock_slew {limit} {
 # A register's clock pin takes the clock's hold uncertainty plus the margin of its unit, which
 # covers what the route moves. Each unit's margin is the fall of hold slack that 95% of its data
 # pins (those under 0.8 ns) saw from the global-route stage, on the placement estimate that its
-# repair reads, to the route, and 0.1 ns; at least the 0.2 ns given to every register. The falls
-# are those of the first layout of release 1.1 (runs/r19, make hold-fall), built with 0.55 ns at
-# the bank arbiter, 0.5 at the FIFO and 0.3 in the encoder: 0.360 ns at the FIFO, 0.227 at the
-# arbiter, 0.101 in the encoder, 0.03 to 0.24 in the slices and 0.177 at the link receiver.
-# The encoder's 0.3 had cost 0.744 mW of hold delay cells at full load there. An SRAM clock pin
-# takes only the given sram margin: its clock comes about 1 ns early to pay its input hold, and
-# only 10 of its 492 timed pins were under 0.15 ns after the route of release 1.0. A pin's
-# uncertainty replaces the clock's, so the clock's 0.05 ns is added here.
+# repair reads, to the route, and 0.1 ns; at least the 0.2 ns given to every register. The falls are
+# those of the first layout of release 1.1 (runs/r19; make hold-fall, runs/r20), built with 0.55 ns
+# at the bank arbiter, 0.5 at the FIFO and 0.3 in the encoder: 0.360 ns at the FIFO, 0.227 at the
+# arbiter, 0.101 in the encoder, 0.03 to 0.24 in the slices and 0.177 at the link receiver. The
+# encoder's 0.3 had cost 0.744 mW of hold delay cells at full load there. An SRAM clock pin takes
+# only the given sram margin: its clock comes about 1 ns early to pay its input hold, and only 10 of
+# its 492 timed pins were under 0.15 ns after the route of release 1.0. A pin's uncertainty replaces
+# the clock's, so the clock's 0.05 ns is added here.
 set hold_unit_margins {
   u_fifo 0.46 u_arb 0.33 u_link_rx 0.28 u_rst_core 0.22
   u_slice2 0.25 u_slice3 0.22 u_slice4 0.21 u_slice5 0.24 u_slice8 0.29 u_slice9 0.34
