@@ -23,7 +23,7 @@ define run_stage
 	  if [ $$status -ne 0 ]; then tail -40 $(BUILD_DIR)/$(1).log; fi; exit $$status
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final check check-fails ci-flow flow-clean FORCE
+.PHONY: synth floorplan scan pdn place cts grt route eco eco_fix final check check-fails ci-flow flow-clean FORCE
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -34,6 +34,7 @@ cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco_fix: $(BUILD_DIR)/eco_fix.odb
 final: $(BUILD_DIR)/final.odb
 ci-flow: place check check-fails
 
@@ -50,7 +51,9 @@ cts_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/session.tcl flow/cts.tc
 grt_inputs := $(BUILD_DIR)/cts.odb flow/setup.tcl flow/session.tcl flow/grt.tcl constraints/func.sdc constraints/common.tcl
 route_inputs := $(BUILD_DIR)/grt.odb flow/setup.tcl flow/route.tcl
 eco_inputs := $(BUILD_DIR)/route.odb flow/setup.tcl flow/session.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl
-final_inputs := $(BUILD_DIR)/eco.odb flow/setup.tcl flow/final.tcl
+eco_fix_inputs := $(BUILD_DIR)/eco.odb flow/setup.tcl flow/session.tcl flow/eco_fix.tcl constraints/func.sdc \
+	constraints/common.tcl
+final_inputs := $(BUILD_DIR)/eco_fix.odb flow/setup.tcl flow/final.tcl
 timing_inputs := $(BUILD_DIR)/place.odb flow/setup.tcl flow/timing.tcl $(MODES:%=constraints/%.sdc) constraints/common.tcl
 
 $(BUILD_DIR)/%.sum: $$($$*_inputs) FORCE
@@ -90,9 +93,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 
 # The ECO on the routed design: clock fanout, the link port registers' clock, SRAM output loads,
 # electrical limits, setup and hold at three corners on extracted wires, a new route and a second
-# antenna round. The final views are written from its database.
+# antenna round.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(call run_stage,eco,ECO_PHASE=edit $(OPENROAD) flow/eco.tcl && ECO_PHASE=route $(OPENROAD) flow/eco.tcl)
+
+# The last setup and hold misses of the ECO's route, mended with the other wires kept. The final
+# views are written from its database.
+$(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco_fix.sum
+	$(call run_stage,eco_fix,$(OPENROAD) flow/eco_fix.tcl)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def &: $(BUILD_DIR)/final.sum
 	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)

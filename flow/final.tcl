@@ -1,8 +1,9 @@
 source flow/setup.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_fix.odb
 
 # FINAL VIEWS
-# The database and the DEF for the GDS, from the ECO stage's routed and filled database.
+# The database and the DEF for the GDS, from the routed and filled database of the ECO's last
+# fixes.
 write_db $build_dir/final.odb.tmp
 file rename -force $build_dir/final.odb.tmp $build_dir/final.odb
 write_def $build_dir/final.def

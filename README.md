@@ -146,7 +146,8 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | Command | What it does |
 |---|---|
 | `make synth floorplan scan pdn place cts grt route final` | flow stages, each saving `build/ddic/<stage>.odb`; a stage reruns when the content of its inputs changes |
-| `make eco` | ECO on the routed database (`flow/eco.tcl`, two sessions): clock fanout, leaf buffers, link port clock, panel output registers near the core_clk mean, SRAM output buffers, electrical (drivers near their capacitance limit upsized, one-size gates' loads split behind buffers that stand beside the driver where the line to the loads crosses an SRAM, upsizing for slew, repeaters on long critical nets of weak drivers), setup and hold at three corners on extracted wires with shift-mode port hold, a new route; `final` reads its database |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`, two sessions): clock fanout, leaf buffers, link port clock, panel output registers near the core_clk mean, SRAM output buffers, electrical (drivers near their capacitance limit upsized, one-size gates' loads split behind buffers that stand beside the driver where the line to the loads crosses an SRAM, upsizing for slew, repeaters on long critical nets of weak drivers), setup and hold at three corners on extracted wires with shift-mode port hold, a new route |
+| `make eco_fix` | last fixes on the ECO's routed database (`flow/eco_fix.tcl`): pins over their slew or capacitance limit (pads left out), setup and hold at three corners with 0.1 and 0.05 ns margins, only new and resized cells legalised, and only their nets and the nets at SRAM and pad pins routed again (the router stops on the other wires at those pins, DRT-1010); a database that meets all of these is saved unchanged; `final` reads its database |
 | `make build/ddic/final.gds` | GDS of the routed design with the seal ring and fill (`flow/gds.py`) |
 | `make signoff` | flow to GDS, then the whole `signoff run` (`-j 4`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, which the `record` check compares with) and after it the project's own checks; any verdict but ERROR is reported |
 | `make check` | floorplan and scan target check on the placed database |
