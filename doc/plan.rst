@@ -468,14 +468,18 @@ placement estimate, with a margin on each register's clock pin for what the
 route moves: the fall of hold slack that 95% of the unit's data pins saw
 from global route to the route, and 0.1 ns, at least 0.2 ns (``make
 hold-fall``; HOLD MARGINS in ``flow/session.tcl``). SRAM pins take none.
-The routed ECO then mends what the route moved further.
+The routed ECO then mends what the route moved further, and the ECO fix
+stage (``make eco_fix``) what the ECO's own new route moved.
 
 In release 1.0 the latest flop was clocked 4.95 ns after the pad at slow.
 Its causes and the changes for release 1.1 are in run record r19. On the
 1.1 candidate layout (run record r20) the latest flop is clocked at
 3.738 ns and the register mean at 3.289 ns; the tree holds 2,404 cells
 (3,862 in 1.0) and draws 5.995 mW at full load (7.283 mW) and 1.826 mW in
-idle (2.041 mW), 1.612 mW of it above the gates.
+idle (2.041 mW), 1.612 mW of it above the gates. On the release 1.1 layout
+(run record r21) the latest flop is clocked at 3.434 ns, the latest scan
+lockup latch at 4.426 ns on its falling edge and the register mean at
+3.018 ns; the tree holds 2,341 cells and 333 mm of wire.
 
 Crossings
 ~~~~~~~~~

@@ -29,6 +29,14 @@ their typical Liberty views: the kit's standard cells, its I/O cells at
 Results
 -------
 
+On the release 1.1 layout (run record r21, 30cf260 from a clean checkout)
+``make power-workloads`` reads 23.917 mW of standard cells at full load,
+idle 3.278 mW (13.7%) and partial load 3.442 mW (14.4%); with the SRAMs'
+Liberty power and the pads 32.540 mW at full load, and 35.42 to 36.19 mW
+with the per-access SRAM estimate (3.79 to 4.56 mW). The table and the
+comparison by class below are the 1.1 candidate's, whose tree the release
+layout shares; ``make power-breakdown`` was not run on the release layout.
+
 ``make power-workloads`` on the 1.1 candidate layout (run record r20,
 94d7277 from a clean checkout; not released):
 

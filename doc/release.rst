@@ -1,3 +1,118 @@
+Release 1.1
+===========
+
+Version 1.1 of ``ddic`` is to be commit 30cf260. It recovers standard-cell power
+at full load, the core_clk tree first, and makes the routed ECO a small
+one; it changes no function, and the testbench and its cases are release
+1.0's. Its figures come from one release run (run record r21): a clean
+clone of b640443, on a new build folder, built every stage to the ECO at
+8 threads; 30cf260 adds only the ECO fix stage (``make eco_fix``) after
+it, with the README, so the clone was brought to 30cf260 and no earlier
+stage ran again. Then ``make signoff SIGNOFF_FLAGS=--record`` (the fix
+stage, the final views and GDS, the whole ``signoff run``, the own checks),
+``make -j 2 handoff`` beside it and ``signoff run signoff/ddic.toml
+--release -j 4`` after the whole run's verdict.
+
+What changed from 1.0
+---------------------
+
+- The core_clk tree is designed from the measured tree of 1.0 (run records
+  r19 and r20; doc/plan.rst, clock tree): no dummy loads, leaves of eight
+  sized for the fanout limit, the encoder's stage gates.
+- Hold is repaired after the tree and at global route with margins by
+  unit from what the route moved (``make hold-fall``), and capacitance is
+  upsized at global route, so that the routed ECO mends only what the
+  route moved: 236 hold buffers and 131 capacitance upsizes against 1,304
+  and 1,038, with every untouched cell locked at legalisation.
+- The encoder lane stores only the odd-entry bit of a pair (bf02a34), so
+  that the netlist matches the RTL register by register.
+- ``make eco_fix`` mends the last setup, hold, slew and capacitance misses
+  that the ECO's new route of every net leaves, with one more route.
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
+(not signed off): 27 passed; open: routing``, as 1.0's did: every check
+passes but the ``tool:`` routing row. Its last check, drc, ended 6,773 s
+into the run. The release run (``signoff run
+--release -j 4``) was started after the whole run's verdict and had not
+ended when this section was written; its verdict is not recorded (run
+record r21 lists the 16 checks it had passed by then). Release 1.1 is
+therefore not complete until that run is made again and recorded here.
+
+Before the fix stage, the same layout read ``SIGNOFF FAIL: 25 passed;
+failed: slack, electrical``: the ECO's new route had left setup at
+-0.025 ns, hold at -0.034 ns on seven SRAM address pins and one SRAM output
+at 67.1 fF (limit 64). ``make eco_fix`` was written for it and run on that
+database (run record r21).
+
+Figures against 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (2d3ce14, r18)
+     - 1.1 (30cf260, r21)
+   * - Sign-off, whole run
+     - SIGNOFF OPEN, 27 passed, open routing
+     - SIGNOFF OPEN, 27 passed, open routing
+   * - Setup and hold, every mode and corner
+     - +0.332 ns, +0.065 ns
+     - +0.048 ns, +0.064 ns
+   * - ``cell_power_mw`` (1.1 goal at most 19.2 mW)
+     - 21.38 mW
+     - 18.767 mW
+   * - ``power_mw``, typical, full load (sign-off)
+     - 29.09 mW
+     - 26.154 mW
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 27.301 mW; idle 13.0%, partial load 13.8%
+     - full load 23.917 mW; idle 13.7%, partial load 14.4% (limits 15%,
+       30%)
+   * - Full load with SRAMs and pads
+     - 36.355 mW (Liberty SRAMs), 39.23 to 40.00 mW (per-access estimate)
+     - 32.540 mW (Liberty SRAMs), 35.42 to 36.19 mW (per-access estimate)
+   * - Latest flop at slow (1.1 limit 4.5 ns)
+     - 4.950 ns
+     - 3.434 ns; scan lockup latches 4.426 ns at their falling edge
+   * - Tree cells (dummy loads)
+     - 3,862 (980)
+     - 2,341 (0)
+   * - ECO hold buffers, capacitance upsizes (limits 652, 519)
+     - 1,304, 1,038, all-free legalisation
+     - 236 (204 and 32 in the fix stage), 131; untouched cells locked
+   * - Throughput, refresh latency, FIFO overflows
+     - 66.17 Mpx/s, 8 core cycles, 0
+     - 66.17 Mpx/s, 8 core cycles, 0
+   * - Coverage, mutants
+     - lines 98.5%, branches 97.9%; 28 of 30 and 18 of 20 caught
+     - lines 98.48%, branches 97.90%; 28 of 30 and 17 of 20 caught
+   * - Die, cells
+     - 4277 x 4277 um; 76,398 cells after synthesis
+     - 4277 x 4277 um; 77,647 cells after synthesis (77,696 by sign-off)
+   * - Static IR drop, sign-off ``ir``
+     - 0.25% VDD, 0.27% VSS
+     - 0.21% VDD, 0.21% VSS
+   * - Hand-off
+     - 13 views; worst clock to output 10.980 / 6.901 / 4.776 ns
+     - 13 views; worst clock to output 9.616 / 6.035 / 4.163 ns
+
+Open
+----
+
+- The release run's verdict (above).
+- ``routing``, item ``top_layer`` (row in ``signoff/pending``, reason
+  starting ``tool:``), as in 1.0: the check counts the 59 bond pads' ports
+  on TopMetal2 as nets above Metal5. ``signoff`` 1.6d counts them still.
+  ``make signal-layers`` stands in.
+- The kit's extra DRC rules were not run, as in 1.0.
+- The ECO's and the fix stage's new routes of every net move setup by up to
+  0.155 ns on the arbiter's write data path; the release layout's setup
+  slack is +0.048 ns.
+
 Release 1.0
 ===========
 

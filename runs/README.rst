@@ -276,10 +276,24 @@ column gives the reports, the cause and what followed.
      - pass
      - 77,779 synthesized
      - r20_release_candidate
+   * - 30cf260, from a clean checkout of b640443 (release 1.1)
+     - GDS, ECO fix stage, whole ``signoff run`` (SIGNOFF OPEN, 27 passed,
+       routing open under its ``tool:`` row), own checks, hand-off;
+       ``--release`` started, not ended when recorded; ``cell_power_mw`` 18.767 (goal 19.2); before the fix
+       stage the same layout failed slack (-0.025 / -0.034 ns) and
+       electrical (one SRAM output at 67.1 fF)
+     - +0.048
+     - 0
+     - +0.064
+     - 0
+     - pass
+     - 77,647 synthesized
+     - r21_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r18 (release 1.0). It is
+``signoff.csv`` holds the main figures of the whole run in r21 (release 1.1;
+r18's for 1.0 are in that record and in git at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
 runs with it (within 2%).

@@ -7,61 +7,58 @@ block 3:1 into a 64-bit word, keeps the frame in ten 2048x64 SRAM banks and
 refreshes the panel at 60 Hz from an 86.4 MHz core clock. It is one flat
 level with 75 pads, twelve SRAMs and about 77,000 cells.
 
-![Routed layout of ddic, release 1.0, supply nets hidden](runs/final.png)
+![Routed layout of ddic, release 1.1, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. Release 1.0 is commit 2d3ce14
-(doc/release.rst, runs/r18). The RTL is frozen (runs/r08_rtl_freeze) but for
-the encoder's stage gates of release 1.1, and so is the outline (core
-3523.68 x 3526.74 um, die 4277 x 4277 um). `make signoff` rebuilds every
-stage to a routed, filled GDS, with an ECO stage on the routed database in
-the chain, runs the whole `signoff run` (four of its tools at a time, the
-kit's extra DRC rules left out as at a release) and then the project's own
-checks. The release run of 1.0, from a clean checkout of 2d3ce14 with an
-empty HOME, read **SIGNOFF OPEN**: 27 checks pass, among them timing (setup
-+0.332 ns, hold +0.065 ns in every mode and corner), electrical, clocks,
-DRC, LVS, antennas, IR drop, power and the rtl comparison. One stays open,
-under its row in `signoff/pending`:
+The design is **not signed off**. Release 1.1 is to be commit 30cf260
+(doc/release.rst, runs/r21); release 1.0 is commit 2d3ce14 (runs/r18, its
+picture `runs/r18_final.png`). The RTL is frozen (runs/r08_rtl_freeze) but
+for the encoder's stage gates and lane registers of release 1.1, and so is
+the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um). `make signoff`
+rebuilds every stage to a routed, filled GDS, with an ECO stage and an ECO
+fix stage on the routed database in the chain, runs the whole `signoff
+run` (four of its tools at a time, the kit's extra DRC rules left out as
+at a release) and then the project's own checks.
+
+The whole run of release 1.1, from a clean checkout with an empty HOME
+(runs/r21), reads **SIGNOFF OPEN** (`SIGNOFF OPEN ddic (not signed off):
+27 passed; open: routing`): timing (setup +0.048 ns, hold +0.064 ns in
+every mode and corner), electrical, clocks, DRC, LVS, antennas, IR drop,
+power (`cell_power_mw` 18.767 mW, goal 19.2), goals and the rtl
+comparison pass, as in 1.0. Every own check passes on that layout (idle 13.7% of
+full-load cell power, limit 15%), and `make -j 2 handoff` built all 13
+views from it. `signoff run --release` on it was started and had not ended
+when this was written, so release 1.1 has no recorded release verdict
+yet (runs/r21).
+
+One check stays open in both releases, under its row in `signoff/pending`:
 
 - routing: the bond pads' ports on TopMetal2, which the tool counts as nets
-  above Metal5 (a `tool:` row, with `make signal-layers` standing in).
+  above Metal5 (a `tool:` row, with `make signal-layers` standing in;
+  `signoff` 1.6d still counts them).
 
-Every own check passes on that layout (idle 13.0% of full-load cell power,
-limit 15%), and `make -j 2 handoff` built all 13 views from it.
-`signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing` (its last check, lvs, ended 3,594 s into the run; record 19 of 19 items pass against the committed runs/signoff.csv). A release run lets no row stay pending, so the `tool:` routing row fails it; every other check passes.
+Release 1.1 against release 1.0, with the function, the testbench and its
+cases unchanged:
 
-Release 1.1, which recovers standard-cell power at full load, is **not made
-yet**. Its candidate layout, built from a clean checkout of 94d7277
-(runs/r20, picture `runs/r20_final.png`), meets the power goal and the
-other 1.1 targets (the latest arrival read on flops: the scan lockup
-latches come at 4.859 ns on their falling edge), but its whole `signoff run` reads `SIGNOFF FAIL ddic (not
-signed off): 26 passed; failed: rtl; open: routing`. The rtl comparison,
-which 1.0 passed, fails on 8 lane index registers of the encoder: the
-rewrite of the lane's pair registers for the stage gates (eff4a55) stored
-the pair's constant index bits in registers, which synthesis tied, so the
-netlist no longer matched the RTL register by register. The lane now
-stores only the odd-entry bit (bf02a34): with it, rtl passes on the
-synthesized, scan-stitched netlist, and the layout with it is not built.
-
-The 1.1 candidate against release 1.0, with the function, the testbench
-and its cases unchanged:
-
-| Figure | Release 1.0 (2d3ce14, runs/r18) | 1.1 candidate (94d7277, runs/r20) |
+| Figure | Release 1.0 (2d3ce14, runs/r18) | Release 1.1 (30cf260, runs/r21) |
 |---|---|---|
-| Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF FAIL: 26 passed; failed rtl; open routing (the `tool:` row) |
-| `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.865 mW |
-| `power_mw` at typical, sign-off | 29.09 mW | 26.002 mW |
-| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 24.031 mW |
-| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.8%, 14.5% |
-| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.18 to 35.95 mW |
-| Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.738 ns |
-| Tree cells (dummy loads); tree power full load / idle | 3,862 (980); 7.283 / 2.041 mW | 2,404 (0); 5.995 / 1.826 mW |
-| ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 212, 130 |
-| ECO legalisation | failed, then every cell freed | every untouched cell locked, no retry |
-| Setup / hold, every mode and corner | +0.332 / +0.065 ns | +0.447 / +0.042 ns |
-| Own checks; hand-off views | all pass; 13 views | all pass (IR drop at 1.25 times full load 0.43% VDD, 0.39% VSS); 13 views |
-| `signoff run --release` | FAIL on the `tool:` routing row only | not run (the whole run fails rtl) |
+| Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF OPEN, 27 passed, open only routing (the `tool:` row) |
+| `signoff run --release` | FAIL on the `tool:` routing row only | started, not ended when recorded (16 checks passed by then) |
+| `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.767 mW |
+| `power_mw` at typical, sign-off | 29.09 mW | 26.154 mW |
+| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW |
+| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.7%, 14.4% |
+| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.42 to 36.19 mW |
+| Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.434 ns (scan lockup latches 4.426 ns at their falling edge) |
+| Tree cells (dummy loads), clock wire | 3,862 (980), 327 mm | 2,341 (0), 333 mm |
+| ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 236 (ECO 204, fix stage 32), 131 and one SRAM output buffer |
+| ECO legalisation | failed, then every cell freed | every untouched cell locked, no retry, none unlocked |
+| Setup / hold, every mode and corner | +0.332 / +0.065 ns | +0.048 / +0.064 ns |
+| Hand-off views, worst clock to output slow / typ / fast | 13; 10.980 / 6.901 / 4.776 ns | 13; 9.616 / 6.035 / 4.163 ns |
 
-The targets table below is release 1.0's, with the 1.1 goal's row.
+The 1.1 candidate layout (94d7277, runs/r20) met the power targets but
+failed the rtl comparison on constant lane index registers, fixed in
+bf02a34 before this release. The targets table below gives each target's
+latest result, 1.1's where the release run measured it.
 
 ## Test command
 
@@ -79,8 +76,8 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 18.865 mW on the 1.1 candidate layout (first 1.1 layout 19.437 mW, 1.0: 21.38 mW) | whole `signoff run` on the layout of 94d7277 at a64247b (runs/r20); r19 |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | release run, 2d3ce14 (runs/r18) |
+| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 18.767 mW (1.0: 21.38 mW; 1.1 candidate 18.865 mW) | whole `signoff run` of release 1.1, 30cf260 (runs/r21); r19, r20 |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | whole run of release 1.1, 30cf260 (runs/r21); release 1.0, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | Refresh latency | at most 12 core cycles | 8 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
@@ -105,13 +102,13 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Setup and hold, every mode and corner (sign-off) | met | setup +0.332 ns, hold +0.065 ns | release run, 2d3ce14 (runs/r18); da9f420 read +0.342 / +0.058 ns (runs/r17) |
+| Setup and hold, every mode and corner (sign-off) | met | setup +0.048 ns, hold +0.064 ns (1.0: +0.332, +0.065 ns) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | release run, 2d3ce14 (runs/r18) |
-| Electrical (slew, capacitance) | pass | pass, 28 of 28 items (da9f420 missed 6 slew and 2 capacitance pins at slow, runs/r17) | release run, 2d3ce14 (runs/r18) |
+| Electrical (slew, capacitance) | pass | pass, 28 of 28 items (before the ECO fix stage, one SRAM output at 67.1 fF, runs/r21) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
 | Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | release run, 2d3ce14 (runs/r18) |
-| Final netlist against the RTL (`rtl`) | pass | pass | release run, 2d3ce14 (runs/r18) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.0%, partial 13.8% (cells 27.30 mW; full load 36.4 mW with the SRAMs' Liberty power, 39.2 to 40.0 mW with their per-access estimate) | `make power-workloads`, release run, 2d3ce14 (runs/r18, doc/power.rst) |
-| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.69% VDD, 1.26% VSS; full load 0.55% and 1.01%; BIST 0.46% and 1.00%; sign-off `ir` 0.25% and 0.27% | `make ir-bist` and release run, 2d3ce14 (runs/r18) |
+| Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items (the 1.1 candidate failed on constant lane index registers, runs/r20) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.7%, partial 14.4% (cells 23.917 mW; full load 32.540 mW with the SRAMs' Liberty power, 35.42 to 36.19 mW with their per-access estimate; 1.0: 13.0%, 13.8%, 27.30 mW) | `make power-workloads`, release 1.1 run, 30cf260 (runs/r21, doc/power.rst) |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.64% VDD, 0.84% VSS; full load 0.51% and 0.67%; BIST 0.46% and 0.67%; sign-off `ir` 0.21% and 0.21% | `make ir-bist` and whole run, release 1.1, 30cf260 (runs/r21) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release run, 2d3ce14 (runs/r18) |
 | Full March, final netlist | pass | pass | `make march-netlist`, release run, 2d3ce14 (runs/r18) |
 | DRC | clean | pass: main deck and density rules (extra rules left out) | release run, 2d3ce14 (runs/r18) |
@@ -126,7 +123,7 @@ keeps the run table and a record of each run that decided something.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, requests that meet), `integration.rst` (supplies, clocks, resets, board, test modes), `pads.rst` (pad list, generated), `design_review.rst`, `release.rst` (release 1.0) |
+| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pads, packets, registers, requests that meet), `integration.rst` (supplies, clocks, resets, board, test modes), `pads.rst` (pad list, generated), `design_review.rst`, `release.rst` (releases 1.0 and 1.1) |
 | `rtl/` | SystemVerilog, one module per file; `ddic.sv` is the pad level |
 | `model/` | Python reference model and case generator; Murphi models of bank ordering |
 | `tb/`, `tests/` | top-level testbench, generated cases (`tests/cases`), unit benches (`tests/unit`) |
