@@ -19,8 +19,8 @@ fix stage on the routed database in the chain, runs the whole `signoff
 run` (four of its tools at a time, the kit's extra DRC rules left out as
 at a release) and then the project's own checks.
 
-The whole run of release 1.1, from a clean checkout with an empty HOME
-(runs/r21), reads **SIGNOFF OPEN** (`SIGNOFF OPEN ddic (not signed off):
+The whole run of release 1.1, from a clean checkout (not run with an empty
+HOME; runs/r21), reads **SIGNOFF OPEN** (`SIGNOFF OPEN ddic (not signed off):
 27 passed; open: routing`): timing (setup +0.048 ns, hold +0.064 ns in
 every mode and corner), electrical, clocks, DRC, LVS, antennas, IR drop,
 power (`cell_power_mw` 18.767 mW, goal 19.2), goals and the rtl
