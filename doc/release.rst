@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Version 1.1 of ``ddic`` is to be commit 30cf260. It recovers standard-cell power
+Version 1.1 of ``ddic`` is commit 30cf260. It recovers standard-cell power
 at full load, the core_clk tree first, and makes the routed ECO a small
 one; it changes no function, and the testbench and its cases are release
 1.0's. Its figures come from one release run (run record r21): a clean
@@ -36,10 +36,10 @@ The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
 (not signed off): 27 passed; open: routing``, as 1.0's did: every check
 passes but the ``tool:`` routing row. Its last check, drc, ended 6,773 s
 into the run. The release run (``signoff run
---release -j 4``) was started after the whole run's verdict and had not
-ended when this section was written; its verdict is not recorded (run
-record r21 lists the 16 checks it had passed by then). Release 1.1 is
-therefore not complete until that run is made again and recorded here.
+--release -j 4``, started after the whole run's verdict) reads ``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing`` (5,986 s;
+record 20 of 20 items against the whole run's runs/signoff.csv). A release
+run lets no row stay pending, so the ``tool:`` routing row fails it; every
+other check passes, as in 1.0.
 
 Before the fix stage, the same layout read ``SIGNOFF FAIL: 25 passed;
 failed: slack, electrical``: the ECO's new route had left setup at
@@ -103,7 +103,6 @@ Figures against 1.0
 Open
 ----
 
-- The release run's verdict (above).
 - ``routing``, item ``top_layer`` (row in ``signoff/pending``, reason
   starting ``tool:``), as in 1.0: the check counts the 59 bond pads' ports
   on TopMetal2 as nets above Metal5. ``signoff`` 1.6d counts them still.

@@ -279,7 +279,7 @@ column gives the reports, the cause and what followed.
    * - 30cf260, from a clean checkout of b640443 (release 1.1)
      - GDS, ECO fix stage, whole ``signoff run`` (SIGNOFF OPEN, 27 passed,
        routing open under its ``tool:`` row), own checks, hand-off;
-       ``--release`` started, not ended when recorded; ``cell_power_mw`` 18.767 (goal 19.2); before the fix
+       ``--release`` FAIL on the ``tool:`` routing row only; ``cell_power_mw`` 18.767 (goal 19.2); before the fix
        stage the same layout failed slack (-0.025 / -0.034 ns) and
        electrical (one SRAM output at 67.1 fF)
      - +0.048

@@ -270,20 +270,19 @@ CI (``.ci/run`` in a clean clone of 30cf260, empty HOME) passed in
 Release run
 -----------
 
-``signoff run signoff/ddic.toml --release -j 4`` was started in the
-clone at 15:35 UTC, when the whole run's verdict was written, beside the
-own checks. It had not ended when this record was written (about 4,300 s
-in; the whole run took 6,782 s): design, size, structure, equiv, bench,
-antenna, coverage, crossings, gatesim, placement, parasitics, electrical,
-slack, corners, rtl and power had passed. Its verdict is not recorded, so
-release 1.1 is not complete: the release run has to be made again from a
-clean checkout of 30cf260 and its verdict written here and in
-doc/release.rst.
+``signoff run signoff/ddic.toml --release -j 4 --out`` (a folder of its
+own) in the clone, started when the whole run's verdict was written, beside
+the own checks; it ended after 5,986 s (drc last):
+
+``SIGNOFF FAIL ddic (not signed off): 28 passed; failed: routing``; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passes but routing, whose ``tool:`` row a release run does not
+let stand; record 20 of 20 items against the whole run's
+``runs/signoff.csv``.
 
 Still open
 ----------
 
-- ``signoff run --release`` has no recorded verdict (above).
 - The routing ``tool:`` row stands: ``signoff 1.6d`` (``--only routing`` on
   r20's layout, 410 s) still counts the 59 bond pads' ports on TopMetal2
   as nets above Metal5; ``make signal-layers`` stands in.

@@ -9,7 +9,7 @@ level with 75 pads, twelve SRAMs and about 77,000 cells.
 
 ![Routed layout of ddic, release 1.1, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. Release 1.1 is to be commit 30cf260
+The design is **not signed off**. Release 1.1 is commit 30cf260
 (doc/release.rst, runs/r21); release 1.0 is commit 2d3ce14 (runs/r18, its
 picture `runs/r18_final.png`). The RTL is frozen (runs/r08_rtl_freeze) but
 for the encoder's stage gates and lane registers of release 1.1, and so is
@@ -26,9 +26,10 @@ every mode and corner), electrical, clocks, DRC, LVS, antennas, IR drop,
 power (`cell_power_mw` 18.767 mW, goal 19.2), goals and the rtl
 comparison pass, as in 1.0. Every own check passes on that layout (idle 13.7% of
 full-load cell power, limit 15%), and `make -j 2 handoff` built all 13
-views from it. `signoff run --release` on it was started and had not ended
-when this was written, so release 1.1 has no recorded release verdict
-yet (runs/r21).
+views from it. `signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28
+passed; failed: routing` (5,986 s; record 20 of 20 items), as for 1.0: a
+release run lets no row stay pending, so the `tool:` routing row fails it;
+every other check passes (runs/r21).
 
 One check stays open in both releases, under its row in `signoff/pending`:
 
@@ -42,7 +43,7 @@ cases unchanged:
 | Figure | Release 1.0 (2d3ce14, runs/r18) | Release 1.1 (30cf260, runs/r21) |
 |---|---|---|
 | Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF OPEN, 27 passed, open only routing (the `tool:` row) |
-| `signoff run --release` | FAIL on the `tool:` routing row only | started, not ended when recorded (16 checks passed by then) |
+| `signoff run --release` | FAIL on the `tool:` routing row only | FAIL on the `tool:` routing row only; 28 passed, record 20 of 20 |
 | `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.767 mW |
 | `power_mw` at typical, sign-off | 29.09 mW | 26.154 mW |
 | Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW |
