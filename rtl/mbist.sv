@@ -116,9 +116,14 @@ module mbist
       busy <= 1'b0;
       done <= 1'b0;
       hold <= 1'b0;
-      bist_en <= '0;
       bist_clear <= 1'b0;
       pair_todo <= '0;
+
+      // Reset stops the accesses at once but keeps BIST_EN one cycle past the last one, because
+      // the SRAM takes no access in the cycle before or after a BIST_EN change.
+      if (!bist_men) begin
+        bist_en <= '0;
+      end
     end else begin
       bist_clear <= 1'b0;
       case (state)

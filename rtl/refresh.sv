@@ -47,6 +47,12 @@ module refresh
   logic [8:0]  v_count;
   logic [1:0]  h_first;
   logic [1:0]  v_first;
+  logic        first_active;              // the frame begins on the first active pixel
+  logic [5:0]  start_code;                // the widths that decide the first pixel step
+  logic [5:0]  start_code_last;
+  logic [1:0]  settle_count;
+  logic        start_ready;               // the first pixel step follows the widths
+  logic        running;                   // the counters have left the frame start
 
   // NEXT PIXEL
   logic [8:0]  h_width;
@@ -97,11 +103,17 @@ module refresh
   logic [PIX_W+3:0] panel_last;
   logic        phase_end_last;
   logic        rst_last;
+  logic        latency_open;              // a line start waits for its first pixel
+  logic        latency_upper;
+  logic        latency_read;              // the read for pixel 0 has left
+  logic        latency_data;              // its data has reached the output stage
+  logic [3:0]  latency_cycles;
+  logic [PIX_W-1:0] latency_pixel;
 
   // PHASE
   assign phase_next = phase + 1'b1;
   assign phase_end = phase == 3'd7;
-  assign pixel_edge = disp_on & phase_end;
+  assign pixel_edge = disp_on & (running | start_ready) & phase_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,6 +184,8 @@ module refresh
     endcase
   end
 
+  assign first_active = (h_first == ACTIVE) & (v_first == ACTIVE);
+
   // REGION ENDS
   // The counters move once in eight cycles, so everything a pixel edge needs is prepared in
   // registered steps during the cycles before it: region ends, the next counter state, then the
@@ -186,16 +200,25 @@ module refresh
   // NEXT PIXEL
   assign line_end = h_end & ((h_region == FRONT) | ((h_region == ACTIVE) & (hfp == '0)));
 
+  // A frame that begins on the first active pixel enters it at its first pixel edge, which is
+  // then the line start of line 0 with its block read. Until then that pixel is its own next one.
   always_ff @(posedge clk) begin
-    next_h_region <= h_end ? h_after : h_region;
-    next_h_count <= h_end ? '0 : h_count + 1'b1;
-    next_v_region <= (line_end && v_end) ? v_after : v_region;
-    if (!line_end) begin
-      next_v_count <= v_count;
-    end else if (v_end) begin
+    if (!running && first_active) begin
+      next_h_region <= ACTIVE;
+      next_h_count <= '0;
+      next_v_region <= ACTIVE;
       next_v_count <= '0;
     end else begin
-      next_v_count <= v_count + 1'b1;
+      next_h_region <= h_end ? h_after : h_region;
+      next_h_count <= h_end ? '0 : h_count + 1'b1;
+      next_v_region <= (line_end && v_end) ? v_after : v_region;
+      if (!line_end) begin
+        next_v_count <= v_count;
+      end else if (v_end) begin
+        next_v_count <= '0;
+      end else begin
+        next_v_count <= v_count + 1'b1;
+      end
     end
   end
 
@@ -206,16 +229,40 @@ module refresh
       h_count <= '0;
       v_region <= SYNC;
       v_count <= '0;
-    end else if (!disp_on) begin
-      h_region <= h_first;
-      h_count <= '0;
-      v_region <= v_first;
-      v_count <= '0;
-    end else if (phase_end) begin
+    end else if (pixel_edge) begin
       h_region <= next_h_region;
       h_count <= next_h_count;
       v_region <= next_v_region;
       v_count <= next_v_count;
+    end else if (!running || !disp_on) begin
+      h_region <= h_first;
+      h_count <= '0;
+      v_region <= v_first;
+      v_count <= '0;
+    end
+  end
+
+  // FRAME START
+  // disp_on and new widths can arrive in one word. The held counters, the next pixel and the read
+  // decisions need four cycles to follow a change of the widths that decide the first step, so
+  // after such a change the start waits, and the first pixel clock after disp_on may stay idle.
+  assign start_code = {h_first, v_first, (hsw == 8'd1) | ((hsw == '0) & (hbp == 8'd1)), hbp != '0};
+  assign start_ready = (settle_count == '0) & (start_code == start_code_last);
+
+  always_ff @(posedge clk) begin
+    start_code_last <= start_code;
+    if (rst || start_code != start_code_last) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !disp_on) begin
+      running <= 1'b0;
+    end else if (pixel_edge) begin
+      running <= 1'b1;
     end
   end
 
@@ -364,7 +411,7 @@ module refresh
   // PANEL OUTPUTS
   // Every panel output loads only on the edge where the phase wraps to 0, half a pixel clock
   // ahead of the panel's sampling edge. The SDC multicycle path on these ports relies on it.
-  assign shown_active = disp_on & (h_region == ACTIVE) & (v_region == ACTIVE);
+  assign shown_active = disp_on & running & (h_region == ACTIVE) & (v_region == ACTIVE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -374,8 +421,8 @@ module refresh
       pix_d <= '0;
       te <= 1'b1;
     end else if (phase_end) begin
-      pix_hs <= ~(disp_on & (h_region == SYNC));
-      pix_vs <= ~(disp_on & (v_region == SYNC));
+      pix_hs <= ~(pixel_edge & (h_region == SYNC));
+      pix_vs <= ~(pixel_edge & (v_region == SYNC));
       pix_de <= shown_active;
       te <= v_region != ACTIVE;
       if (!shown_active || row_black) begin
@@ -400,6 +447,42 @@ module refresh
   always_ff @(posedge clk) begin
     if (!rst && !rst_last && !phase_end_last) begin
       assert ({pix_d, pix_hs, pix_vs, pix_de, te} === panel_last);
+    end
+  end
+
+  // Refresh latency
+  // Pixel 0 of each line must be in the output registers within 12 cycles of its line start, and
+  // it must come from a read issued at or after that line start: the block read on an upper line,
+  // the buffer B read on a lower line. Lines made black by hold are not followed.
+  always_ff @(posedge clk) begin
+    if (rst || !disp_on || hold) begin
+      latency_open <= 1'b0;
+    end else if (line_start) begin
+      latency_open <= next_upper | ~row_black;
+      latency_upper <= next_upper;
+      latency_read <= next_h_count == '0 && (next_upper ? block_read : line_read);
+      latency_data <= 1'b0;
+      latency_cycles <= '0;
+    end else if (latency_open) begin
+      latency_cycles <= latency_cycles + 1'b1;
+      if (next_h_count == '0 && (latency_upper ? block_read : line_read)) begin
+        latency_read <= 1'b1;
+      end
+      if (latency_read && (latency_upper ? dec_valid : buffer_read_last)) begin
+        latency_data <= 1'b1;
+        latency_pixel <= latency_upper ? dec_pix[PIX_W-1:0] : buffer_dout[PIX_W-1:0];
+      end
+      if (latency_data && pix_de && pix_d === latency_pixel) begin
+        latency_open <= 1'b0;
+      end else if (latency_cycles == 4'd12) begin
+        latency_open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && disp_on && !hold && latency_open) begin
+      assert (latency_cycles < 4'd12 || (latency_data && pix_de && pix_d === latency_pixel));
     end
   end
 

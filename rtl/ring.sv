@@ -20,34 +20,40 @@ module ring (
 
   // CROSSING WORDS
   //
-  //   word         clock  bits       field
-  //   core_cfg     core   [0]        disp_on
-  //                       [8:1]      HSW
-  //                       [16:9]     HBP
-  //                       [24:17]    HFP
-  //                       [32:25]    VSW
-  //                       [40:33]    VBP
-  //                       [48:41]    VFP
-  //                       [64:49]    IDLE
-  //                       [72:65]    fill G
-  //                       [80:73]    fill R
-  //                       [88:81]    fill B
-  //                       [100:89]   BIST_SEL
-  //                       [111:101]  BIST_LO
-  //                       [122:112]  BIST_HI
-  //                       [123]      memory clear start, one-cycle pulse
-  //                       [124]      BIST start, one-cycle pulse
-  //   link_cfg     link   [0]        clear error counters, one-cycle pulse
-  //   core_status  core   [0]        memory clear busy
-  //                       [1]        BIST busy
-  //                       [2]        BIST done
-  //                       [14:3]     BIST fail, bit n = SRAM n
-  //   link_status  link   [7:0]      ecc1 count
-  //                       [15:8]     ecc2 count
-  //                       [23:16]    crc count
-  //                       [31:24]    trunc count
-  //                       [39:32]    FIFO overflow count
-  //                       [40]       FIFO overflow flag
+  //   word         clock  crossing      bits       field
+  //   core_cfg     core   handshake     [0]        disp_on
+  //                                     [8:1]      HSW
+  //                                     [16:9]     HBP
+  //                                     [24:17]    HFP
+  //                                     [32:25]    VSW
+  //                                     [40:33]    VBP
+  //                                     [48:41]    VFP
+  //                                     [64:49]    IDLE
+  //                                     [72:65]    fill G
+  //                                     [80:73]    fill R
+  //                                     [88:81]    fill B
+  //                                     [100:89]   BIST_SEL
+  //                                     [111:101]  BIST_LO
+  //                                     [122:112]  BIST_HI
+  //                                     [123]      memory clear start, one-cycle pulse
+  //                                     [124]      BIST start, one-cycle pulse
+  //   link_cfg     link   epoch toggle  [0]        clear error counters, one-cycle pulse
+  //   core_status  core   handshake     [0]        memory clear busy
+  //                                     [1]        BIST busy
+  //                                     [2]        BIST done
+  //                                     [14:3]     BIST fail, bit n = SRAM n
+  //   link_status  link   Gray levels   [7:0]      ecc1 count
+  //                                     [15:8]     ecc2 count
+  //                                     [23:16]    crc count
+  //                                     [31:24]    trunc count
+  //                                     [39:32]    FIFO overflow count
+  //                                     [40]       FIFO overflow flag
+  //
+  // A handshake word is held and sent again once the previous one is acknowledged. The link
+  // side needs no link_clk edge after its last change, because link_clk may stop between
+  // bursts: each link_status bit is registered (the counts in Gray code) and synchronized on
+  // its own, and a counter clear toggles an epoch bit that the link returns with the cleared
+  // counts. The ring reads the counts as 0 while a clear is on its way.
   localparam logic [124:0] CORE_DEFAULT = {
     2'b00, 11'd2047, 11'd0, 12'hFFF, 24'd0, 16'd256,
     8'd5, 8'd6, 8'd2, 8'd20, 8'd30, 8'd10, 1'b0
@@ -113,23 +119,33 @@ module ring (
   logic [10:0] bist_hi;
 
   logic        core_dirty;
-  logic        link_dirty;
   logic        clear_pending;
   logic        bist_pending;
   logic        count_clear_pending;
+  logic        count_epoch;
 
   logic         core_busy;
-  logic         link_busy;
   logic         core_send;
-  logic         link_send;
   logic [124:0] core_word;
   logic         core_cfg_valid;
   logic [124:0] core_cfg_held;
-  logic         link_cfg_valid;
-  logic [0:0]   link_cfg_held;
   logic         core_status_busy;
-  logic         link_status_busy;
   logic [14:0]  core_copy;
+
+  logic         link_epoch;       // count_epoch in the link domain
+  logic         applied_epoch;
+  logic [7:0]   report_ecc1;      // Gray code
+  logic [7:0]   report_ecc2;
+  logic [7:0]   report_crc;
+  logic [7:0]   report_trunc;
+  logic [7:0]   report_overflow;
+  logic         report_flag;
+  logic         report_epoch;
+  logic [41:0]  report;
+  logic [41:0]  report_synced;
+  logic         epoch_match;
+  logic         epoch_match_seen;
+  logic         counts_shown;
   logic [40:0]  link_copy;
 
   logic        frame_end;
@@ -153,8 +169,8 @@ module ring (
 
   // UNIT CLOCK GATE
   // The ring gates its own clock because its crossing and synchronizer flops must see every edge.
-  assign enable = rst || ring_frame || frame_last || !armed || core_dirty || link_dirty
-                  || (core_in_reset != core_reset_seen) || (link_in_reset != link_reset_seen);
+  assign enable = rst || ring_frame || frame_last || !armed || core_dirty || count_clear_pending
+                  || (core_in_reset != core_reset_seen);
 
   cg_cell u_cg (
     .clk     (clk),
@@ -292,15 +308,13 @@ module ring (
   assign ctrl_core_rst = ctrl[2];
 
   // CONFIGURATION SENDS
-  // A word is held back while its domain is in reset, because that domain would drop it.
-  // Leaving reset and a ring reset frame both mark the word for sending again.
+  // A word or a counter clear is held back while its domain is in reset, because that domain
+  // would drop it. Leaving reset and a ring reset frame both mark the core word for sending again.
   assign core_send = core_dirty && !core_busy && !core_in_reset;
-  assign link_send = link_dirty && !link_busy && !link_in_reset;
 
   always_ff @(posedge gated_clk) begin
     if (rst || (frame_end && (op == OP_RESET))) begin
       core_dirty <= 1'b1;
-      link_dirty <= 1'b1;
       clear_pending <= 1'b0;
       bist_pending <= 1'b0;
       count_clear_pending <= 1'b0;
@@ -309,10 +323,6 @@ module ring (
         core_dirty <= 1'b0;
         clear_pending <= 1'b0;
         bist_pending <= 1'b0;
-      end
-      if (link_send) begin
-        link_dirty <= 1'b0;
-        count_clear_pending <= 1'b0;
       end
 
       if (frame_end && (op == OP_WRITE)) begin
@@ -326,9 +336,8 @@ module ring (
               clear_pending <= 1'b1;
               core_dirty <= 1'b1;
             end
-            if (data[1]) begin
+            if (data[1] && epoch_match) begin
               count_clear_pending <= 1'b1;
-              link_dirty <= 1'b1;
             end
           end
           ADDR_BIST_CMD: begin
@@ -344,15 +353,27 @@ module ring (
       if (core_reset_seen && !core_in_reset) begin
         core_dirty <= 1'b1;
       end
-      if (link_reset_seen && !link_in_reset) begin
-        link_dirty <= 1'b1;
+
+      if (count_clear_pending && epoch_match && !link_in_reset) begin
+        count_clear_pending <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     core_reset_seen <= core_in_reset;
-    link_reset_seen <= link_in_reset;
+  end
+
+  // COUNTER CLEAR
+  // The epoch is kept through a ring reset frame, which must not clear the counters. A clear
+  // written while the previous one is on its way is taken by that one, since two toggles
+  // would cancel.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      count_epoch <= 1'b0;
+    end else if (count_clear_pending && epoch_match && !link_in_reset) begin
+      count_epoch <= ~count_epoch;
+    end
   end
 
   assign core_word = {bist_pending, clear_pending, bist_hi, bist_lo, bist_sel, fill_b, fill_rg,
@@ -376,23 +397,7 @@ module ring (
 
   assign core_cfg = {core_cfg_held[124:123] & {2{core_cfg_valid}}, core_cfg_held[122:0]};
 
-  cdc_word #(
-    .W (1)
-  ) u_link_cfg (
-    .sclk   (clk),
-    .srst   (rst),
-    .send   (link_send),
-    .data   (count_clear_pending),
-    .sbusy  (link_busy),
-    .dclk   (link_clk),
-    .drst   (link_rst),
-    .dvalid (link_cfg_valid),
-    .ddata  (link_cfg_held)
-  );
-
-  assign link_cfg = link_cfg_held & link_cfg_valid;
-
-  // Status words are sent again as soon as the previous one is acknowledged.
+  // The core status word is sent again as soon as the previous one is acknowledged.
   cdc_word #(
     .W (15)
   ) u_core_status (
@@ -407,18 +412,84 @@ module ring (
     .ddata  (core_copy)
   );
 
-  cdc_word #(
-    .W (41)
-  ) u_link_status (
-    .sclk   (link_clk),
-    .srst   (link_rst),
-    .send   (!link_status_busy),
-    .data   (link_status),
-    .sbusy  (link_status_busy),
-    .dclk   (clk),
-    .drst   (rst),
-    .dvalid (),
-    .ddata  (link_copy)
+  // LINK CLEAR
+  sync_bit u_sync_count_epoch (
+    .clk (link_clk),
+    .d   (count_epoch),
+    .q   (link_epoch)
   );
+
+  // An epoch that changes during a link reset is taken without a pulse, since the reset has
+  // cleared the counters already.
+  always_ff @(posedge link_clk) begin
+    applied_epoch <= link_epoch;
+  end
+
+  assign link_cfg = (link_epoch != applied_epoch) && !link_rst;
+
+  // LINK REPORT
+  // A counter steps by one at most per link cycle, so each step changes one Gray bit and a ring
+  // sample is the old or the new count. The clear and the link reset change several bits at
+  // once, and the ring hides them with the epoch and the reset level.
+  function automatic logic [7:0] to_gray(input logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [7:0] from_gray(input logic [7:0] code);
+    logic [7:0] value;
+    value[7] = code[7];
+    for (int index = 6; index >= 0; index--) begin
+      value[index] = value[index + 1] ^ code[index];
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      report_ecc1 <= 8'd0;
+      report_ecc2 <= 8'd0;
+      report_crc <= 8'd0;
+      report_trunc <= 8'd0;
+      report_overflow <= 8'd0;
+      report_flag <= 1'b0;
+    end else begin
+      report_ecc1 <= to_gray(link_status[7:0]);
+      report_ecc2 <= to_gray(link_status[15:8]);
+      report_crc <= to_gray(link_status[23:16]);
+      report_trunc <= to_gray(link_status[31:24]);
+      report_overflow <= to_gray(link_status[39:32]);
+      report_flag <= link_status[40];
+    end
+    report_epoch <= applied_epoch;
+  end
+
+  assign report = {report_epoch, report_flag, report_overflow, report_trunc, report_crc,
+                   report_ecc2, report_ecc1};
+
+  for (genvar index = 0; index < 42; index++) begin : g_report
+    sync_bit u_sync (
+      .clk (clk),
+      .d   (report[index]),
+      .q   (report_synced[index])
+    );
+  end
+
+  // LINK READ
+  // The counts read 0 from a clear until its epoch has come back at two samples in a row, and
+  // through a link reset and one sample after it. The first sample after a jump may be caught
+  // half-way.
+  assign epoch_match = (report_synced[41] == count_epoch);
+  assign counts_shown = epoch_match && epoch_match_seen && !count_clear_pending
+                        && !link_in_reset && !link_reset_seen;
+
+  always_ff @(posedge clk) begin
+    epoch_match_seen <= epoch_match;
+    link_reset_seen <= link_in_reset;
+  end
+
+  assign link_copy = {report_synced[40], from_gray(report_synced[39:32]),
+                      from_gray(report_synced[31:24]), from_gray(report_synced[23:16]),
+                      from_gray(report_synced[15:8]), from_gray(report_synced[7:0])}
+                     & {41{counts_shown}};
 
 endmodule

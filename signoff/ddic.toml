@@ -100,16 +100,16 @@ reason = "DDR capture on the falling edge of link_clk: the input pad's fall dela
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_rst_core.u_sync.stage1_reg", "u_core.u_rst_link.u_sync.stage1_reg", "u_core.u_rst_ring.u_sync.stage1_reg"]
-reason = "the pad reset is asserted asynchronously in each domain and released through that domain's two-flop reset synchronizer"
+reason = "the pad reset passes through each domain's two-flop reset synchronizer, so it is asserted and released synchronously to that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fifo.g_pointer[*].u_sync_read.d_reg", "u_core.u_fifo.g_pointer[*].u_sync_write.d_reg", "u_core.u_fifo.read_request_reg", "u_core.u_fifo.u_sync_write_ack.d_reg", "u_core.u_fifo.u_sync_write_request.d_reg", "u_core.u_ring.ctrl_core_rst_reg", "u_core.u_ring.ctrl_link_rst_reg", "u_core.u_ring.u_core_cfg.acknowledge_reg", "u_core.u_ring.u_core_cfg.request_reg", "u_core.u_ring.u_core_status.acknowledge_reg", "u_core.u_ring.u_core_status.request_reg", "u_core.u_ring.u_link_cfg.acknowledge_reg", "u_core.u_ring.u_link_cfg.request_reg", "u_core.u_ring.u_link_status.acknowledge_reg", "u_core.u_ring.u_link_status.request_reg", "u_core.u_rst_core.synced_reg", "u_core.u_rst_link.synced_reg"]
-reason = "single bits into two-flop synchronizers: Gray-coded FIFO pointer bits, the FIFO reset handshake, request and acknowledge toggles of the configuration and status words, the ring's domain reset controls and the reset-release flags"
+from = ["u_core.u_fifo.g_pointer[*].u_sync_read.d_reg", "u_core.u_fifo.g_pointer[*].u_sync_write.d_reg", "u_core.u_fifo.read_request_reg", "u_core.u_fifo.u_sync_write_ack.d_reg", "u_core.u_fifo.u_sync_write_request.d_reg", "u_core.u_ring.ctrl_core_rst_reg", "u_core.u_ring.ctrl_link_rst_reg", "u_core.u_ring.u_core_cfg.acknowledge_reg", "u_core.u_ring.u_core_cfg.request_reg", "u_core.u_ring.u_core_status.acknowledge_reg", "u_core.u_ring.u_core_status.request_reg", "u_core.u_ring.count_epoch_reg", "u_core.u_ring.g_report[*].u_sync.d_reg", "u_core.u_rst_core.synced_reg", "u_core.u_rst_link.synced_reg"]
+reason = "single bits into two-flop synchronizers: Gray-coded FIFO pointer bits, the FIFO reset handshake, request and acknowledge toggles of the core configuration and status words, the counter clear epoch toggle, the link status bits (counts in Gray code, the overflow flag and the returned epoch), the ring's domain reset controls and the reset-release flags"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.u_core_cfg.held[*]_reg", "u_core.u_ring.u_core_status.held[*]_reg", "u_core.u_ring.u_link_cfg.held_reg", "u_core.u_ring.u_link_status.held[*]_reg"]
+from = ["u_core.u_ring.u_core_cfg.held[*]_reg", "u_core.u_ring.u_core_status.held[*]_reg"]
 reason = "configuration and status words are held while their request toggle crosses, and are copied only on the synchronized toggle"
 
 [[crossing]]

@@ -15,9 +15,9 @@ KIT_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
              -j 2 --build-jobs 2 -CFLAGS -O2
 
-.PHONY: all idle_gates
+.PHONY: all idle_gates link_status
 
-all: idle_gates
+all: idle_gates link_status
 
 # The top-level bench runs its idle case, and this wrapper watches the unit clocks inside it.
 idle_gates:
@@ -27,3 +27,11 @@ idle_gates:
 	cd $(ROOT) && $(BUILD)/idle_gates/Vidle_gates_tb +test=idle +period_ns=11.574 | tee $(BUILD)/idle_gates.log
 	grep -q "^BENCH PASS" $(BUILD)/idle_gates.log
 	grep -q "IDLE GATES PASS" $(BUILD)/idle_gates.log
+
+# EoTp bursts at the pins with link_clk stopped 8 cycles after each, and ECC1 read over the ring.
+link_status:
+	mkdir -p $(BUILD)
+	$(VERILATOR) -Mdir $(BUILD)/link_status --top-module link_status_tb link_status_tb.sv \
+	  $(CORE_RTL) $(KIT_MODELS) > $(BUILD)/link_status_build.log 2>&1 || (tail -n 40 $(BUILD)/link_status_build.log; exit 1)
+	$(BUILD)/link_status/Vlink_status_tb | tee $(BUILD)/link_status.log
+	grep -q "LINK STATUS PASS" $(BUILD)/link_status.log

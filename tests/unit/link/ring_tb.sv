@@ -7,12 +7,20 @@ module ring_tb;
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic rst_n = 1'b0;
+  bit   link_clk_on = 1'b1;
 
   always #50 ring_clk = ~ring_clk;
   always #5.787 core_clk = ~core_clk;
+
+  // The link clock stops low, as a bridge stops it between bursts.
   initial begin
     #3.1;
-    forever #10 link_clk = ~link_clk;
+    forever begin
+      #10;
+      if (link_clk_on || link_clk) begin
+        link_clk = ~link_clk;
+      end
+    end
   end
 
   logic ring_rst;
@@ -101,6 +109,18 @@ module ring_tb;
     ring_edges <= ring_edges + 1;
   end
 
+  // LINK COUNTERS
+  // Off until the stopped-clock cases, because the earlier checks hold link_status fixed.
+  bit count_model = 1'b0;
+
+  localparam logic [40:0] BURST_COUNTS = 41'h0_01_01_01_01_01;   // each counter steps by one
+
+  always @(posedge link_clk) begin
+    if (count_model && link_cfg[0]) begin
+      link_status <= '0;
+    end
+  end
+
   always @(posedge u_ring.gated_clk) begin
     gated_edges <= gated_edges + 1;
   end
@@ -109,11 +129,12 @@ module ring_tb;
   int          errors = 0;
   logic [23:0] last_response = 24'd0;
   bit          response_known = 1'b1;
+  string       step = "";
 
   task automatic fail(string message);
     errors++;
     if (errors < 20) begin
-      $display("%0t: %s", $realtime, message);
+      $display("%0t: %s%s", $realtime, step, message);
     end
   endtask
 
@@ -162,6 +183,43 @@ module ring_tb;
     frame(2'b11, 6'd0, 16'd0, 24);
   endtask
 
+  // Reads back to back, each value checked in the response of the next frame
+  // The closing frame reads ID, so a wrong value is not reported again by the next frame.
+  task automatic check_link_registers(input logic [5:0] addresses [$], input logic [40:0] counts);
+    foreach (addresses[index]) begin
+      frame(2'b00, addresses[index], 16'd0, 24);
+      last_response[15:0] = link_register(addresses[index], counts);
+    end
+    frame(2'b00, 6'h00, 16'd0, 24);
+    last_response[15:0] = 16'hD51C;
+  endtask
+
+  function automatic logic [15:0] link_register(input logic [5:0] address,
+                                                 input logic [40:0] counts);
+    case (address)
+      6'h18:   return {14'd0, core_status[0], counts[40]};
+      6'h19:   return {8'd0, counts[7:0]};
+      6'h1A:   return {8'd0, counts[15:8]};
+      6'h1B:   return {8'd0, counts[23:16]};
+      6'h1C:   return {8'd0, counts[31:24]};
+      6'h1D:   return {8'd0, counts[39:32]};
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // LINK CLOCK
+  // The count changes on a link_clk edge, as a counter flop would.
+  task automatic count_burst();
+    @(posedge link_clk);
+    link_status <= (link_status + BURST_COUNTS) | {1'b1, 40'd0};
+  endtask
+
+  task automatic stop_link_clk(input int cycles);
+    repeat (cycles) @(posedge link_clk);
+    link_clk_on = 1'b0;
+    @(negedge link_clk);
+  endtask
+
   // CORE VIEW
   function automatic logic [124:0] core_word(input logic [15:0] values [6'h20]);
     return {2'b00, values[6'h12][10:0], values[6'h11][10:0], values[6'h10][11:0],
@@ -183,9 +241,12 @@ module ring_tb;
   };
 
   // SEQUENCE
+  logic [5:0] link_addresses [$] = '{6'h18, 6'h19, 6'h1A, 6'h1B, 6'h1C, 6'h1D};
+
   logic [15:0] reset_values [6'h20];
   logic [15:0] mask [6'h20];
   logic [15:0] values [6'h20];
+  int          pulses;
 
   initial begin
     for (int address = 0; address < 32; address++) begin
@@ -368,6 +429,77 @@ module ring_tb;
     repeat (2) @(posedge ring_clk);
     last_response = 24'd0;
     check_register(6'h00, 16'hD51C);
+
+    // Counts and a counter clear with link_clk running
+    step = "link_clk running: ";
+    count_model = 1'b1;
+    pulses = count_clear_pulses;
+    write_register(6'h0B, 16'h0002);
+    check_link_registers(link_addresses, 41'd0);
+    if (count_clear_pulses != pulses + 1) begin
+      fail("counter clear not delivered once");
+    end
+    count_burst();
+    repeat (8) @(posedge link_clk);
+    #600;
+    check_link_registers('{6'h19, 6'h1B, 6'h1D}, link_status);
+    check_link_registers('{6'h18, 6'h1A, 6'h1C}, link_status);
+    pulses = count_clear_pulses;
+    write_register(6'h0B, 16'h0002);
+    check_link_registers(link_addresses, 41'd0);
+    if (count_clear_pulses != pulses + 1) begin
+      fail("counter clear not delivered once");
+    end
+
+    // link_clk stops 8 cycles after the last count of a burst
+    for (int trial = 0; trial < 24; trial++) begin
+      logic [40:0] counts;
+      int          trial_errors [3];
+      trial_errors[0] = errors;
+      step = $sformatf("trial %0d, counts of a burst: ", trial);
+      repeat (trial) @(posedge link_clk);
+      count_burst();
+      stop_link_clk(8);
+      counts = link_status;
+      #600;
+      if (trial % 2 == 0) begin
+        check_link_registers('{6'h19, 6'h1B, 6'h1D}, counts);
+      end else begin
+        check_link_registers('{6'h18, 6'h1A, 6'h1C}, counts);
+      end
+
+      // Counter clear while link_clk is stopped
+      trial_errors[1] = errors;
+      step = $sformatf("trial %0d, clear while stopped: ", trial);
+      pulses = count_clear_pulses;
+      write_register(6'h0B, 16'h0002);
+      check_link_registers(link_addresses, 41'd0);
+
+      // The first read ends shortly after the restart, while the clear is still on its way.
+      trial_errors[2] = errors;
+      step = $sformatf("trial %0d, restart: ", trial);
+      @(negedge ring_clk);
+      fork
+        begin
+          #(2500 - 70 * (trial % 12));
+          link_clk_on = 1'b1;
+          repeat (16) @(posedge link_clk);
+          if (count_clear_pulses != pulses + 1) begin
+            fail("counter clear not delivered within 16 link cycles of the restart");
+          end
+        end
+        check_link_registers(link_addresses, 41'd0);
+      join
+      if (count_clear_pulses != pulses + 1) begin
+        fail("counter clear not delivered once");
+      end
+      if (errors != trial_errors[0]) begin
+        $display("link_clk stopped, trial %0d: errors %0d in the counts, %0d in the clear, %0d %s",
+                 trial, trial_errors[1] - trial_errors[0], trial_errors[2] - trial_errors[1],
+                 errors - trial_errors[2], "at the restart");
+      end
+    end
+    step = "";
 
     $display("ring: clock enabled on %0d of %0d edges", gated_edges, ring_edges);
     if (errors == 0) begin

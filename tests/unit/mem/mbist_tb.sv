@@ -41,7 +41,7 @@ module mbist_tb;
 
   cg_cell u_cg_bist (
     .clk     (clk),
-    .en      (start | busy | rst),
+    .en      (start | busy | hold | rst),
     .scan_en (scan_en),
     .gclk    (bist_clk)
   );
@@ -234,7 +234,10 @@ module mbist_tb;
   longint hold_fall;
   longint first_enable;
   longint last_enable;
+  longint first_switch;
+  longint started;
   bit hold_last = 1'b0;
+  logic [11:0] enable_seen = '0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -259,8 +262,42 @@ module mbist_tb;
         end
         last_enable = cycle;
       end
+      if (first_switch < 0 && enable_seen != '0 && bist_en != enable_seen) begin
+        first_switch = cycle;
+      end
       hold_last = hold;
+      enable_seen = bist_en;
     end
+  end
+
+  // ACCESS NEXT TO BIST_EN
+  // The same rule as the wrapper assertions, kept here as a counted check that also runs in reset.
+  logic [11:0] sram_access;
+  logic [11:0] access_last = '0;
+  logic [11:0] enable_last = '0;
+  int          access_errors = 0;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      sram_access[b] = bank_men[b] | (bist_en[b] & bist_men);
+    end
+    for (int s = BANKS; s < 12; s++) begin
+      sram_access[s] = ((line_write | line_read) & ~hold) | (bist_en[s] & bist_men);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 12; s++) begin
+      if (((bist_en[s] ^ enable_last[s]) & (sram_access[s] | access_last[s])) === 1'b1) begin
+        if (access_errors < 20) begin
+          $display("ERROR cycle %0d: SRAM %0d accessed next to a BIST_EN change (rst %0d)", cycle, s, rst);
+        end
+        access_errors++;
+        errors++;
+      end
+    end
+    access_last <= sram_access;
+    enable_last <= bist_en;
   end
 
   // SEQUENCE
@@ -268,7 +305,8 @@ module mbist_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  task automatic bist(input string name, input logic [11:0] select, input int lo, input int hi, input logic [11:0] expected_fail);
+  task automatic bist(input string name, input logic [11:0] select, input int lo, input int hi, input logic [11:0] expected_fail,
+                      input bit quiet = 1'b0);
     longint began;
     int line_hi;
     int expected;
@@ -280,6 +318,7 @@ module mbist_tb;
     hold_fall = -1;
     first_enable = -1;
     last_enable = -1;
+    first_switch = -1;
     sel = select;
     addr_lo = 11'(lo);
     addr_hi = 11'(hi);
@@ -288,6 +327,7 @@ module mbist_tb;
     @(negedge clk);
     start = 1'b0;
     began = cycle;
+    started = began;
     wait (done);
     run(3);
     if (busy || fail != expected_fail) begin
@@ -311,15 +351,80 @@ module mbist_tb;
       $display("ERROR %s: hold without BIST", name);
       errors++;
     end
-    $display("%s: %0d cycles, fail %b, hold %0d..%0d, BIST_EN %0d..%0d", name, cycle - began, fail, hold_rise, hold_fall, first_enable, last_enable);
+    if (!quiet) begin
+      $display("%s: %0d cycles, fail %b, hold %0d..%0d, BIST_EN %0d..%0d", name, cycle - began, fail, hold_rise, hold_fall, first_enable, last_enable);
+    end
+  endtask
+
+  // RESET DURING BIST
+  // rst_n is held low for at least 800 ns, which is 70 core cycles.
+  localparam int RESET_CYCLES = 70;
+
+  task automatic reset_during(input string name, input logic [11:0] select, input int offset, input logic [11:0] short_fail);
+    sel = select;
+    addr_lo = 11'd0;
+    addr_hi = 11'd2047;
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (offset) @(negedge clk);
+    rst = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst = 1'b0;
+    run(8);
+    if (busy || done || fail != '0 || hold || bist_en != '0 || bist_men) begin
+      $display("ERROR %s, reset at %0d: busy %0d done %0d fail %b hold %0d BIST_EN %b after reset",
+               name, offset, busy, done, fail, hold, bist_en);
+      errors++;
+    end
+    bist($sformatf("%s, new run after reset at %0d", name, offset), select, 0, 15, short_fail, 1'b1);
+  endtask
+
+  // The offsets cover the start, the first BIST_EN change and a few points inside the March.
+  task automatic reset_sweep(input string name, input logic [11:0] select, input logic [11:0] full_fail,
+                             input logic [11:0] short_fail);
+    int switch_at;
+    int offsets [$];
+    int errors_before;
+    int latest;
+
+    bist({name, ", full range"}, select, 0, 2047, full_fail);
+    run(100);
+    switch_at = int'(first_switch - started);
+    for (int offset = 0; offset <= 24; offset++) begin
+      offsets.push_back(offset);
+    end
+    for (int offset = switch_at - 6; offset <= switch_at + 6; offset++) begin
+      offsets.push_back(offset);
+    end
+    offsets.push_back(101);
+    offsets.push_back(1009);
+    offsets.push_back(5003);
+    if (switch_at > 20011) begin
+      offsets.push_back(20011);
+      offsets.push_back(2 * switch_at + 3);
+    end
+
+    errors_before = errors;
+    latest = 0;
+    foreach (offsets[index]) begin
+      reset_during(name, select, offsets[index], short_fail);
+      run(20);
+      latest = offsets[index] > latest ? offsets[index] : latest;
+    end
+    $display("%s: %0d resets at offsets 0 to %0d, first BIST_EN change at %0d, %0d errors",
+             name, offsets.size(), latest, switch_at, errors - errors_before);
   endtask
 
 `ifdef STUCK_CELLS
   localparam logic [11:0] FULL_FAIL = 12'b1101_0100_1000;
   localparam logic [11:0] PART_FAIL = 12'b1000_0000_1000;
+  localparam logic [11:0] SHORT_FAIL = 12'b1000_0000_1000;
 `else
   localparam logic [11:0] FULL_FAIL = 12'd0;
   localparam logic [11:0] PART_FAIL = 12'd0;
+  localparam logic [11:0] SHORT_FAIL = 12'd0;
 `endif
 
   initial begin
@@ -355,6 +460,13 @@ module mbist_tb;
     bist("buffers only, 600 to 700", 12'hC00, 600, 700, 12'd0);
     run(100);
     bist("empty range", 12'hFFF, 9, 8, 12'd0);
+    run(100);
+
+    reset_sweep("reset during BIST, banks", 12'h3FF, FULL_FAIL & 12'h3FF, SHORT_FAIL & 12'h3FF);
+    run(100);
+    reset_sweep("reset during BIST, buffers", 12'hC00, FULL_FAIL & 12'hC00, SHORT_FAIL & 12'hC00);
+    run(100);
+    bist("all SRAMs after the resets", 12'hFFF, 0, 2047, FULL_FAIL);
     run(100);
 
     $display("refresh requests refused under hold %0d", refused_reads);

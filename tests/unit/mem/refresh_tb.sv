@@ -176,6 +176,7 @@ module refresh_tb;
   longint line_start;
   bit     line_upper;
   bit     waiting_de = 1'b0;
+  bit     latency_on = 1'b1;
   int     latency_upper = 0;
   int     latency_lower = 0;
   int     latency_lines = 0;
@@ -194,7 +195,7 @@ module refresh_tb;
         errors++;
       end
     end
-    if (!rst && u_refresh.line_start) begin
+    if (!rst && latency_on && u_refresh.line_start) begin
       line_start = cycle;
       line_upper = u_refresh.next_upper;
       waiting_de = 1'b1;
@@ -334,6 +335,220 @@ module refresh_tb;
     vs_line_last = 1'b1;
   endtask
 
+  // DISPLAY START
+  // The panel monitor finds frames by pix_vs, which never falls with VSW = 0, so the first lines
+  // after disp_on rises are checked here pixel clock by pixel clock against the programmed timing.
+  int start_reads [BLOCKS];
+  bit start_reading = 1'b0;
+  int starts_checked = 0;
+
+  always @(posedge clk) begin
+    if (start_reading && rr_valid && block_of(rr_addr) < BLOCKS) begin
+      start_reads[block_of(rr_addr)]++;
+    end
+  end
+
+  task automatic set_timing(input int h_sync, input int h_back, input int h_front, input int v_sync, input int v_back, input int v_front);
+    hsw = 8'(h_sync);
+    hbp = 8'(h_back);
+    hfp = 8'(h_front);
+    vsw = 8'(v_sync);
+    vbp = 8'(v_back);
+    vfp = 8'(v_front);
+  endtask
+
+  task automatic off_check(input string name, input int cycles);
+    int active = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (!pix_hs_ok()) begin
+        active++;
+      end
+    end
+    if (active != 0) begin
+      $display("ERROR cycle %0d: %s: panel outputs active or frame memory read in %0d of %0d cycles with the display off", cycle, name, active, cycles);
+      errors++;
+    end
+  endtask
+
+  // Compares the pixel clocks sampled from disp_on with the frame that the timing gives, the frame
+  // beginning offset pixel clocks after disp_on. Returns the number of wrong pixel clocks.
+  function automatic int start_wrong(input string name, input logic [27:0] samples [$], input longint sample_cycles [$], input int offset, input bit report);
+    int line_length;
+    int pixel;
+    int line;
+    int h;
+    int x;
+    int y;
+    int wrong = 0;
+    bit active_line;
+    bit active;
+    bit hs_wrong;
+    bit vs_wrong;
+    bit de_wrong;
+    bit d_wrong;
+    logic [23:0] shown;
+    logic [23:0] expected;
+
+    line_length = int'(hsw) + int'(hbp) + H_ACTIVE + int'(hfp);
+    for (int sample = offset; sample < samples.size(); sample++) begin
+      pixel = sample - offset;
+      line = pixel / line_length;
+      h = pixel % line_length;
+      y = line - int'(vsw) - int'(vbp);
+      x = h - int'(hsw) - int'(hbp);
+      active_line = y >= 0 && y < V_ACTIVE;
+      active = active_line && x >= 0 && x < H_ACTIVE;
+      expected = active ? decoded(frame[(y / 2) * BLOCKS_X + x / 4], (y % 2) * 4 + x % 4) : '0;
+      shown = samples[sample][27:4];
+
+      hs_wrong = samples[sample][3] != (h >= int'(hsw));
+      vs_wrong = samples[sample][2] != (line >= int'(vsw));
+      de_wrong = samples[sample][1] != active || samples[sample][0] != !active_line;
+      d_wrong = shown !== expected;
+      if (!(hs_wrong || vs_wrong || de_wrong || d_wrong)) begin
+        continue;
+      end
+      wrong++;
+      if (!report || wrong > 6) begin
+        continue;
+      end
+
+      if (vs_wrong) begin
+        $display("ERROR cycle %0d: %s: pix_vs %0b in line %0d of the frame with VSW %0d, but pix_vs is low only in the VSW sync lines", sample_cycles[sample], name, samples[sample][2], line, vsw);
+      end
+      if (hs_wrong) begin
+        $display("ERROR cycle %0d: %s: pix_hs %0b at pixel clock %0d of line %0d with HSW %0d, but pix_hs is low only in the first HSW pixel clocks", sample_cycles[sample], name, samples[sample][3], h, line, hsw);
+      end
+      if (de_wrong) begin
+        $display("ERROR cycle %0d: %s: pix_de %0b, te %0b at pixel clock %0d of line %0d, expected %0b, %0b for a frame of VSW sync, VBP back porch, then active lines from disp_on", sample_cycles[sample], name, samples[sample][1], samples[sample][0], h, line, active, !active_line);
+      end
+      if (d_wrong && active) begin
+        $display("ERROR cycle %0d: %s: pixel (%0d, %0d) is %h, expected %h, pixel %0d of block (%0d, %0d) decoded", sample_cycles[sample], name, x, y, shown, expected, (y % 2) * 4 + x % 4, x / 4, y / 2);
+      end else if (d_wrong) begin
+        $display("ERROR cycle %0d: %s: pix_d %h outside active pixels", sample_cycles[sample], name, shown);
+      end
+    end
+    return wrong;
+  endfunction
+
+  // Call in the cycle that raises disp_on. The frame may begin one pixel clock late with the
+  // outputs still idle, because no block may be read before disp_on rises.
+  task automatic check_start(input string name, input int lines);
+    logic [27:0] samples [$];
+    longint sample_cycles [$];
+    int offset = 0;
+    int wrong;
+    int rows;
+    int blocks_wrong = 0;
+    int first_wrong = -1;
+
+    foreach (start_reads[b]) begin
+      start_reads[b] = 0;
+    end
+    start_reading = 1'b1;
+
+    // Pixel clocks from the first output edge with disp_on set
+    @(negedge pix_clk);
+    repeat ((int'(vsw) + int'(vbp) + lines) * (int'(hsw) + int'(hbp) + H_ACTIVE + int'(hfp)) + 1) begin
+      @(posedge pix_clk);
+      samples.push_back({pix_d, pix_hs, pix_vs, pix_de, te});
+      sample_cycles.push_back(cycle);
+    end
+    start_reading = 1'b0;
+
+    // One idle pixel clock first
+    wrong = start_wrong(name, samples, sample_cycles, 0, 1'b0);
+    if (wrong != 0 && samples[0][27:1] == {24'd0, 2'b11, 1'b0}) begin
+      if (start_wrong(name, samples, sample_cycles, 1, 1'b0) < wrong) begin
+        offset = 1;
+      end
+    end
+    wrong = start_wrong(name, samples, sample_cycles, offset, 1'b1);
+    errors += wrong;
+
+    // Each block of the rows shown read once, and only the next row's reads begun
+    rows = lines / 2;
+    foreach (start_reads[b]) begin
+      if (b < rows * BLOCKS_X ? start_reads[b] != 1 : b >= (rows + 1) * BLOCKS_X && start_reads[b] != 0) begin
+        blocks_wrong++;
+        first_wrong = first_wrong < 0 ? b : first_wrong;
+      end
+    end
+    if (blocks_wrong != 0) begin
+      $display("ERROR cycle %0d: %s: for the first %0d lines each block of block rows 0 to %0d must be read once and no later row but the next, yet %0d blocks differ, first block (%0d, %0d) read %0d times", cycle, name, lines, rows - 1, blocks_wrong, first_wrong % BLOCKS_X, first_wrong / BLOCKS_X, start_reads[first_wrong]);
+      errors++;
+    end
+    $display("%s: %0d lines from disp_on, %0d wrong pixel clocks, frame from pixel clock %0d", name, lines, wrong, offset);
+    starts_checked++;
+  endtask
+
+  // Display on with the given timing, first lines checked, then off in block row 2 and on again
+  task automatic start_twice(input int h_sync, input int h_back, input int h_front, input int v_sync, input int v_back, input int v_front);
+    string name;
+    name = $sformatf("start %0d %0d %0d %0d %0d %0d", h_sync, h_back, h_front, v_sync, v_back, v_front);
+
+    // Off in mid-line, so that no line start is left without its first pixel
+    run(H_ACTIVE * 4);
+    @(negedge clk);
+    disp_on = 1'b0;
+    run(16);
+    set_timing(h_sync, h_back, h_front, v_sync, v_back, v_front);
+    off_check(name, 200);
+
+    // With no blanking in a line pix_de never falls, so the latency check cannot find the first pixel.
+    latency_on = h_sync + h_back + h_front != 0;
+    @(negedge clk);
+    disp_on = 1'b1;
+    check_start(name, 4);
+    run((int'(hsw) + int'(hbp) + H_ACTIVE + int'(hfp)) * 8 + 800);
+    @(negedge clk);
+    disp_on = 1'b0;
+    run(16);
+    off_check({name, " off"}, 200);
+    @(negedge clk);
+    disp_on = 1'b1;
+    check_start({name, " again"}, 4);
+  endtask
+
+  // Core reset in an active line. The configuration copy returns to its reset word with the reset,
+  // and the ring's word with disp_on arrives some microseconds after the reset ends.
+  task automatic reset_restart(input int h_sync, input int h_back, input int h_front, input int v_sync, input int v_back, input int v_front);
+    string name;
+    name = $sformatf("core reset %0d %0d %0d %0d %0d %0d", h_sync, h_back, h_front, v_sync, v_back, v_front);
+
+    // Off in mid-line, so that no line start is left without its first pixel
+    run(H_ACTIVE * 4);
+    @(negedge clk);
+    disp_on = 1'b0;
+    run(16);
+    set_timing(h_sync, h_back, h_front, v_sync, v_back, v_front);
+    off_check(name, 200);
+    latency_on = 1'b1;
+    @(negedge clk);
+    disp_on = 1'b1;
+    check_start({name, " before"}, 2);
+    run((int'(hsw) + int'(hbp) + H_ACTIVE + int'(hfp)) * 8 * 8);
+    wait (pix_de);
+    run(16);
+
+    @(negedge clk);
+    rst = 1'b1;
+    disp_on = 1'b0;
+    set_timing(10, 30, 20, 2, 6, 5);
+    run(400);
+    @(negedge clk);
+    rst = 1'b0;
+    run(16);
+    off_check({name, " reset word"}, 300);
+
+    // Timing and disp_on in one word
+    @(negedge clk);
+    set_timing(h_sync, h_back, h_front, v_sync, v_back, v_front);
+    disp_on = 1'b1;
+    check_start(name, 4);
+  endtask
+
   // SEQUENCE
   task automatic run(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -450,10 +665,23 @@ module refresh_tb;
     fill_frame();
     frames(1);
 
+    // Display start with no sync or back porch in either direction
+    monitor_restart();
+    start_twice(0, 0, 0, 0, 0, 0);
+    start_twice(0, 0, 30, 0, 0, 0);
+    start_twice(0, 0, 0, 0, 0, 2);
+    start_twice(0, 0, 30, 0, 0, 2);
+    start_twice(1, 0, 30, 0, 0, 2);
+    start_twice(0, 1, 0, 0, 0, 0);
+
+    // Core reset with the display on and no vertical sync
+    reset_restart(5, 7, 9, 0, 0, 1);
+    reset_restart(0, 7, 9, 0, 0, 1);
+
     $display("frames %0d, lines %0d, pixels %0d, bank reads %0d", frames_checked, lines_checked, pixels_checked, reads);
     $display("FIGURE refresh_latency_cycles %0d", latency_upper > latency_lower ? latency_upper : latency_lower);
     $display("first pixel after line start: upper lines %0d, lower lines %0d cycles over %0d lines", latency_upper, latency_lower, latency_lines);
-    if (errors == 0 && frames_checked == 7) begin
+    if (errors == 0 && frames_checked == 7 && starts_checked == 16) begin
       $display("REFRESH PASS");
     end else begin
       $display("REFRESH FAIL %0d errors", errors);
