@@ -7,7 +7,7 @@ SHELL := /bin/bash
 -include mk/*.mk
 
 BUILD_DIR := build/ddic
-THREADS := 8
+THREADS := 12
 MODES := func shift bist
 RTL_SOURCES ?= rtl/ddic_pkg.sv $(filter-out rtl/ddic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export BUILD_DIR RTL_SOURCES
