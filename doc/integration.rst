@@ -70,8 +70,8 @@ The output cells have no enable and drive as soon as both supplies are up.
 Their level is undefined until reset has reached the core, since no
 register has a power-on reset. With ``core_clk`` running and ``rst_n``
 low, ``te`` and the panel outputs reach their reset values within 3
-``core_clk`` cycles (36 ns), and ``ring_out`` within one ``ring_clk``
-cycle (``make xcheck`` at 058c20b). The reset values are ``pix_hs`` and
+``core_clk`` cycles (36 ns), and ``ring_out`` within three ``ring_clk``
+cycles (``make xcheck`` at 058c20b). The reset values are ``pix_hs`` and
 ``pix_vs`` high, ``pix_de`` and ``pix_d`` low, ``pix_clk`` low, ``te``
 high and ``ring_out`` low. The panel should therefore be held in its own
 reset until the ddic has been reset.
@@ -260,10 +260,10 @@ The host controls the chip through a three-wire serial ring on
 {op, address, data} MSB first on ``ring_in``. The chip samples both on the
 rising edge and shifts the response to the previous frame out on
 ``ring_out`` during the next frame. The host changes its pins 0 to 45 ns
-after the rising edge, and ``ring_out`` is valid 0 to 45 ns after it. A
-write takes effect in its domain within 1 us, and busy bits are polled
-from 2 us after a command. The frame format, the response and the
-register map are in the Ring section of *DDIC interface*.
+after the rising edge, and ``ring_out`` is stable from 55 ns after it
+until the next. A write takes effect in its domain within 1 us, and busy
+bits are polled from 2 us after a command. The frame format, the response
+and the register map are in the Ring section of *DDIC interface*.
 
 
 Test modes
@@ -328,10 +328,10 @@ the shift cycles of its chain. The shift itself is simulated by
 repeated on bf5a3ea.
 
 In shift the tester changes the inputs 1 to 10 ns after the rising clock
-edge at the pins, and ``scan_out`` is valid 0 to 10 ns after it. Every
-clock gate is open and every SRAM enable is held low while ``scan_en`` is
-high. Only the shift is a timed mode. Capture with ``scan_en`` low is not
-constrained, and no test patterns are produced here.
+edge at the pins, and ``scan_out`` is stable from 40 ns after it until
+the next. Every clock gate is open and every SRAM enable is held low while
+``scan_en`` is high. Only the shift is a timed mode. Capture with
+``scan_en`` low is not constrained, and no test patterns are produced here.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -340,9 +340,11 @@ BIST runs March C- with a solid and a checkerboard background on the SRAMs
 selected in BIST_SEL (all twelve after reset), two at a time, and is
 started and read over the ring as in
 the Memory clear and BIST section of *DDIC interface*. A run over all
-twelve SRAMs takes 215,040 core cycles (about 2.5 ms). When no SRAM fails,
-BIST_STAT reads 0x0006 at the end (done and pass). A failing SRAM sets its
-bit in BIST_STAT[15:4] and clears pass. The panel shows black while BIST
-runs, and the frame content is lost, so the memory is cleared afterwards.
+twelve SRAMs takes 215,040 core cycles (about 2.5 ms). A pair with no
+selected SRAM is skipped, and each other pair takes 20 core cycles per
+address. When no SRAM fails, BIST_STAT reads 0x0006 at the end (done and
+pass). A failing SRAM sets its bit in BIST_STAT[15:4] and clears pass.
+The panel shows black while BIST runs, and the frame content is lost, so
+the memory is cleared afterwards.
 The full March is run on the final netlist by ``make march-netlist``,
 which passed on the cb004a5 layout and has not been repeated on bf5a3ea.

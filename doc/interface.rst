@@ -87,7 +87,8 @@ are listed in *Pad list*.
      - north
      - out
      - IOPadOut16mA
-     - Valid 0 to 45 ns after the rising ``ring_clk`` edge, 10 pF.
+     - Stable from 55 ns after the rising ``ring_clk`` edge until the next,
+       10 pF.
    * - ``test_mode``
      - north
      - in
@@ -230,8 +231,8 @@ the payload bytes only, and it is checked on all long packets.
      - The rest of the burst is dropped, and a write sequence ends.
      - ECC2
    * - CRC mismatch
-     - Pixels of the packet are already written. A window command is
-       discarded.
+     - Pixels of the packet are already written, and the write sequence
+       goes on. A window command is discarded.
      - CRC
    * - 0x2C or 0x3C packet cut short by the end of its burst
      - Pixels before the cut are kept, and the sequence ends.
@@ -296,6 +297,7 @@ write sequence.
 After a link reset, a core reset or a FIFO reset handshake, the link side
 discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
 A window command that is itself discarded does not end the discarding.
+ECC1, ECC2, CRC and TRUNC still count while it discards.
 
 Panel control (display on and off, timing) is done through the ring and
 not by DCS commands.
@@ -350,15 +352,19 @@ The host keeps to these rules to avoid overflow:
   during the wait.
 - A sequence paused with pixels pending is resumed either within the idle
   time less 1 us, or at least 6.5 us after the idle time has run out.
+  With an idle time under 1 us, only the second applies.
 - For a window narrower than 16 columns, or of one or two lines, the
   average pixel rate over each window line stays at or below
   21.6 x W / nb Mpx/s. Here W = EC - SC + 1, and the line touches
   nb = EC div 4 - SC div 4 + 1 block columns. Each pass through such a
-  window, from SP back to SP, takes at least 0.46 us (40 core cycles). The
+  window, from SP back to SP, or to a new window that writes one of its
+  blocks again, takes at least 0.46 us (40 core cycles). The
   host lowers its rate with null or blanking packets, which do not end a
   write sequence.
 - No pixels are sent while a memory clear or BIST runs (STATUS bit 1 or
-  BIST_STAT bit 0), because the FIFO is not read then.
+  BIST_STAT bit 0), because the FIFO is not read then. Other packets may
+  be sent meanwhile, up to 16 FIFO entries, and later ones are dropped and
+  counted.
 
 
 Panel
@@ -412,10 +418,14 @@ region whose width is not 0). The syncs are high, ``pix_de`` and
 ``pix_d`` are 0, and no frame memory is read. ``te`` is 1, except with VSW
 and VBP both 0, when the held line is an active line and ``te`` is 0.
 ``pix_clk`` keeps running. Setting disp_on starts a frame at once, and
-clearing it stops the frame at once. While BIST or a memory clear runs, the
-syncs go on and the active pixels are 0 (black). A block row that was black
-at any point stays black to its end, so the picture returns with the next
-block row after BIST or a clear ends.
+clearing it stops the frame at once. The first pixel clock of a started
+frame may be idle (syncs high, ``pix_de`` 0), and always is with HSW, HBP,
+VSW and VBP all 0. Writing disp_on = 1 while it is 1
+leaves the frame running. When the display is switched off, ``te`` may
+reach its off value one pixel clock after the other outputs stop. While
+BIST or a memory clear runs, the syncs go on and the active pixels are 0
+(black). A block row that was black at any point stays black to its end,
+so the picture returns with the next block row after BIST or a clear ends.
 
 
 Ring
@@ -431,7 +441,8 @@ low after exactly 24 bits, and any other length is ignored.
 =========  =====================================================
 Bits       Field
 =========  =====================================================
-[23:22]    op: 00 read, 01 write, 10 ring reset, 11 ignored
+[23:22]    op: 00 read, 01 write, 10 ring reset, 11 ignored, and the
+           response stays that of the frame before
 [21:16]    register address
 [15:0]     write data (ignored by a read or ring reset)
 =========  =====================================================
@@ -447,8 +458,9 @@ outside frames, and the response before any executed frame is all 0.
 Register map
 ~~~~~~~~~~~~
 
-Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Writes
-to RO registers are ignored, and W registers read 0.
+Registers are 16 bits. Unlisted addresses and bits outside the listed
+fields read 0 and ignore writes. HSW to VFP take any value from 0 to 255.
+Writes to RO registers are ignored, and W registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +514,9 @@ to RO registers are ignored, and W registers read 0.
    * - 0x08
      - IDLE
      - RW
-     - [15:0] idle time in units of 16 core cycles, 0 turns it off
+     - [15:0] idle time in units of 16 core cycles, 0 turns it off. A
+       value below the running count flushes at once, and from 0 the count
+       starts when the new value arrives.
      - 256 (47 us)
    * - 0x09
      - FILL_RG
@@ -546,38 +560,38 @@ to RO registers are ignored, and W registers read 0.
      - RO
      - [0] busy, [1] done, [2] pass (done and no fail), [15:4] fail, with
        bit 4 + n for the SRAM of BIST_SEL bit n
-     -
+     - 0
    * - 0x18
      - STATUS
      - RO
      - [0] FIFO overflow (sticky), [1] memory clear busy, [2] link in
        reset, [3] core in reset
-     -
+     - bits 0 and 1: 0
    * - 0x19
      - ECC1
      - RO
      - [7:0] corrected headers
-     -
+     - 0
    * - 0x1A
      - ECC2
      - RO
      - [7:0] uncorrectable headers
-     -
+     - 0
    * - 0x1B
      - CRC
      - RO
      - [7:0] CRC mismatches
-     -
+     - 0
    * - 0x1C
      - TRUNC
      - RO
      - [7:0] write packets cut short
-     -
+     - 0
    * - 0x1D
      - OVF
      - RO
      - [7:0] FIFO entries dropped
-     -
+     - 0
 
 Crossing latency
 ~~~~~~~~~~~~~~~~
@@ -670,7 +684,9 @@ The first access after each reset is accepted:
   executed normally.
 - A burst whose ``link_valid`` rises after the link domain has left reset,
   with the 16 low cycles before it, is taken from its first header if that
-  header is a 0x2A, 0x2B or 0x2C.
+  header is a 0x2A, 0x2B or 0x2C. After ``rst_n`` the 16 low cycles may
+  include cycles in reset, but at least 8 of them follow the rise of
+  ``rst_n``.
 - The core takes the first FIFO entry that arrives after its reset
   handshake, and starts a frame as soon as disp_on reaches it.
 
