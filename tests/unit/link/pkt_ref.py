@@ -208,6 +208,41 @@ def random_burst(rng):
     return stream
 
 
+def padded(stream):
+    return stream + [0] * (-len(stream) % 4)
+
+
+# DAMAGED HEADER CASES
+# A four-line window gets its upper line in a 0x2C, and a header with DI bit 1 and data0 bit 1
+# flipped ends that burst. The next burst continues the sequence with a 0x3C. Pixel n of case
+# k is (k, n >> 8, n & 0xFF), and pixels of a damaged packet have red 0xEE.
+
+def case_pixels(red, first, count):
+    data = []
+    for number in range(first, first + count):
+        data += [red, number >> 8 & 0xFF, number & 0xFF]
+    return data
+
+
+def flip_header(packet):
+    packet[0] ^= 0x02
+    packet[1] ^= 0x02
+    return packet
+
+
+def damaged_header_case(case, line, damaged, count):
+    window = (long_packet(0x39, [0x2A, 0, 0, 479 >> 8, 479 & 0xFF])
+              + long_packet(0x39, [0x2B, line >> 8, line & 0xFF, (line + 3) >> 8, (line + 3) & 0xFF]))
+    first = window + long_packet(0x39, [0x2C] + case_pixels(case, 0, 480)) + flip_header(damaged)
+    second = long_packet(0x39, [0x3C] + case_pixels(case, 480, count))
+    return [padded(first), padded(second)]
+
+
+def damaged_header_cases():
+    return [damaged_header_case(1, 100, header(0x08, 0x0F0F), 1440),
+            damaged_header_case(2, 36, long_packet(0x39, [0x3C] + case_pixels(0xEE, 480, 480)), 960)]
+
+
 def words(stream):
     return [stream[i] | stream[i + 1] << 8 | stream[i + 2] << 16 | stream[i + 3] << 24
             for i in range(0, len(stream), 4)]
@@ -244,6 +279,15 @@ def main():
         cycles += [(1, w) for w in words(stream)] + [(0, 0)] * rng.choice([1, 2, 4])
     cycles += [(0, 0)] * 16
 
+    case_starts = []
+    for bursts in damaged_header_cases():
+        cycles += [(0, 0)] * 16
+        case_starts.append(len(cycles))
+        for stream in bursts:
+            second.burst(stream)
+            cycles += [(1, w) for w in words(stream)] + [(0, 0)] * 16
+    case_starts.append(len(cycles))
+
     with open(os.path.join(args.out, "pkt_stimulus.hex"), "w") as handle:
         for valid, word in cycles:
             handle.write("%09x\n" % (valid << 32 | word))
@@ -256,6 +300,8 @@ def main():
                 handle.write("%x\n" % decoder.counts[name])
     with open(os.path.join(args.out, "pkt_params.hex"), "w") as handle:
         handle.write("%x\n%x\n%x\n" % (len(cycles), len(first.entries + second.entries), reset_at))
+        for start in case_starts:
+            handle.write("%x\n" % start)
     print("cycles %d entries %d reset at %d, counts before reset %s, after %s"
           % (len(cycles), len(first.entries + second.entries), reset_at, first.counts, second.counts))
 

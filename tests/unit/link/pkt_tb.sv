@@ -8,7 +8,7 @@ module pkt_tb;
 
   logic [32:0]        stimulus [DEPTH];
   logic [52:0]        expected [DEPTH];
-  logic [31:0]        params [3];
+  logic [31:0]        params [6];
   logic [7:0]         counts [8];
 
   logic               clk = 1'b0;
@@ -116,6 +116,82 @@ module pkt_tb;
     end
   end
 
+  // DAMAGED HEADER CASES
+  // Checked apart from the model: the window, then every pixel in order with no END entry, and
+  // one ECC2 count. Case 1 loses an EoTp header, case 2 the header of a 0x3C.
+  localparam int CASE_LINE [2] = '{100, 36};
+  localparam int CASE_PIXELS [2] = '{1920, 1440};
+
+  int         damaged_case = 0;
+  int         case_entries;
+  int         case_pixels;
+  int         case_ends;
+  int         case_errors = 0;
+  logic [7:0] case_ecc2;
+
+  task automatic case_entry(input logic [ENTRY_W-1:0] entry);
+    int line;
+    logic [23:0] pixel;
+    line = CASE_LINE[damaged_case - 1];
+    if (case_entries == 0 && entry !== {KIND_COLS, 3'd0, 23'd0, 9'd479, 7'd0, 9'd0}) begin
+      case_errors++;
+      $display("case %0d: entry %014x where the column window was expected", damaged_case, entry);
+    end else if (case_entries == 1 && entry !== {KIND_ROWS, 3'd0, 23'd0, 9'(line + 3), 7'd0, 9'(line)}) begin
+      case_errors++;
+      $display("case %0d: entry %014x where the page window was expected", damaged_case, entry);
+    end else if (case_entries >= 2) begin
+      if (entry[52:51] == KIND_END) begin
+        case_ends++;
+        case_errors++;
+        $display("case %0d: END entry after %0d pixels at %0t", damaged_case, case_pixels, $time);
+      end else if (entry[52:51] != KIND_PIX) begin
+        case_errors++;
+        $display("case %0d: entry %014x after %0d pixels", damaged_case, entry, case_pixels);
+      end else begin
+        if (entry[50] != (case_entries == 2)) begin
+          case_errors++;
+          $display("case %0d: start flag %0d after %0d pixels", damaged_case, entry[50], case_pixels);
+        end
+        for (int index = 0; index < int'(entry[49:48]); index++) begin
+          pixel = entry[24*index +: 24];
+          if (pixel !== {8'(damaged_case), 16'(case_pixels)}) begin
+            case_errors++;
+            if (case_errors < 10) begin
+              $display("case %0d: pixel %0d is %06x", damaged_case, case_pixels, pixel);
+            end
+          end
+          case_pixels++;
+        end
+      end
+    end
+    case_entries++;
+  endtask
+
+  task automatic case_open(input int number);
+    damaged_case = number;
+    case_entries = 0;
+    case_pixels = 0;
+    case_ends = 0;
+    case_ecc2 = free_count[1];
+  endtask
+
+  task automatic case_close();
+    if (case_pixels != CASE_PIXELS[damaged_case - 1] || free_count[1] != case_ecc2 + 8'd1) begin
+      case_errors++;
+      $display("case %0d: %0d pixels written, expected %0d, ECC2 count %0d to %0d",
+               damaged_case, case_pixels, CASE_PIXELS[damaged_case - 1], case_ecc2, free_count[1]);
+    end
+    $display("damaged header case %0d: %0d entries, %0d pixels, %0d END entries, ECC2 count %0d to %0d",
+             damaged_case, case_entries, case_pixels, case_ends, case_ecc2, free_count[1]);
+    damaged_case = 0;
+  endtask
+
+  always @(posedge clk) begin
+    if (damaged_case != 0 && !rst && free_wr_en) begin
+      case_entry(free_wr_data);
+    end
+  end
+
   // LINK DRIVER
   initial begin
     $readmemh("pkt_stimulus.hex", stimulus);
@@ -130,6 +206,13 @@ module pkt_tb;
     for (int cycle = 0; cycle < int'(params[0]); cycle++) begin
       @(posedge clk);
       #2;
+      if (cycle == int'(params[3])) begin
+        case_open(1);
+      end
+      if (cycle == int'(params[4])) begin
+        case_close();
+        case_open(2);
+      end
       if (cycle == int'(params[2])) begin
         for (int index = 0; index < 4; index++) begin
           if (free_count[index] != counts[index]) begin
@@ -153,6 +236,8 @@ module pkt_tb;
       end
     end
     repeat (20) @(posedge clk);
+    case_close();
+    errors += case_errors;
 
     if (taken != int'(params[1])) begin
       errors++;
