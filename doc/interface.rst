@@ -605,8 +605,11 @@ the ring and sent once the domain has left reset, so a command written
 then runs afterwards. A ring reset frame drops commands that are still
 waiting. Status
 and counter reads are at most 1 us old, so after a command the host polls
-its busy bit from 2 us on. STATUS bits 2 and 3 read 1 from reset until the
-domain has left reset and reported.
+its busy bit from 2 us on. The link counters and STATUS bit 0 need no
+``link_clk`` edge after the 8 that follow a burst, and a counter clear
+reads 0 from the end of its frame whether or not ``link_clk`` runs.
+STATUS bits 2 and 3 read 1 from reset until the domain has left reset and
+reported.
 
 
 Memory clear and BIST
@@ -880,16 +883,20 @@ They meet the crossings to the other domains instead.
    * - Ring reset frame while a command waits
      - The command is dropped, and the default configuration is sent.
      - none
-   * - Read frame that ends in the ``ring_clk`` cycle in which a status
-       word arrives
-     - The read returns the status held before that cycle.
+   * - Read frame that ends in the ``ring_clk`` cycle in which a core
+       status word arrives, or in which a link count changes
+     - The read returns the status held before that cycle, or the count
+       before or after the change.
      - none
    * - BIST_STAT read within 2 us of a BIST_CMD write
      - Busy reads 1 from the write on. Done, pass and the fail bits may
        still show the previous run until the new run has reported.
      - none
-   * - STATUS bit 0 or 1, BIST_STAT or a counter read while the domain
-       that reports it is in reset
-     - Returns the last value that the domain reported before the reset.
+   * - STATUS bit 1 or BIST_STAT read while the core is in reset
+     - Returns the last value that the core reported before the reset.
        The values after the reset follow within 1 us of its end.
+     - none
+   * - STATUS bit 0 or a counter read while the link is in reset, or up
+       to three ``ring_clk`` cycles after its end
+     - Reads 0, as the link counters do after the reset.
      - none

@@ -85,7 +85,9 @@ Targets
    * - Refresh latency
      - At most 12 core cycles from line start to the first pixel at the
        east pads
-     - ``full_load``, ``refresh_latency_cycles``
+     - the assertion in ``refresh`` at every line start, in every bench
+       run; ``refresh_latency_cycles`` of ``full_load`` counts the
+       ``pix_de`` edge from the ``pix_hs`` edge
    * - Throughput
      - Full-load writes with no FIFO overflow, at least 66.0 Mpx/s
        measured

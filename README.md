@@ -81,7 +81,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | whole run of release 1.1, 30cf260 (runs/r21); release 1.0, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
-| Refresh latency | at most 12 core cycles | 8 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
+| Refresh latency | at most 12 core cycles from line start to the first pixel in the panel output registers, upper and lower lines | checked by an assertion in `refresh` at every line start of every bench run, which holds in all 8 bench runs and in the refresh unit bench (it fails on a copy with one more output stage and on one that reads before line start, runs/r22); the bench figure `refresh_latency_cycles`, 8, is the `pix_de` rise counted from the `pix_hs` fall, and no change of the design moves it | `make bench` and `-C tests/unit/mem refresh`, 8337f47 (runs/r22) |
 | Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, bb7f681 |
 | Mutants, all modules | at least 26 of 30 | 28 of 30 | release run, 2d3ce14 (runs/r18); runs/r02 |
 | Mutants, control logic | at least 14 of 20 | 18 of 20 | release run, 2d3ce14 (runs/r18); runs/r02 |
