@@ -8,8 +8,8 @@ source /opt/signoff/sdc.tcl
 # filled database, extracts it, and mends what is left: capacitance and slew, setup, then hold,
 # at the slow, typical and fast corners. Only new and resized cells move, with every other cell
 # locked, and the design is routed again (see ROUTE). A database that meets setup, hold, slew and
-# capacitance at every corner is saved unchanged. The stage ends with a line that counts its
-# edits, also in eco_fix_counts.txt.
+# capacitance at every corner, with no scan hop to mend (see SCAN HOPS), is saved unchanged. The
+# stage ends with a line that counts its edits, also in eco_fix_counts.txt.
 dict set corners typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 load_corners eco
 set block [ord::get_db_block]
@@ -92,7 +92,47 @@ proc electrical_misses {{margin 0}} {
   return $misses
 }
 
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength [electrical_misses]]} {
+# SCAN HOPS
+# Where a chain passes to another domain or clock branch right after the first stage of a
+# synchronizer, that stage feeds the lockup latch, and crossings refuses a first stage with any
+# load but its own second stage and scan inputs (on the layout of 8337f47,
+# u_core.u_rst_ring.u_sync.stage1_reg into scan_lockup_1_173, through a hold buffer). The stage
+# changes place with the flop before it in its chain, which has the same domain and branch, so
+# that the latch takes its data from that flop. Hold buffers stay on the nets they drive.
+proc flop_behind {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} { return $inst }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco fix: no flop behind net [$net getName]"
+}
+set scan_swaps 0
+foreach latch [$block getInsts] {
+  if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set latch_net [[$latch findITerm D] getNet]
+  set stage [flop_behind $latch_net]
+  if {![string match *stage1_reg [$stage getName]]} continue
+  set stage_scan_net [[$stage findITerm SCD] getNet]
+  set previous [flop_behind $stage_scan_net]
+  if {[string match *stage1_reg [$previous getName]]} {
+    error "eco fix: [$stage getName] feeds [$latch getName] after another first stage"
+  }
+  set previous_scan_net [[$previous findITerm SCD] getNet]
+  [$stage findITerm SCD] disconnect
+  [$stage findITerm SCD] connect $previous_scan_net
+  [$previous findITerm SCD] disconnect
+  [$previous findITerm SCD] connect $latch_net
+  [$latch findITerm D] disconnect
+  [$latch findITerm D] connect $stage_scan_net
+  puts "eco fix: [$stage getName] and [$previous getName] swapped in their chain, ahead of [$latch getName]"
+  incr scan_swaps
+}
+dict set counts scan_swaps $scan_swaps
+
+if {!$scan_swaps && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength [electrical_misses]]} {
   puts "eco fix: setup, hold, slew and capacitance met at every corner, database saved unchanged"
   save_stage eco_fix
   write_counts
