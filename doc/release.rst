@@ -1,3 +1,100 @@
+Release 1.2
+===========
+
+Version 1.2 of ``ddic`` is commit b7f72ea. It mends four faults that show
+at the pins with inputs the interface allows, checks the refresh-latency
+bound by an assertion in ``refresh``, and is laid out again from
+synthesis. The testbench and its cases are release 1.0's. Its figures come
+from one run (run record r22): a new build folder on 8337f47, built at 12
+threads with ``make gds``. b7f72ea changes only the ECO fix stage and was
+committed while the ECO ran, before the fix stage began, so the layout is
+that of b7f72ea. Then ``make signoff SIGNOFF_FLAGS=--record`` (the whole
+``signoff run``, then the own checks) and ``make -j 2 handoff``.
+
+What changed from 1.1
+---------------------
+
+- Link counters and STATUS bit 0 cross to the ring as Gray-coded levels,
+  each bit on its own synchronizer, and a counter clear as an epoch toggle
+  that the link domain returns with the cleared counts. Reads are right
+  with ``link_clk`` stopped 8 cycles after a burst, and a clear reads 0
+  from its frame whether or not ``link_clk`` runs.
+- The display start: with HSW, HBP, VSW and VBP all 0 the first frame
+  shows block row 0, and after a core reset a frame with VSW = 0 starts
+  with its first region whose width is not 0. The first pixel clock of a
+  started frame may be idle.
+- A core reset during BIST keeps BIST_EN one cycle past the last access.
+- An assertion in ``refresh`` checks at every line start that the first
+  pixel is in the panel output registers within 12 core cycles, from a
+  read issued at or after the line start.
+- The ECO fix stage also moves a synchronizer's first stage that a scan
+  chain leads into a lockup latch (one on this layout).
+
+Not mended: an uncorrectable header still ends the write sequence, so a
+host that sends its next burst at the peak can overflow the FIFO. The mend
+fails the testbench's ``errors`` case, whose expected blocks come from a
+model that ends the sequence there (run record r22). The pkt unit bench's
+damaged-header cases fail and are kept as a listed miss.
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
+(not signed off): 28 passed; open: routing``. Every check passes but the
+``tool:`` routing row, as in 1.0 and 1.1; crossings now has 8 items and
+passes. Its last check, drc, ended 7,028 s into the run. ``signoff run
+--release`` was not run on this layout.
+
+Figures against 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (30cf260, r21)
+     - 1.2 (b7f72ea, r22)
+   * - Setup and hold, every mode and corner
+     - +0.048 ns, +0.064 ns
+     - +0.233 ns, +0.095 ns
+   * - ``cell_power_mw`` (goal at most 19.2 mW), ``power_mw``
+     - 18.767 mW, 26.154 mW
+     - 18.975 mW, 26.485 mW
+   * - Sign-off ``ir``
+     - 0.21% VDD, 0.21% VSS
+     - 0.21% VDD, 0.24% VSS
+   * - Cells after synthesis
+     - 77,647
+     - 78,265
+   * - Hold buffers: tree, ECO, fix stage
+     - 4,552, 204, 32
+     - 6,722, 292, 4
+   * - Coverage, mutants
+     - 98.48%, 97.90%; 28 of 30, 17 of 20
+     - 98.29%, 97.55%; 27 of 30, 17 of 20
+   * - Throughput, refresh latency, FIFO overflows
+     - 66.17 Mpx/s, 8 core cycles, 0
+     - 66.17 Mpx/s, 8 core cycles (the bound is checked by the assertion), 0
+   * - Hand-off, worst clock to output
+     - 9.616 / 6.035 / 4.163 ns
+     - 10.442 / 6.563 / 4.522 ns
+
+Open
+----
+
+- ``routing``, item ``top_layer``: the ``tool:`` row, as before.
+- The uncorrectable-header fault above, a listed miss.
+- Not run on this layout: ``signoff run --release``, ``make
+  power-breakdown``, ``make clock-tree``. The own checks had not ended
+  when this section was written.
+- ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
+  stage into a lockup latch; the fix stage mends it on the routed
+  database, and the stitcher itself should at the next new placement.
+- The constraints' CROSSINGS comment in ``constraints/func.sdc`` still
+  names only Gray FIFO pointers and word toggles; it was left unchanged so
+  that no stage of this layout is rebuilt.
+
+
 Release 1.1
 ===========
 

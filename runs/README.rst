@@ -289,11 +289,23 @@ column gives the reports, the cause and what followed.
      - pass
      - 77,647 synthesized
      - r21_release
+   * - b7f72ea, a new build folder on 8337f47 (release 1.2)
+     - GDS at 12 threads, ECO fix stage with one scan hop swapped, whole
+       ``signoff run`` (SIGNOFF OPEN, 28 passed, routing open under its
+       ``tool:`` row), hand-off; ``cell_power_mw`` 18.975 (goal 19.2);
+       crossings had failed once on the route stage's database
+     - +0.233
+     - 0
+     - +0.095
+     - 0
+     - pass
+     - 78,265 synthesized
+     - r22_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r21 (release 1.1;
-r18's for 1.0 are in that record and in git at 2d3ce14). It is
+``signoff.csv`` holds the main figures of the whole run in r22 (release 1.2;
+1.1's are in r21 and in git at 30cf260, 1.0's in r18 and at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
 runs with it (within 2%).

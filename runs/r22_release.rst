@@ -229,9 +229,94 @@ second stage, ``u_core.u_rst_ring.synced_reg``. ``flow/chains.tcl`` itself
 is unchanged, so that a rebuild makes the same chains; the fix belongs in
 it at the next new placement.
 
-Not run yet
------------
+The ECO's route and the fix stage
+---------------------------------
 
-When this record was written, the ECO's new route was running, and the
-fix stage, the final views, the GDS, the whole ``signoff run``, the own
-checks and the hand-off had not run on this layout.
+After the ECO's new route of every net (``eco: 4389 s``; 2 antenna rounds,
+86 diodes, no router violation):
+
+.. code-block:: text
+
+   after the ECO: setup 0.403 ns (0 endpoints), hold -0.011 ns (1 endpoints)
+     slow: setup 0.403 ns, hold 0.141 ns
+     fast: setup 2.805 ns, hold -0.011 ns
+     typ: setup 1.936 ns, hold 0.036 ns
+
+``make eco_fix`` swapped the one scan hop
+(``u_core.u_rst_ring.u_sync.stage1_reg`` with
+``u_core.u_rst_ring.synced_reg``, ahead of ``scan_lockup_1_173``), mended
+three pins within 10% of their limit (two SRAM A_DIN slews of slice 4 and
+slice 8's A_DOUT[50] at 61.4 fF), added 4 hold buffers, freed 566 cells,
+routed every net again (1 antenna round, 27 diodes, no router violation):
+
+.. code-block:: text
+
+   after the fix: setup 0.233 ns (0 endpoints), hold 0.095 ns (0 endpoints)
+     slow: setup 0.233 ns, hold 0.243 ns
+     fast: setup 2.806 ns, hold 0.095 ns
+     typ: setup 1.937 ns, hold 0.159 ns
+   eco fix: 0 pins over their slew or capacitance limit, pads left out
+
+Final 13 s, GDS 219 s. ``make -j 2 handoff`` beside the sign-off run: 13
+views; worst clock to output 10.442 / 6.563 / 4.522 ns (slow / typical /
+fast, ``scan_out[0]`` at the largest load).
+
+The whole sign-off run
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` (``signoff run -j 4``; no stage
+rebuilt), drc last at 7,028 s:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 445 s
+   PASS  gatesim      16 of 16 items passed, 1228 s
+   PASS  power        5 of 5 items passed, 2187 s
+   PASS  electrical   28 of 28 items passed, 2252 s
+   PASS  slack        45 of 45 items passed, 2257 s
+   PASS  rtl          7 of 7 items passed, 2477 s
+   PASS  ir           2 of 2 items passed, 4057 s
+   OPEN  routing      5 of 6 items passed, 4353 s
+   PASS  mutants      2 of 2 items passed, 4582 s
+   PASS  lvs          25 of 25 items passed, 6600 s
+   PASS  drc          3 of 3 items passed, 7028 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN ddic (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r21)
+     - 1.2
+   * - Setup, hold (every mode and corner)
+     - +0.048 ns, +0.064 ns
+     - +0.233 ns (``u_core.u_gather.u_jobs.mr_addr[14]_reg`` to
+       ``u_core.u_arb.bank_wdata[55]_reg``), +0.095 ns
+   * - ``cell_power_mw`` (goal at most 19.2), ``power_mw``
+     - 18.767 mW, 26.154 mW
+     - 18.975 mW, 26.485 mW
+   * - Sign-off ``ir``, VDD and VSS
+     - 0.21%, 0.21%
+     - 0.21%, 0.24%
+   * - Cells (``synth_cells``)
+     - 77,696
+     - 78,314
+   * - Mutants, coverage
+     - 28 of 30, 17 of 20; 98.48%, 97.90%
+     - 27 of 30, 17 of 20; 98.29%, 97.55%
+
+The routing row is the ``tool:`` row of 1.0 and 1.1: ``top_layer`` counts
+the 59 bond pads' ports on TopMetal2. ``record`` wrote 18 figures to
+runs/signoff.csv. Cell power rose by 0.21 mW, within the goal; the tree's
+extra 2,170 hold buffers and the ring's synchronizers are the likely
+cause, which was not measured by class.
+
+Not run
+-------
+
+- ``signoff run --release`` was not run on this layout.
+- The own checks (``make -k own-checks`` after the whole run) were running
+  when this record was written; their results are not in it.
+- ``make power-breakdown``, ``make clock-tree`` and the tree's power by
+  workload were not run on this layout.

@@ -2,18 +2,18 @@ name,figure,value
 ddic,bench_fifo_overflows,0
 ddic,bench_link_mpx_s,66.17
 ddic,bench_refresh_latency_cycles,8
-ddic,cell_area_um2,1.53882e+06
-ddic,cell_power_mw,18.7671
+ddic,cell_area_um2,1.5488e+06
+ddic,cell_power_mw,18.9754
 ddic,core_area_um2,1.24271e+07
 ddic,die_area_um2,1.82927e+07
-ddic,excepted_endpoints,1780
+ddic,excepted_endpoints,1760
 ddic,exceptions,32
-ddic,hold_slack_ns,0.064227
+ddic,hold_slack_ns,0.095238
 ddic,max_delays_ns,11.574
 ddic,multicycles,11
 ddic,period_ns,11.574
-ddic,power_mw,26.1541
-ddic,setup_slack_ns,0.048146
-ddic,synth_cells,77696
-ddic,timed_endpoints,58786
-ddic,wire_length_um,7.42924e+06
+ddic,power_mw,26.4845
+ddic,setup_slack_ns,0.232566
+ddic,synth_cells,78314
+ddic,timed_endpoints,59017
+ddic,wire_length_um,7.46645e+06

@@ -7,54 +7,68 @@ block 3:1 into a 64-bit word, keeps the frame in ten 2048x64 SRAM banks and
 refreshes the panel at 60 Hz from an 86.4 MHz core clock. It is one flat
 level with 75 pads, twelve SRAMs and about 77,000 cells.
 
-![Routed layout of ddic, release 1.1, supply nets hidden](runs/final.png)
+![Routed layout of ddic, release 1.2, supply nets hidden](runs/final.png)
 
-The design is **not signed off**. Release 1.1 is commit 30cf260
-(doc/release.rst, runs/r21); release 1.0 is commit 2d3ce14 (runs/r18, its
-picture `runs/r18_final.png`). The RTL is frozen (runs/r08_rtl_freeze) but
-for the encoder's stage gates and lane registers of release 1.1, and so is
-the outline (core 3523.68 x 3526.74 um, die 4277 x 4277 um). `make signoff`
+The design is **not signed off**. Release 1.2 is commit b7f72ea (its RTL
+that of 8337f47; doc/release.rst, runs/r22); release 1.1
+is commit 30cf260 (runs/r21, its picture `runs/r21_final.png`) and release
+1.0 commit 2d3ce14 (runs/r18, `runs/r18_final.png`). Release 1.2 mends
+four faults at the pins (link counters with `link_clk` stopped after a
+burst, the display start with zero porches and after a core reset, BIST_EN
+under a core reset) and checks the refresh-latency bound by an assertion
+in `refresh`; it was laid out again from synthesis. The outline is
+unchanged (core 3523.68 x 3526.74 um, die 4277 x 4277 um). `make signoff`
 rebuilds every stage to a routed, filled GDS, with an ECO stage and an ECO
 fix stage on the routed database in the chain, runs the whole `signoff
 run` (four of its tools at a time, the kit's extra DRC rules left out as
 at a release) and then the project's own checks.
 
-The whole run of release 1.1, from a clean checkout (not run with an empty
-HOME; runs/r21), reads **SIGNOFF OPEN** (`SIGNOFF OPEN ddic (not signed off):
-27 passed; open: routing`): timing (setup +0.048 ns, hold +0.064 ns in
-every mode and corner), electrical, clocks, DRC, LVS, antennas, IR drop,
-power (`cell_power_mw` 18.767 mW, goal 19.2), goals and the rtl
-comparison pass, as in 1.0. Every own check passes on that layout (idle 13.7% of
-full-load cell power, limit 15%), and `make -j 2 handoff` built all 13
-views from it. `signoff run --release` on it: `SIGNOFF FAIL ddic (not signed off): 28
-passed; failed: routing` (5,986 s; record 20 of 20 items), as for 1.0: a
-release run lets no row stay pending, so the `tool:` routing row fails it;
-every other check passes (runs/r21).
+The whole run of release 1.2, on a new build folder (runs/r22), reads
+**SIGNOFF OPEN** (`SIGNOFF OPEN ddic (not signed off): 28 passed; open:
+routing`): timing (setup +0.233 ns, hold +0.095 ns in every mode and
+corner), electrical, crossings, clocks, DRC, LVS, antennas, IR drop, power
+(`cell_power_mw` 18.975 mW, goal 19.2), goals and the rtl comparison pass.
+`make -j 2 handoff` built all 13 views from it. `signoff run --release`
+was not run on 1.2, and its own checks had not ended when this was
+written. Release 1.1's whole run read the same verdict (27 passed) and its
+`--release` run `SIGNOFF FAIL ddic (not signed off): 28 passed; failed:
+routing`, as for 1.0: a release run lets no row stay pending, so the
+`tool:` routing row fails it.
 
-One check stays open in both releases, under its row in `signoff/pending`:
+One check stays open in every release, under its row in `signoff/pending`:
 
 - routing: the bond pads' ports on TopMetal2, which the tool counts as nets
   above Metal5 (a `tool:` row, with `make signal-layers` standing in;
   `signoff` 1.6d still counts them).
 
-Release 1.1 against release 1.0, with the function, the testbench and its
-cases unchanged:
+Listed misses:
 
-| Figure | Release 1.0 (2d3ce14, runs/r18) | Release 1.1 (30cf260, runs/r21) |
-|---|---|---|
-| Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF OPEN, 27 passed, open only routing (the `tool:` row) |
-| `signoff run --release` | FAIL on the `tool:` routing row only | FAIL on the `tool:` routing row only; 28 passed, record 20 of 20 |
-| `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.767 mW |
-| `power_mw` at typical, sign-off | 29.09 mW | 26.154 mW |
-| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW |
-| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.7%, 14.4% |
-| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.42 to 36.19 mW |
-| Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.434 ns (scan lockup latches 4.426 ns at their falling edge) |
-| Tree cells (dummy loads), clock wire | 3,862 (980), 327 mm | 2,341 (0), 333 mm |
-| ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 236 (ECO 204, fix stage 32), 131 and one SRAM output buffer |
-| ECO legalisation | failed, then every cell freed | every untouched cell locked, no retry, none unlocked |
-| Setup / hold, every mode and corner | +0.332 / +0.065 ns | +0.048 / +0.064 ns |
-| Hand-off views, worst clock to output slow / typ / fast | 13; 10.980 / 6.901 / 4.776 ns | 13; 9.616 / 6.035 / 4.163 ns |
+- The pkt unit bench (`make -C tests/unit/link pkt`) fails its two
+  damaged-header cases (PKT FAIL, 2 errors): an uncorrectable header still
+  ends the write sequence, so a host that cannot see the damage and sends
+  its next burst at the link peak can overflow the FIFO. The mend (no
+  sequence end) fails the testbench's fixed `errors` case, whose expected
+  blocks come from a model that ends the sequence there (runs/r22).
+- Mutant survivors that the fixed testbench does not catch: 3 of 30 and 3
+  of 20 (runs/r22).
+
+Releases against each other, with the testbench and its cases unchanged:
+
+| Figure | Release 1.0 (2d3ce14, runs/r18) | Release 1.1 (30cf260, runs/r21) | Release 1.2 (b7f72ea, runs/r22) |
+|---|---|---|---|
+| Sign-off verdict, whole run | SIGNOFF OPEN, open only routing (a `tool:` row) | SIGNOFF OPEN, 27 passed, open only routing (the `tool:` row) | SIGNOFF OPEN, 28 passed, open only routing (the `tool:` row) |
+| `signoff run --release` | FAIL on the `tool:` routing row only | FAIL on the `tool:` routing row only; 28 passed, record 20 of 20 | not run |
+| `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.767 mW | 18.975 mW |
+| `power_mw` at typical, sign-off | 29.09 mW | 26.154 mW | 26.485 mW |
+| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW | not measured (own checks not ended) |
+| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.7%, 14.4% | not measured |
+| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.42 to 36.19 mW | not measured |
+| Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.434 ns (scan lockup latches 4.426 ns at their falling edge) | not measured |
+| Tree cells (dummy loads), clock wire | 3,862 (980), 327 mm | 2,341 (0), 333 mm | not measured |
+| ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 236 (ECO 204, fix stage 32), 131 and one SRAM output buffer | 296 (ECO 292, fix stage 4), 139 and 287 SRAM output buffers |
+| ECO legalisation | failed, then every cell freed | every untouched cell locked, no retry, none unlocked | every untouched cell locked, no retry, none unlocked |
+| Setup / hold, every mode and corner | +0.332 / +0.065 ns | +0.048 / +0.064 ns | +0.233 / +0.095 ns |
+| Hand-off views, worst clock to output slow / typ / fast | 13; 10.980 / 6.901 / 4.776 ns | 13; 9.616 / 6.035 / 4.163 ns | 13; 10.442 / 6.563 / 4.522 ns |
 
 The 1.1 candidate layout (94d7277, runs/r20) met the power targets but
 failed the rtl comparison on constant lane index registers, fixed in
@@ -77,20 +91,20 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Cell power at full load, sign-off (release 1.1 goal) | at most 19.2 mW | 18.767 mW (1.0: 21.38 mW; 1.1 candidate 18.865 mW) | whole `signoff run` of release 1.1, 30cf260 (runs/r21); r19, r20 |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; open only routing (a `tool:` row) | whole run of release 1.1, 30cf260 (runs/r21); release 1.0, 2d3ce14 (runs/r18) |
+| Cell power at full load, sign-off (goal since 1.1) | at most 19.2 mW | 18.975 mW (1.1: 18.767 mW; 1.0: 21.38 mW) | whole `signoff run` of release 1.2 (runs/r22); 1.1, 30cf260 (runs/r21) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; open only routing (a `tool:` row) | whole run of release 1.2, b7f72ea (runs/r22); 1.1, 30cf260 (runs/r21); 1.0, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | Refresh latency | at most 12 core cycles from line start to the first pixel in the panel output registers, upper and lower lines | checked by an assertion in `refresh` at every line start of every bench run, which holds in all 8 bench runs and in the refresh unit bench (it fails on a copy with one more output stage and on one that reads before line start, runs/r22); the bench figure `refresh_latency_cycles`, 8, is the `pix_de` rise counted from the `pix_hs` fall, and no change of the design moves it | `make bench` and `-C tests/unit/mem refresh`, 8337f47 (runs/r22) |
-| Bench runs | 8 of 8 pass | 8 of 8 | `signoff --only bench`, bb7f681 |
-| Mutants, all modules | at least 26 of 30 | 28 of 30 | release run, 2d3ce14 (runs/r18); runs/r02 |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | release run, 2d3ce14 (runs/r18); runs/r02 |
-| Line and branch coverage | at least 90% | 98.5%, 97.9% | release run, 2d3ce14 (runs/r18) |
+| Bench runs | 8 of 8 pass | 8 of 8 (13 of 13 items) | whole run of release 1.2 (runs/r22) |
+| Mutants, all modules | at least 26 of 30 | 27 of 30 (1.0: 28 of 30) | whole run of release 1.2 (runs/r22); runs/r02 |
+| Mutants, control logic | at least 14 of 20 | 17 of 20 | whole run of release 1.2 (runs/r22); runs/r02 |
+| Line and branch coverage | at least 90% | 98.3%, 97.6% | whole run of release 1.2 (runs/r22) |
 | Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
-| Cells | about 32,000 planned | 76,345 synthesized (64,955 logic) | `make synth`, 9529843 |
+| Cells | about 32,000 planned | 78,265 synthesized (66,112 logic; 78,314 by sign-off) | `make synth`, 8337f47 (runs/r22) |
 | Utilization after scan | 52% | core 3523.68 x 3526.74 um and die 4277 x 4277 um fixed at the RTL freeze (51.9% after scan); 52.8% after scan and repair | `make check`, 444f2c0 |
 | Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, release run, 2d3ce14 (runs/r18) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
@@ -103,17 +117,17 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | The same after one ECO round (first version of the stage) | met | setup -0.054 ns on 2 endpoints; hold -0.620 / -0.360 / -0.255 ns; shift hold -1.713 ns on 6 endpoints | `signoff run --only slack,clocks,electrical` at e7ddd79 (runs/r12) |
 | After the ECO stage in the chain, on the new netlist | met | setup -0.119 ns at slow on 6 endpoints; hold -0.236 / -0.157 / -0.101 ns (slow / typical / fast) on 9 / 19 / 22 endpoints, every mode | whole `signoff run`, 782b5e9 on the cb004a5 layout (runs/r14) |
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
-| Setup and hold, every mode and corner (sign-off) | met | setup +0.048 ns, hold +0.064 ns (1.0: +0.332, +0.065 ns) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
+| Setup and hold, every mode and corner (sign-off) | met | setup +0.233 ns, hold +0.095 ns (1.1: +0.048, +0.064 ns; 1.0: +0.332, +0.065 ns) | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | release run, 2d3ce14 (runs/r18) |
-| Electrical (slew, capacitance) | pass | pass, 28 of 28 items (before the ECO fix stage, one SRAM output at 67.1 fF, runs/r21) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
-| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass | release run, 2d3ce14 (runs/r18) |
-| Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items (the 1.1 candidate failed on constant lane index registers, runs/r20) | whole run of release 1.1, 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
+| Electrical (slew, capacitance) | pass | pass, 28 of 28 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
+| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass (crossings failed once on the routed database, a scan hop after a synchronizer, mended in the ECO fix stage, runs/r22) | whole run of release 1.2 (runs/r22) |
+| Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
 | Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.7%, partial 14.4% (cells 23.917 mW; full load 32.540 mW with the SRAMs' Liberty power, 35.42 to 36.19 mW with their per-access estimate; 1.0: 13.0%, 13.8%, 27.30 mW) | `make power-workloads`, release 1.1 run, 30cf260 (runs/r21, doc/power.rst) |
-| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.64% VDD, 0.84% VSS; full load 0.51% and 0.67%; BIST 0.46% and 0.67%; sign-off `ir` 0.21% and 0.21% | `make ir-bist` and whole run, release 1.1, 30cf260 (runs/r21) |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.64% VDD, 0.84% VSS; full load 0.51% and 0.67%; BIST 0.46% and 0.67%; sign-off `ir` 0.21% and 0.21% | `make ir-bist` and whole run, release 1.1, 30cf260 (runs/r21); sign-off `ir` of release 1.2: 0.21% VDD, 0.24% VSS (runs/r22) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release run, 2d3ce14 (runs/r18) |
 | Full March, final netlist | pass | pass | `make march-netlist`, release run, 2d3ce14 (runs/r18) |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | release run, 2d3ce14 (runs/r18) |
-| LVS | match | match (kit's pads and SRAMs as black boxes) | release run, 2d3ce14 (runs/r18) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | whole run of release 1.2 (runs/r22) |
+| LVS | match | match, 25 of 25 items (kit's pads and SRAMs as black boxes) | whole run of release 1.2 (runs/r22) |
 | Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | release run, 2d3ce14 (runs/r18) and `make signal-layers` |
 | Antenna | ratio at most 200 | pass | release run, 2d3ce14 (runs/r18) |
 
