@@ -78,6 +78,9 @@ Figures against 1.1
    * - Hand-off, worst clock to output
      - 9.616 / 6.035 / 4.163 ns
      - 10.442 / 6.563 / 4.522 ns
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 23.917 mW; idle 13.7%, partial load 14.4%
+     - full load 24.161 mW; idle 14.2%, partial load 14.8%
 
 Open
 ----
@@ -85,8 +88,9 @@ Open
 - ``routing``, item ``top_layer``: the ``tool:`` row, as before.
 - The uncorrectable-header fault above, a listed miss.
 - Not run on this layout: ``signoff run --release``, ``make
-  power-breakdown``, ``make clock-tree``. The own checks had not ended
-  when this section was written.
+  power-breakdown``, ``make clock-tree``. Every own check passes (idle
+  14.2% of full-load cell power, limit 15%; IR drop 1.16% VSS at 1.25
+  times full load, limit 2%; clock gating 96.7%).
 - ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
   stage into a lockup latch; the fix stage mends it on the routed
   database, and the stitcher itself should at the next new placement.

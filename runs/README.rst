@@ -292,7 +292,8 @@ column gives the reports, the cause and what followed.
    * - b7f72ea, a new build folder on 8337f47 (release 1.2)
      - GDS at 12 threads, ECO fix stage with one scan hop swapped, whole
        ``signoff run`` (SIGNOFF OPEN, 28 passed, routing open under its
-       ``tool:`` row), hand-off; ``cell_power_mw`` 18.975 (goal 19.2);
+       ``tool:`` row), own checks, hand-off; ``cell_power_mw`` 18.975 (goal
+       19.2); idle 14.2%;
        crossings had failed once on the route stage's database
      - +0.233
      - 0

@@ -312,11 +312,38 @@ runs/signoff.csv. Cell power rose by 0.21 mW, within the goal; the tree's
 extra 2,170 hold buffers and the ring's synchronizers are the likely
 cause, which was not measured by class.
 
+Own checks
+----------
+
+``make -k own-checks`` after the whole run (``make signoff`` ended with
+no failed target, 10:47 UTC after its 07:49 start): floorplan check
+(utilization 52.9%) and its failing self-test, clock gating 96.7% (8,933
+of 9,239 flops; 1.1 98.0%, the ring's new synchronizers run on the free
+clock), xcheck, scan shift (both chains, traced length 4,526), full March
+on the final netlist, SRAM enables (no fault), signal layers (105,477
+nets, none above Metal5) and its failing self-test, and the pad list all
+pass.
+
+.. code-block:: text
+
+   workload       total mW   SRAM mW   pads mW     cells mW   of full    limit  verdict
+   full_load        32.943     0.915     7.867       24.161    100.0%        -  reference
+   partial_load      5.952     0.047     2.333        3.572     14.8%      30%  PASS
+   idle             11.359     0.047     7.888        3.424     14.2%      15%  PASS
+   SRAM access power from the gated clock edges, full_load: 3.79 to 4.56 mW
+
+   workload         net   drop mV    drop   limit
+   bist             VSS     11.16   0.93%   1.60%
+   full_load        VSS     11.14   0.93%   1.60%
+   full_load_x1.25  VDD      6.56   0.55%   2.00%
+   full_load_x1.25  VSS     13.93   1.16%   2.00%
+
+Idle rose from 13.7% to 14.2% of full-load cell power, with 0.8 points left
+to its limit.
+
 Not run
 -------
 
 - ``signoff run --release`` was not run on this layout.
-- The own checks (``make -k own-checks`` after the whole run) were running
-  when this record was written; their results are not in it.
 - ``make power-breakdown``, ``make clock-tree`` and the tree's power by
   workload were not run on this layout.

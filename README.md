@@ -28,9 +28,10 @@ The whole run of release 1.2, on a new build folder (runs/r22), reads
 routing`): timing (setup +0.233 ns, hold +0.095 ns in every mode and
 corner), electrical, crossings, clocks, DRC, LVS, antennas, IR drop, power
 (`cell_power_mw` 18.975 mW, goal 19.2), goals and the rtl comparison pass.
-`make -j 2 handoff` built all 13 views from it. `signoff run --release`
-was not run on 1.2, and its own checks had not ended when this was
-written. Release 1.1's whole run read the same verdict (27 passed) and its
+`make -j 2 handoff` built all 13 views from it. Every own check passes on that
+layout (idle 14.2% of full-load cell power, limit 15%; IR drop 1.16% at
+1.25 times full load, limit 2%). `signoff run --release` was not run on
+1.2. Release 1.1's whole run read the same verdict (27 passed) and its
 `--release` run `SIGNOFF FAIL ddic (not signed off): 28 passed; failed:
 routing`, as for 1.0: a release run lets no row stay pending, so the
 `tool:` routing row fails it.
@@ -60,9 +61,9 @@ Releases against each other, with the testbench and its cases unchanged:
 | `signoff run --release` | FAIL on the `tool:` routing row only | FAIL on the `tool:` routing row only; 28 passed, record 20 of 20 | not run |
 | `cell_power_mw`, sign-off (goal of 1.1: at most 19.2 mW) | 21.38 mW | 18.767 mW | 18.975 mW |
 | `power_mw` at typical, sign-off | 29.09 mW | 26.154 mW | 26.485 mW |
-| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW | not measured (own checks not ended) |
-| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.7%, 14.4% | not measured |
-| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.42 to 36.19 mW | not measured |
+| Window full load, standard cells (`make power-workloads`) | 27.301 mW | 23.917 mW | 24.161 mW |
+| Idle, partial load (limits 15%, 30%) | 13.0%, 13.8% | 13.7%, 14.4% | 14.2%, 14.8% |
+| Full-load supply budget, per-access SRAMs (estimate) | 39.23 to 40.00 mW | 35.42 to 36.19 mW | 35.82 to 36.59 mW |
 | Latest flop, core_clk at slow (`make clock-tree`; 1.1 limit 4.5 ns) | 4.950 ns | 3.434 ns (scan lockup latches 4.426 ns at their falling edge) | not measured |
 | Tree cells (dummy loads), clock wire | 3,862 (980), 327 mm | 2,341 (0), 333 mm | not measured |
 | ECO hold buffers, capacitance upsizes (1.1 limits 652, 519) | 1,304, 1,038 | 236 (ECO 204, fix stage 32), 131 and one SRAM output buffer | 296 (ECO 292, fix stage 4), 139 and 287 SRAM output buffers |
@@ -106,9 +107,9 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Hold at placement, func, slow (ideal clocks) | met after the tree | -0.397 ns at SRAM pins | `make place`, e69ee2e |
 | Cells | about 32,000 planned | 78,265 synthesized (66,112 logic; 78,314 by sign-off) | `make synth`, 8337f47 (runs/r22) |
 | Utilization after scan | 52% | core 3523.68 x 3526.74 um and die 4277 x 4277 um fixed at the RTL freeze (51.9% after scan); 52.8% after scan and repair | `make check`, 444f2c0 |
-| Flops behind clock gates | at least 90%, unit and group level | 98.0% (7,369 unit, 4,884 group of 9,178) | `make gating`, release run, 2d3ce14 (runs/r18) |
+| Flops behind clock gates | at least 90%, unit and group level | 96.7% (8,933 of 9,239; unit 7,390, group 6,841; 1.0: 98.0%) | `make gating`, release 1.2 run, b7f72ea (runs/r22) |
 | Control outputs known after reset (Icarus, four-state) | no unknown | none unknown | `make xcheck`, 5ecbe87 |
-| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (4,505 flops each) | `make scan-sim`, release run, 2d3ce14 (runs/r18) |
+| Scan shift through every chain | both chains shift a pattern at their traced length | both chains pass on the final netlist (traced length 4,526 each) | `make scan-sim`, release 1.2 run, b7f72ea (runs/r22) |
 | Global route overflow | 0 | 0 (13.2% of resources) | `make grt`, 1a02499 |
 | Setup and hold after the tree (estimated, slow and fast) | met | +0.077 ns, +0.049 ns | `make cts`, 78b01d8 |
 | Setup and hold at global route (estimated) | met | +0.195 ns, -0.402 ns on 201 endpoints | `make grt`, 1a02499 |
@@ -122,13 +123,13 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Electrical (slew, capacitance) | pass | pass, 28 of 28 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
 | Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass (crossings failed once on the routed database, a scan hop after a synchronizer, mended in the ECO fix stage, runs/r22) | whole run of release 1.2 (runs/r22) |
 | Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
-| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 13.7%, partial 14.4% (cells 23.917 mW; full load 32.540 mW with the SRAMs' Liberty power, 35.42 to 36.19 mW with their per-access estimate; 1.0: 13.0%, 13.8%, 27.30 mW) | `make power-workloads`, release 1.1 run, 30cf260 (runs/r21, doc/power.rst) |
-| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.64% VDD, 0.84% VSS; full load 0.51% and 0.67%; BIST 0.46% and 0.67%; sign-off `ir` 0.21% and 0.21% | `make ir-bist` and whole run, release 1.1, 30cf260 (runs/r21); sign-off `ir` of release 1.2: 0.21% VDD, 0.24% VSS (runs/r22) |
-| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release run, 2d3ce14 (runs/r18) |
-| Full March, final netlist | pass | pass | `make march-netlist`, release run, 2d3ce14 (runs/r18) |
+| Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 14.2%, partial 14.8% (cells 24.161 mW; full load 32.943 mW with the SRAMs' Liberty power, 35.82 to 36.59 mW with their per-access estimate; 1.1: 13.7%, 14.4%, 23.917 mW) | `make power-workloads`, release 1.2 run, b7f72ea (runs/r22); doc/power.rst gives 1.1's |
+| Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.55% VDD, 1.16% VSS; full load 0.44% and 0.93%; BIST 0.44% and 0.93%; sign-off `ir` 0.21% and 0.24% | `make ir-bist` and whole run, release 1.2, b7f72ea (runs/r22) |
+| SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release 1.2 run, b7f72ea (runs/r22) |
+| Full March, final netlist | pass | pass | `make march-netlist`, release 1.2 run, b7f72ea (runs/r22) |
 | DRC | clean | pass: main deck and density rules (extra rules left out) | whole run of release 1.2 (runs/r22) |
 | LVS | match | match, 25 of 25 items (kit's pads and SRAMs as black boxes) | whole run of release 1.2 (runs/r22) |
-| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | release run, 2d3ce14 (runs/r18) and `make signal-layers` |
+| Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | whole run of release 1.2, b7f72ea (runs/r22), and `make signal-layers` (105,477 nets, none above Metal5) |
 | Antenna | ratio at most 200 | pass | release run, 2d3ce14 (runs/r18) |
 
 Open items stand in `signoff/pending`; `runs/README.rst`
