@@ -92,15 +92,15 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Cell power at full load, sign-off (goal since 1.1) | at most 19.2 mW | 18.975 mW (1.1: 18.767 mW; 1.0: 21.38 mW) | whole `signoff run` of release 1.2 (runs/r22); 1.1, 30cf260 (runs/r21) |
+| Cell power at full load, sign-off (goal since 1.1) | at most 19.2 mW | 18.975 mW (1.1: 18.767 mW; 1.0: 21.38 mW) | whole `signoff run` of release 1.2, b7f72ea (runs/r22); 1.1, 30cf260 (runs/r21) |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; open only routing (a `tool:` row) | whole run of release 1.2, b7f72ea (runs/r22); 1.1, 30cf260 (runs/r21); 1.0, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | Refresh latency | at most 12 core cycles from line start to the first pixel in the panel output registers, upper and lower lines | checked by an assertion in `refresh` at every line start of every bench run, which holds in all 8 bench runs and in the refresh unit bench (it fails on a copy with one more output stage and on one that reads before line start, runs/r22); the bench figure `refresh_latency_cycles`, 8, is the `pix_de` rise counted from the `pix_hs` fall, and no change of the design moves it | `make bench` and `-C tests/unit/mem refresh`, 8337f47 (runs/r22) |
-| Bench runs | 8 of 8 pass | 8 of 8 (13 of 13 items) | whole run of release 1.2 (runs/r22) |
-| Mutants, all modules | at least 26 of 30 | 27 of 30 (1.0: 28 of 30) | whole run of release 1.2 (runs/r22); runs/r02 |
-| Mutants, control logic | at least 14 of 20 | 17 of 20 | whole run of release 1.2 (runs/r22); runs/r02 |
-| Line and branch coverage | at least 90% | 98.3%, 97.6% | whole run of release 1.2 (runs/r22) |
+| Bench runs | 8 of 8 pass | 8 of 8 (13 of 13 items) | whole run of release 1.2, b7f72ea (runs/r22) |
+| Mutants, all modules | at least 26 of 30 | 27 of 30 (1.0: 28 of 30) | whole run of release 1.2, b7f72ea (runs/r22); runs/r02 |
+| Mutants, control logic | at least 14 of 20 | 17 of 20 | whole run of release 1.2, b7f72ea (runs/r22); runs/r02 |
+| Line and branch coverage | at least 90% | 98.3%, 97.6% | whole run of release 1.2, b7f72ea (runs/r22) |
 | Constraints (early sign-off) | pass | sdc, constrained, exceptions pass | `signoff --early` on the placed database, e69ee2e |
 | Bank ordering (Murphi) | no error | 4 of 4 runs, no error | `make model`, 5b264f3 |
 | Setup at placement, func, slow | no worse than -0.58 ns | +0.164 ns | `make place`, e69ee2e |
@@ -120,15 +120,15 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | After the ECO stage with 0.1 ns margins | met | setup met (+0.041 ns at slow); hold -0.070 / -0.065 / -0.049 ns on 1 / 1 / 3 endpoints, every mode (`u_slice6.rdata[2]` to a lane's scan input) | `signoff run --only` at bf5a3ea (runs/r15) |
 | Setup and hold, every mode and corner (sign-off) | met | setup +0.233 ns, hold +0.095 ns (1.1: +0.048, +0.064 ns; 1.0: +0.332, +0.065 ns) | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21); 2d3ce14 (runs/r18) |
 | Clock checks (port registers near the mean, clock-pin slew) | pass | pass (panel output registers within 0.5 ns of the core_clk mean at every corner) | release run, 2d3ce14 (runs/r18) |
-| Electrical (slew, capacitance) | pass | pass, 28 of 28 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
-| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass (crossings failed once on the routed database, a scan hop after a synchronizer, mended in the ECO fix stage, runs/r22) | whole run of release 1.2 (runs/r22) |
-| Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items | whole run of release 1.2 (runs/r22); 30cf260 (runs/r21) |
+| Electrical (slew, capacitance) | pass | pass, 28 of 28 items | whole run of release 1.2, b7f72ea (runs/r22); 30cf260 (runs/r21) |
+| Equivalence, gate-level bench, structure, crossings, constraints, macros, grid, parasitics, corners, goals | pass | pass (crossings failed once on the routed database, a scan hop after a synchronizer, mended in the ECO fix stage, runs/r22) | whole run of release 1.2, b7f72ea (runs/r22) |
+| Final netlist against the RTL (`rtl`) | pass | pass, 7 of 7 items | whole run of release 1.2, b7f72ea (runs/r22); 30cf260 (runs/r21) |
 | Power, idle and partial load against full load (cells) | at most 15% and 30% | idle 14.2%, partial 14.8% (cells 24.161 mW; full load 32.943 mW with the SRAMs' Liberty power, 35.82 to 36.59 mW with their per-access estimate; 1.1: 13.7%, 14.4%, 23.917 mW) | `make power-workloads`, release 1.2 run, b7f72ea (runs/r22); doc/power.rst gives 1.1's |
 | Static IR drop | 2% at 1.25 times full-load power (1.6% at full load and in BIST) | 1.25 times full load: 0.55% VDD, 1.16% VSS; full load 0.44% and 0.93%; BIST 0.44% and 0.93%; sign-off `ir` 0.21% and 0.24% | `make ir-bist` and whole run, release 1.2, b7f72ea (runs/r22) |
 | SRAM enables only on access | no enable without access | none in full_load, partial_load, idle | `make sram-enables`, release 1.2 run, b7f72ea (runs/r22) |
 | Full March, final netlist | pass | pass | `make march-netlist`, release 1.2 run, b7f72ea (runs/r22) |
-| DRC | clean | pass: main deck and density rules (extra rules left out) | whole run of release 1.2 (runs/r22) |
-| LVS | match | match, 25 of 25 items (kit's pads and SRAMs as black boxes) | whole run of release 1.2 (runs/r22) |
+| DRC | clean | pass: main deck and density rules (extra rules left out) | whole run of release 1.2, b7f72ea (runs/r22) |
+| LVS | match | match, 25 of 25 items (kit's pads and SRAMs as black boxes) | whole run of release 1.2, b7f72ea (runs/r22) |
 | Routing (router's checker, layers) | no marker; signals up to Metal5 | no router marker; top_layer names the 59 bond pads' ports on TopMetal2 (a `tool:` row); own check: every routed regular net on Metal1 to Metal5 | whole run of release 1.2, b7f72ea (runs/r22), and `make signal-layers` (105,477 nets, none above Metal5) |
 | Antenna | ratio at most 200 | pass | release run, 2d3ce14 (runs/r18) |
 
