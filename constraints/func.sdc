@@ -58,9 +58,11 @@ set_max_delay 11.574 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
-# The three input clocks are asynchronous. Every crossing is synchronized (Gray FIFO pointers,
-# toggles of the config and status words), so each direction is bounded to the shorter
-# period, since a Gray pointer may move every core cycle, and its hold check is dropped.
+# The three input clocks are asynchronous. Every crossing is synchronized. The FIFO pointers
+# cross in Gray code and the config and status words by toggles. The link status crosses as
+# registered levels, one synchronizer per bit with the counts in Gray code, and its counter
+# clear as an epoch toggle. Each direction is bounded to the shorter period, since a Gray
+# pointer may move every core cycle, and its hold check is dropped.
 set_max_delay 11.574 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_max_delay 11.574 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]

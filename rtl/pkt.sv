@@ -255,7 +255,9 @@ module pkt
   logic [31:0]         params;
   logic                params_full;
   logic                in_sequence;
+  logic                discard;        // after an uncorrectable header, until a write start or window command
   logic                end_pending;
+  logic                end_drop;
 
   packet_class_t       class_next;
   logic [15:0]         checksum_next;
@@ -265,9 +267,11 @@ module pkt
   logic [31:0]         params_next;
   logic                params_full_next;
   logic                sequence_next;
+  logic                discard_next;
   logic                main_valid;
   logic [ENTRY_W-1:0]  main_entry;
   logic                extra_end;
+  logic                extra_drop;
   logic                checksum_error;
   logic                trunc_counted;
 
@@ -284,7 +288,9 @@ module pkt
   logic [15:0]         last_value;
   logic                window_ok;
 
+  // A sequence end with the drop flag loses the upper pixels that wait for their lower line.
   localparam logic [ENTRY_W-1:0] ENTRY_END = {KIND_END, 51'd0};
+  localparam logic [ENTRY_W-1:0] ENTRY_DROP = {KIND_END, 1'b1, 50'd0};
 
   always_comb begin
     class_next = packet_class;
@@ -295,9 +301,11 @@ module pkt
     params_next = params;
     params_full_next = params_full;
     sequence_next = in_sequence;
+    discard_next = discard;
     main_valid = 1'b0;
     main_entry = '0;
     extra_end = 1'b0;
+    extra_drop = 1'b0;
     checksum_error = 1'b0;
     trunc_counted = 1'b0;
 
@@ -362,11 +370,13 @@ module pkt
       partial_next = (pixel_count == 2'd0) ? {slot[7:0], slot[15:8]} : {slot[31:24], slot[39:32]};
     end
 
-    // Entry from the packet body
+    // Entry from the packet body; while discarding, pixels are taken only after a write start
     if (command_here && (class_next == CLASS_START)) begin
       main_valid = 1'b1;
+      discard_next = 1'b0;
     end
-    if ((pixel_count != 2'd0) && (class_next == CLASS_START || class_next == CLASS_CONTINUE)) begin
+    if ((pixel_count != 2'd0) && (class_next == CLASS_START || class_next == CLASS_CONTINUE)
+        && !discard_next) begin
       main_valid = 1'b1;
     end
     main_entry = {KIND_PIX, command_here && (class_next == CLASS_START), pixel_count,
@@ -408,6 +418,7 @@ module pkt
           main_entry = {(class_next == CLASS_PAGES) ? KIND_ROWS : KIND_COLS, 3'd0,
                         23'd0, last_value[8:0], 7'd0, first_value[8:0]};
           sequence_next = 1'b0;
+          discard_next = 1'b0;
         end else if (sequence_next) begin
           main_valid = 1'b1;
           main_entry = ENTRY_END;
@@ -435,10 +446,14 @@ module pkt
       params_full_next = 1'b0;
     end
 
+    // Uncorrectable header: the sequence ends without a flush, since the host may go on at the
+    // peak, and later packets are discarded, so that no pixel lands at a wrong position.
     if (record_bad) begin
       class_next = CLASS_NONE;
+      discard_next = 1'b1;
       if (sequence_next) begin
         extra_end = 1'b1;
+        extra_drop = 1'b1;
         sequence_next = 1'b0;
       end
     end
@@ -466,11 +481,13 @@ module pkt
       partial_count <= 2'd0;
       params_full <= 1'b0;
       in_sequence <= 1'b0;
+      discard <= 1'b0;
     end else if (record_valid) begin
       packet_class <= class_next;
       partial_count <= partial_count_next;
       params_full <= params_full_next;
       in_sequence <= sequence_next;
+      discard <= discard_next;
     end
   end
 
@@ -497,12 +514,15 @@ module pkt
   end
 
   always_ff @(posedge clk) begin
+    if (record_valid && main_valid && extra_end) begin
+      end_drop <= extra_drop;
+    end
     if (end_pending) begin
-      fifo_wr_data <= ENTRY_END;
+      fifo_wr_data <= end_drop ? ENTRY_DROP : ENTRY_END;
     end else if (record_valid && main_valid) begin
       fifo_wr_data <= main_entry;
     end else if (record_valid && extra_end) begin
-      fifo_wr_data <= ENTRY_END;
+      fifo_wr_data <= extra_drop ? ENTRY_DROP : ENTRY_END;
     end
   end
 
