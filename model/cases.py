@@ -658,10 +658,11 @@ def errors():
     program.link_idle(16)
 
     program.note("two-bit header error drops the rest of the burst")
-    program.burst([write_continue(pixels[2]), flip_bits(write_continue(pixels[3]), 1, 17),
-                   write_continue(pixels[4]), end_of_transmission()])
+    program.burst([write_continue(pixels[2]), write_continue(pixels[3]),
+                   flip_bits(write_continue(pixels[4]), 1, 17), write_continue(pixels[5]),
+                   end_of_transmission()])
     program.link_idle(16)
-    program.burst([write_continue(pixels[3]), end_of_transmission()], comment="continues at line 3")
+    program.burst([page_set(4, 11), write_start([]), end_of_transmission()], comment="new window at line 4")
     program.link_idle(16)
 
     program.note("CRC error keeps the pixels and the sequence")
