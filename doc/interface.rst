@@ -363,8 +363,8 @@ The host keeps to these rules to avoid overflow:
   write sequence.
 - No pixels are sent while a memory clear or BIST runs (STATUS bit 1 or
   BIST_STAT bit 0), because the FIFO is not read then. Other packets may
-  be sent meanwhile, up to 16 FIFO entries, and later ones are dropped and
-  counted.
+  be sent meanwhile, up to 16 FIFO entries, and later ones may be dropped
+  and counted.
 
 
 Panel
