@@ -91,8 +91,6 @@ module blk_gather
   logic pending;
   logic front_run;
   logic command;
-  logic drop;
-  logic drop_close;
   logic command_flush;
   logic command_apply;
   logic pixel_entry;
@@ -152,12 +150,8 @@ module blk_gather
   assign pending = up_valid || open_valid;
   assign front_run = !hold && flush_state == FLUSH_IDLE;
   assign command = ent_valid && (ent_kind != KIND_PIX || ent_start);
-  // A sequence end with the drop flag takes no flush: the upper run in buffer A is lost, and an
-  // open block closes with a merge read like any other, in the background.
-  assign drop = ent_valid && ent_kind == KIND_END && ent_start;
-  assign drop_close = front_run && drop && open_valid;
-  assign command_flush = front_run && command && pending && !drop;
-  assign command_apply = front_run && command && (!pending || drop);
+  assign command_flush = front_run && command && pending;
+  assign command_apply = front_run && command && !pending;
   assign pixel_entry = ent_valid && ent_kind == KIND_PIX && !ent_start;
   assign pixel_left = ent_npix[1] || (ent_npix[0] && !ent_second);
   assign pixel_last = ent_second || !ent_npix[1];
@@ -313,7 +307,7 @@ module blk_gather
       up_valid <= 1'b0;
     end else if (buf_write) begin
       up_valid <= 1'b1;
-    end else if ((buf_read && up_first == up_last) || (command_apply && drop)) begin
+    end else if (buf_read && up_first == up_last) begin
       up_valid <= 1'b0;
     end
   end
@@ -337,7 +331,7 @@ module blk_gather
       open_valid <= !block_end;
     end else if (scan_read) begin
       open_valid <= !scan_last;
-    end else if (scan_close || drop_close) begin
+    end else if (scan_close) begin
       open_valid <= 1'b0;
     end
   end
@@ -358,12 +352,12 @@ module blk_gather
       fill_close <= 1'b0;
     end else begin
       fill_valid <= buf_read || direct_write;
-      fill_close <= (slot_write && block_end) || (scan_read && scan_last) || scan_close || drop_close;
+      fill_close <= (slot_write && block_end) || (scan_read && scan_last) || scan_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buf_read || slot_write || scan_close || drop_close) begin
+    if (buf_read || slot_write || scan_close) begin
       fill_slot <= target_slot;
       fill_index <= flush_state == FLUSH_SCAN ? up_first[1:0] : pos_x[1:0];
       fill_direct <= direct_write;

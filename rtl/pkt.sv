@@ -257,7 +257,6 @@ module pkt
   logic                in_sequence;
   logic                discard;        // after an uncorrectable header, until a write start or window command
   logic                end_pending;
-  logic                end_drop;
 
   packet_class_t       class_next;
   logic [15:0]         checksum_next;
@@ -271,7 +270,6 @@ module pkt
   logic                main_valid;
   logic [ENTRY_W-1:0]  main_entry;
   logic                extra_end;
-  logic                extra_drop;
   logic                checksum_error;
   logic                trunc_counted;
 
@@ -288,9 +286,7 @@ module pkt
   logic [15:0]         last_value;
   logic                window_ok;
 
-  // A sequence end with the drop flag loses the upper pixels that wait for their lower line.
   localparam logic [ENTRY_W-1:0] ENTRY_END = {KIND_END, 51'd0};
-  localparam logic [ENTRY_W-1:0] ENTRY_DROP = {KIND_END, 1'b1, 50'd0};
 
   always_comb begin
     class_next = packet_class;
@@ -305,7 +301,6 @@ module pkt
     main_valid = 1'b0;
     main_entry = '0;
     extra_end = 1'b0;
-    extra_drop = 1'b0;
     checksum_error = 1'b0;
     trunc_counted = 1'b0;
 
@@ -446,14 +441,14 @@ module pkt
       params_full_next = 1'b0;
     end
 
-    // Uncorrectable header: the sequence ends without a flush, since the host may go on at the
-    // peak, and later packets are discarded, so that no pixel lands at a wrong position.
+    // Uncorrectable header: the sequence ends and its flush starts at once. The host cannot see
+    // the damage and may go on at the peak, so later packets are discarded until a write start
+    // or window command, and none of them waits in the FIFO behind the flush.
     if (record_bad) begin
       class_next = CLASS_NONE;
       discard_next = 1'b1;
       if (sequence_next) begin
         extra_end = 1'b1;
-        extra_drop = 1'b1;
         sequence_next = 1'b0;
       end
     end
@@ -514,15 +509,12 @@ module pkt
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid && main_valid && extra_end) begin
-      end_drop <= extra_drop;
-    end
     if (end_pending) begin
-      fifo_wr_data <= end_drop ? ENTRY_DROP : ENTRY_END;
+      fifo_wr_data <= ENTRY_END;
     end else if (record_valid && main_valid) begin
       fifo_wr_data <= main_entry;
     end else if (record_valid && extra_end) begin
-      fifo_wr_data <= extra_drop ? ENTRY_DROP : ENTRY_END;
+      fifo_wr_data <= ENTRY_END;
     end
   end
 
