@@ -28,8 +28,13 @@ repair_design
 
 # TIMING REPAIR
 # Sizing and buffering of the worst setup paths, then legal rows. Hold waits for the clock tree.
+# A buffer on an output pad's path can land at the pad, beyond the placer's default reach
+# (DPL-0036), so a failed legalisation is made again with a millimetre of reach.
 repair_timing -setup -setup_margin 0.1 -repair_tns 20
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "legalised: $message, again with a reach of 1000 um"
+  detailed_placement -max_displacement {1000 1000}
+}
 check_placement
 global_connect
 
