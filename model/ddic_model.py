@@ -30,7 +30,6 @@ DCS_COLUMNS = 0x2A
 DCS_PAGES = 0x2B
 DCS_WRITE_START = 0x2C
 DCS_WRITE_CONTINUE = 0x3C
-WINDOW_COMMANDS = {DCS_COLUMNS, DCS_PAGES, DCS_WRITE_START}
 
 # FIFO ENTRY KINDS
 KIND_PIX = 0
@@ -185,6 +184,16 @@ def pixel_bytes(pixels):
     return bytes(data)
 
 
+def window_limits(command, payload):
+    """First and last of a 0x2A or 0x2B payload after clipping, or None when it is discarded."""
+    if len(payload) < 5:
+        return None
+    top = COLUMNS - 1 if command == DCS_COLUMNS else LINES - 1
+    first = min((payload[1] << 8) | payload[2], top)
+    last = min((payload[3] << 8) | payload[4], top)
+    return (first, last) if first <= last else None
+
+
 def dcs_long(command, parameters=b""):
     return long_packet(DT_DCS_LONG, bytes([command]) + bytes(parameters))
 
@@ -258,6 +267,7 @@ class Entry:
     due: int = 0
     header: int = None
     uncertain: str = ""
+    damaged: bool = False  # END for an uncorrectable header
 
 
 def pack_entry(entry):
@@ -295,8 +305,8 @@ class PacketUnit:
         Entries whose last byte lies at or past uncertain_from are marked with reset_kind, because a
         reset lands somewhere between uncertain_from and reset_at. A link reset loses every byte from
         reset_at on. A core reset puts a RESET marker in the list and the link side then discards
-        until the next window command header. The kind "overflow" only marks the entries, since
-        the FIFO may drop any of them.
+        until the next 0x2C or accepted window command. The kind "overflow" only marks the entries,
+        since the FIFO may drop any of them.
         """
         entries = []
         limit = len(data)
@@ -343,9 +353,14 @@ class PacketUnit:
             header = data[offset:offset + 4]
             status, fixed = check_header(header)
             header_command = command(offset + 3)
+            # An open sequence ends and is flushed as by any END, and the link side then discards as
+            # after a reset, whether or not a sequence was open.
             if status == "uncorrectable":
                 self.count("ecc2")
-                end_sequence(header_command, header_command, offset + 3)
+                if self.in_sequence:
+                    add(Entry(KIND_END, avail=header_command, due=header_command, damaged=True), offset + 3)
+                    self.in_sequence = False
+                self.discarding = True
                 break
             if status == "corrected":
                 self.count("ecc1")
@@ -365,11 +380,19 @@ class PacketUnit:
             dcs = payload[0] if data_type == DT_DCS_LONG and payload else None
             crc_good = whole and crc16(payload) == (data[payload_end] | (data[payload_end + 1] << 8))
             packet_last = command(min(packet_end, limit) - 1)
+            limits = None
+            if dcs in (DCS_COLUMNS, DCS_PAGES) and whole and crc_good:
+                limits = window_limits(dcs, payload)
 
+            # The counters go on while discarding.
             if self.discarding:
-                if dcs in WINDOW_COMMANDS:
+                if dcs == DCS_WRITE_START or limits is not None:
                     self.discarding = False
                 else:
+                    if whole and not crc_good:
+                        self.count("crc")
+                    if dcs == DCS_WRITE_CONTINUE and packet_end > len(data) and reset_kind != "link":
+                        self.count("trunc")
                     offset = packet_end
                     continue
 
@@ -407,14 +430,10 @@ class PacketUnit:
                     end_sequence(packet_last, packet_last, len(data) - 1)
             elif dcs in (DCS_COLUMNS, DCS_PAGES):
                 end_sequence(header_command, packet_last, packet_end - 1)
-                if whole and crc_good and len(payload) >= 5:
-                    top = COLUMNS - 1 if dcs == DCS_COLUMNS else LINES - 1
-                    first = min((payload[1] << 8) | payload[2], top)
-                    last = min((payload[3] << 8) | payload[4], top)
-                    if first <= last:
-                        kind = KIND_COLS if dcs == DCS_COLUMNS else KIND_ROWS
-                        add(Entry(kind, first=first, last=last, avail=packet_last, due=packet_last,
-                                  header=header_command), packet_end - 1)
+                if limits is not None:
+                    kind = KIND_COLS if dcs == DCS_COLUMNS else KIND_ROWS
+                    add(Entry(kind, first=limits[0], last=limits[1], avail=packet_last, due=packet_last,
+                              header=header_command), packet_end - 1)
             else:
                 end_sequence(header_command, packet_last, packet_end - 1)
             offset = packet_end
@@ -511,7 +530,7 @@ class Gather:
         # A flush may start as soon as the packet header is known, so its versions may show from there.
         early = entry.avail if entry.header is None else entry.header
         if entry.kind == KIND_END:
-            self.flush(early, entry.due)
+            self.flush(early, entry.due, counted=not entry.damaged)
         elif entry.kind == KIND_COLS:
             self.flush(early, entry.due)
             self.first_column, self.last_column = entry.first, entry.last
@@ -554,11 +573,13 @@ class Gather:
         self.frame.emit(block, pixels, avail, due, wild=bool(marks & {"link", "overflow"}),
                         optional="core" in marks)
 
-    def flush(self, avail, due):
-        if self.pending:
+    def flush(self, avail, due, counted=True):
+        # The host cannot see a damaged header, so the flush of its END is left out of the counts
+        # that decide the host wait.
+        if self.pending and counted:
             self.pixels_after_flush = 0
         for block in sorted(self.pending):
-            self.flushed += 1
+            self.flushed += int(counted)
             self.emit(block, avail, due)
 
     def flush_idle(self, due):

@@ -2,6 +2,7 @@ import itertools
 import unittest
 
 from . import blockcode
+from . import cases
 from . import ddic_model as m
 
 
@@ -91,7 +92,51 @@ class LinkTest(unittest.TestCase):
         self.assertEqual((chip.gather.x, chip.gather.y), (4, 1))
         run(chip, [m.write_continue(solid((4, 4, 4), 12))[:20]])
         self.assertEqual(chip.link.counters["trunc"], 1)
-        self.assertEqual(chip.gather.x, 1)
+        self.assertEqual(chip.gather.x, 4)
+        run(chip, [m.column_set(0, 7), m.write_continue(solid((4, 4, 4), 12))[:20]])
+        self.assertEqual(chip.link.counters["trunc"], 2)
+        self.assertEqual((chip.gather.x, chip.gather.y), (1, 0))
+
+    def test_uncorrectable_header_ends_the_sequence(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((1, 1, 1), 8)),
+                             m.flip_bits(m.end_of_transmission(), 1, 9), m.write_continue(solid((2, 2, 2), 8))])
+        self.assertEqual(sum(len(e.pixels) for e in entries), 8)
+        self.assertEqual((entries[-1].kind, entries[-1].damaged), (m.KIND_END, True))
+        self.assertEqual(m.pack_entry(entries[-1]), m.KIND_END << 51)
+        self.assertEqual(run(chip, [m.flip_bits(m.end_of_transmission(), 1, 9)]), [])
+        self.assertEqual(chip.link.counters["ecc2"], 2)
+
+    def test_discard_with_no_sequence_open(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.flip_bits(m.dcs_short(0x29), 1, 9)])
+        self.assertEqual([e.kind for e in entries], [m.KIND_COLS, m.KIND_ROWS])
+        self.assertEqual(run(chip, [m.write_continue(solid((2, 2, 2), 4)), m.dcs_short(0x29)]), [])
+        entries = run(chip, [m.write_start(solid((3, 3, 3), 2))])
+        self.assertTrue(entries[0].start)
+        self.assertEqual(sum(len(e.pixels) for e in entries), 2)
+
+    def test_discard_after_uncorrectable_header(self):
+        chip = m.Chip()
+        run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((1, 1, 1), 8)),
+                   m.flip_bits(m.dcs_short(0x29), 1, 9)])
+        entries = run(chip, [m.write_continue(solid((2, 2, 2), 4)), m.column_set(9, 8),
+                             m.bad_crc(m.page_set(0, 1)), m.dcs_short(0x29),
+                             m.write_continue(solid((2, 2, 2), 4))[:12]])
+        self.assertEqual(entries, [])
+        self.assertEqual((chip.link.counters["crc"], chip.link.counters["trunc"]), (1, 1))
+        entries = run(chip, [m.page_set(4, 7), m.write_continue(solid((3, 3, 3), 2))])
+        self.assertEqual([e.kind for e in entries], [m.KIND_ROWS] + [m.KIND_PIX] * (len(entries) - 1))
+        self.assertFalse(any(e.start for e in entries))
+        self.assertEqual((chip.gather.x, chip.gather.y), (2, 4))
+
+    def test_rejected_window_command_keeps_discarding(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(9, 8), m.bad_crc(m.page_set(0, 1)), m.dcs_long(0x2B, [0, 1, 0]),
+                             m.write_continue(solid((1, 2, 3), 4)), m.write_start(solid((4, 5, 6), 2))])
+        self.assertEqual({e.kind for e in entries}, {m.KIND_PIX})
+        self.assertTrue(entries[0].start)
+        self.assertEqual(sum(len(e.pixels) for e in entries), 2)
 
     def test_ignored_packets_keep_the_sequence(self):
         chip = m.Chip()
@@ -184,6 +229,64 @@ class EmissionTest(unittest.TestCase):
         self.assertEqual(self.chip.frame.versions[1].pixels[:4],
                          blockcode.decode(blockcode.encode(
                              [(50, 0, 0)] * 2 + [(0, 50, 0)] * 2 + self.chip.frame.versions[0].pixels[4:]))[:4])
+
+    def damage(self):
+        return run(self.chip, [m.flip_bits(m.end_of_transmission(), 1, 9)])
+
+    def test_damaged_header_flushes_the_pending_upper_line(self):
+        upper = [(10 * i, 0, 0) for i in range(8)]
+        self.write(0, 7, 0, 3, upper)
+        self.damage()
+        self.assertEqual([block for block, _ in self.emitted()], [0, 1])
+        self.assertEqual(self.chip.frame.words[0], blockcode.encode(upper[:4] + [self.old] * 4))
+        self.assertEqual(self.chip.frame.words[1], blockcode.encode(upper[4:] + [self.old] * 4))
+        self.assertFalse(self.chip.pending())
+        self.assertEqual((self.chip.gather.x, self.chip.gather.y), (0, 1))
+        run(self.chip, [m.write_continue(solid((1, 2, 3), 8))])
+        self.assertEqual(len(self.emitted()), 2)
+        self.assertFalse(self.chip.pending())
+
+    def test_damaged_header_flushes_the_block_being_filled(self):
+        upper = [(10 * i, 0, 0) for i in range(8)]
+        lower = [(0, 10 * i, 0) for i in range(6)]
+        self.write(0, 7, 0, 3, upper + lower)
+        self.damage()
+        self.assertEqual([block for block, _ in self.emitted()], [0, 1])
+        expected = upper[4:] + lower[4:6] + [self.old] * 2
+        self.assertEqual(self.chip.frame.words[1], blockcode.encode(expected))
+        self.assertEqual((self.chip.gather.x, self.chip.gather.y), (6, 1))
+
+    def test_damaged_header_on_an_even_last_line(self):
+        self.write(0, 7, 2, 2, solid((255, 0, 0), 6))
+        self.damage()
+        self.assertEqual([block for block, _ in self.emitted()], [120, 121])
+        expected = [(255, 0, 0)] * 2 + [self.old] * 6
+        self.assertEqual(self.chip.frame.words[121], blockcode.encode(expected))
+
+    def program(self):
+        program = cases.Program("damaged", 100)
+        program.chip.frame.words = list(self.chip.frame.words)
+        return program
+
+    # The host sees a plain sequence end and waits, but it cannot see a damaged header.
+    def test_damaged_flush_sets_no_host_wait(self):
+        line = [m.column_set(0, 479), m.page_set(0, 3), m.write_start(solid((1, 2, 3), 480))]
+        program = self.program()
+        program.burst(line + [m.flip_bits(m.end_of_transmission(), 1, 9)])
+        self.assertFalse(program.chip.pending())
+        self.assertEqual(len(program.chip.frame.versions), 120)
+        self.assertEqual((program.chip.gather.flushed, program.flush_done), (0, 0.0))
+        program = self.program()
+        program.burst(line + [m.dcs_short(0x29)])
+        self.assertEqual(program.chip.gather.flushed, 120)
+        self.assertGreater(program.flush_done, 0.0)
+
+    def test_damaged_flush_keeps_the_check_of_pixels_after_a_flush(self):
+        program = self.program()
+        with self.assertRaisesRegex(RuntimeError, "pixels follow a flush"):
+            program.burst([m.column_set(0, 479), m.page_set(0, 3), m.write_start(solid((1, 2, 3), 480)),
+                           m.column_set(0, 479), m.write_continue(solid((4, 5, 6), 2)),
+                           m.flip_bits(m.end_of_transmission(), 1, 9)])
 
     def test_link_reset_makes_partial_blocks_wild(self):
         data = m.burst_bytes([m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((3, 3, 3), 16))])

@@ -47,11 +47,17 @@ def long_packet(data_type, payload):
 # Byte by byte, one burst at a time. Pixels are grouped into entries by the link word in
 # which they complete, which is how the hardware writes them.
 
+PATHS = ("damage_open", "damage_closed", "damage_again", "continue_discarded",
+         "window_bad_crc", "window_reversed", "window_short", "resume_window", "resume_start")
+
+
 class Decoder:
     def __init__(self):
         self.entries = []
         self.in_sequence = False
+        self.discarding = False
         self.counts = {"ecc1": 0, "ecc2": 0, "crc": 0, "trunc": 0}
+        self.paths = dict.fromkeys(PATHS, 0)
 
     def bump(self, name):
         self.counts[name] = min(self.counts[name] + 1, 255)
@@ -62,14 +68,23 @@ class Decoder:
             for i, pixel in enumerate(pixels):
                 data |= pixel << (24 * i)
         self.entries.append(kind << 51 | start << 50 | len(pixels) << 48 | data)
-        if kind == KIND_PIX:
-            self.in_sequence = True
-        else:
-            self.in_sequence = False
+        self.in_sequence = kind == KIND_PIX
 
     def end_sequence(self):
         if self.in_sequence:
             self.emit(KIND_END)
+
+    # The open sequence ends with a plain END, and nothing is written until a write start or
+    # an accepted window command, however many bursts that takes.
+    def damaged(self):
+        if self.discarding:
+            self.paths["damage_again"] += 1
+        elif self.in_sequence:
+            self.paths["damage_open"] += 1
+            self.emit(KIND_END)
+        else:
+            self.paths["damage_closed"] += 1
+        self.discarding = True
 
     def burst(self, stream):
         position = 0
@@ -84,7 +99,7 @@ class Decoder:
                     self.bump("ecc1")
                 else:
                     self.bump("ecc2")
-                    self.end_sequence()
+                    self.damaged()
                     return
             data_type = raw & 0x3F
             count = raw >> 8
@@ -116,18 +131,28 @@ class Decoder:
             if not crc_ok:
                 self.bump("crc")
             if command in (0x2A, 0x2B):
-                last = 479 if command == 0x2A else 319
-                if crc_ok and count >= 5:
-                    first = min(payload[1] << 8 | payload[2], last)
-                    final = min(payload[3] << 8 | payload[4], last)
-                    if first <= final:
-                        kind = KIND_COLS if command == 0x2A else KIND_ROWS
-                        self.emit(kind, data=final << 16 | first)
-                    else:
-                        self.end_sequence()
-                else:
-                    self.end_sequence()
+                self.window(command, payload, crc_ok)
             position = body + count + 2
+
+    def window(self, command, payload, crc_ok):
+        last = 479 if command == 0x2A else 319
+        if not crc_ok:
+            reason = "window_bad_crc"
+        elif len(payload) < 5:
+            reason = "window_short"
+        else:
+            first = min(payload[1] << 8 | payload[2], last)
+            final = min(payload[3] << 8 | payload[4], last)
+            reason = "window_reversed" if first > final else None
+        if reason is None:
+            if self.discarding:
+                self.paths["resume_window"] += 1
+                self.discarding = False
+            self.emit(KIND_COLS if command == 0x2A else KIND_ROWS, data=final << 16 | first)
+        else:
+            if self.discarding:
+                self.paths[reason] += 1
+            self.end_sequence()
 
     def pixels(self, command, payload, body):
         groups = {}
@@ -137,12 +162,38 @@ class Decoder:
             groups.setdefault(word, []).append(red << 16 | green << 8 | blue)
         command_word = body // 4
         if command == 0x2C:
+            if self.discarding:
+                self.paths["resume_start"] += 1
+                self.discarding = False
             self.emit(KIND_PIX, start=1, pixels=groups.pop(command_word, []))
+        elif self.discarding:
+            self.paths["continue_discarded"] += 1
+            return
         for word in sorted(groups):
             self.emit(KIND_PIX, pixels=groups[word])
 
 
 # STIMULUS
+
+def be16(value):
+    return [value >> 8 & 0xFF, value & 0xFF]
+
+
+def flip_bits(packet, bits):
+    for bit in bits:
+        position = bit // 8 if bit < 24 else 3
+        packet[position] ^= 1 << (bit % 8 if bit < 24 else bit - 24)
+    return packet
+
+
+def window_command(rng, command, reversed_order=False):
+    last = 479 if command == 0x2A else 319
+    first, final = sorted(rng.randrange(last + 1) for _ in range(2))
+    if reversed_order:
+        final = rng.randrange(last)
+        first = rng.randrange(final + 1, last + 1)
+    return [command] + be16(first) + be16(final)
+
 
 def random_packet(rng):
     choice = rng.random()
@@ -151,15 +202,13 @@ def random_packet(rng):
         pixels = [rng.randrange(256) for _ in range(count)]
         return long_packet(0x39, [0x2C] + pixels)
     if choice < 0.55:
-        count = rng.choice([0, 1, 2, 3, 4, 5, 6, 8, 11, 20, 45])
-        pixels = [rng.randrange(256) for _ in range(count)]
-        return long_packet(0x39, [0x3C] + pixels)
+        return continue_packet(rng)
     if choice < 0.70:
         command = rng.choice([0x2A, 0x2B])
         last = 479 if command == 0x2A else 319
         values = [rng.choice([rng.randrange(last + 1), rng.randrange(65536), last, 0])
                   for _ in range(2)]
-        params = [values[0] >> 8, values[0] & 0xFF, values[1] >> 8, values[1] & 0xFF]
+        params = be16(values[0]) + be16(values[1])
         params = params[:rng.choice([4, 4, 4, 4, 3, 2, 0])]
         if rng.random() < 0.2:
             params += [rng.randrange(256) for _ in range(rng.randrange(1, 4))]
@@ -176,17 +225,17 @@ def random_packet(rng):
     return long_packet(data_type, [rng.randrange(256) for _ in range(rng.randrange(12))])
 
 
+def continue_packet(rng):
+    count = rng.choice([0, 1, 2, 3, 4, 5, 6, 8, 11, 20, 45])
+    return long_packet(0x39, [0x3C] + [rng.randrange(256) for _ in range(count)])
+
+
 def damage(rng, packet):
     choice = rng.random()
     if choice < 0.06:
-        bit = rng.randrange(30)
-        position = bit // 8 if bit < 24 else 3
-        packet[position] ^= 1 << (bit % 8 if bit < 24 else bit - 24)
+        flip_bits(packet, [rng.randrange(30)])
     elif choice < 0.09:
-        first, second = rng.sample(range(30), 2)
-        for bit in (first, second):
-            position = bit // 8 if bit < 24 else 3
-            packet[position] ^= 1 << (bit % 8 if bit < 24 else bit - 24)
+        flip_bits(packet, rng.sample(range(30), 2))
     elif choice < 0.13 and len(packet) > 4:
         position = rng.randrange(len(packet) - 2, len(packet))
         packet[position] ^= 1 << rng.randrange(8)
@@ -195,9 +244,37 @@ def damage(rng, packet):
     return packet
 
 
-def random_burst(rng):
+# Packets that probe the discarding after an uncorrectable header
+def recovery_packet(rng):
+    choice = rng.random()
+    if choice < 0.25:
+        return continue_packet(rng)
+    command = rng.choice([0x2A, 0x2B])
+    if choice < 0.40:
+        packet = long_packet(0x39, window_command(rng, command))
+        packet[-rng.randrange(1, 3)] ^= 1 << rng.randrange(8)
+        return packet
+    if choice < 0.50:
+        return long_packet(0x39, window_command(rng, command, reversed_order=True))
+    if choice < 0.55:
+        return long_packet(0x39, window_command(rng, command)[:rng.randrange(1, 5)])
+    if choice < 0.70:
+        return long_packet(0x39, window_command(rng, command))
+    if choice < 0.85:
+        count = rng.choice([0, 3, 6, 30])
+        return long_packet(0x39, [0x2C] + [rng.randrange(256) for _ in range(count)])
+    return flip_bits(random_packet(rng), rng.sample(range(30), 2))
+
+
+def random_burst(rng, discarding):
     stream = []
-    for _ in range(rng.randrange(1, 9)):
+    if discarding and rng.random() < 0.75:
+        for _ in range(rng.randrange(1, 4)):
+            stream += recovery_packet(rng)
+        packets = rng.randrange(5)
+    else:
+        packets = rng.randrange(1, 9)
+    for _ in range(packets):
         stream += damage(rng, random_packet(rng))
     if rng.random() < 0.3:
         stream += header(0x08, 0)
@@ -213,9 +290,9 @@ def padded(stream):
 
 
 # DAMAGED HEADER CASES
-# A four-line window gets its upper line in a 0x2C, and a header with DI bit 1 and data0 bit 1
-# flipped ends that burst. The next burst continues the sequence with a 0x3C. Pixel n of case
-# k is (k, n >> 8, n & 0xFF), and pixels of a damaged packet have red 0xEE.
+# A header with DI bit 1 and data0 bit 1 flipped ends a burst. Pixel n of case k is
+# (k, n >> 8, n & 0xFF), and pixels that must never be written have red 0xEE. Every case
+# ends with a DCS short write, so the next case starts with no sequence open.
 
 def case_pixels(red, first, count):
     data = []
@@ -230,22 +307,63 @@ def flip_header(packet):
     return packet
 
 
-def damaged_header_case(case, line, damaged, count):
-    window = (long_packet(0x39, [0x2A, 0, 0, 479 >> 8, 479 & 0xFF])
-              + long_packet(0x39, [0x2B, line >> 8, line & 0xFF, (line + 3) >> 8, (line + 3) & 0xFF]))
-    first = window + long_packet(0x39, [0x2C] + case_pixels(case, 0, 480)) + flip_header(damaged)
-    second = long_packet(0x39, [0x3C] + case_pixels(case, 480, count))
-    return [padded(first), padded(second)]
+def dcs(*payload):
+    data = []
+    for part in payload:
+        data += part if isinstance(part, list) else [part]
+    return long_packet(0x39, data)
+
+
+def window(first_line, last_line):
+    return dcs(0x2A, be16(0), be16(479)) + dcs(0x2B, be16(first_line), be16(last_line))
+
+
+def bad_crc(packet):
+    packet[-1] ^= 0x40
+    return packet
+
+
+SHORT_WRITE = header(0x05, 0x0036)
 
 
 def damaged_header_cases():
-    return [damaged_header_case(1, 100, header(0x08, 0x0F0F), 1440),
-            damaged_header_case(2, 36, long_packet(0x39, [0x3C] + case_pixels(0xEE, 480, 480)), 960)]
+    cases = []
+
+    # EoTp header lost after an upper line, the host goes on with a 0x3C
+    cases.append([window(100, 103) + dcs(0x2C, case_pixels(1, 0, 480)) + flip_header(header(0x08, 0x0F0F)),
+                  dcs(0x3C, case_pixels(1, 480, 1440)),
+                  dcs(0x2C, case_pixels(1, 480, 480)) + SHORT_WRITE])
+
+    # 0x3C header lost, the write start that ends the discarding carries no pixels
+    cases.append([window(36, 39) + dcs(0x2C, case_pixels(2, 0, 480))
+                  + flip_header(dcs(0x3C, case_pixels(0xEE, 480, 480))),
+                  dcs(0x3C, case_pixels(2, 480, 960)),
+                  dcs(0x2C) + dcs(0x3C, case_pixels(2, 480, 960)) + SHORT_WRITE])
+
+    # Window commands while discarding, a bad CRC one and then an accepted one
+    cases.append([window(200, 203) + dcs(0x2C, case_pixels(3, 0, 480)) + dcs(0x3C, case_pixels(3, 480, 240))
+                  + flip_header(dcs(0x3C, case_pixels(0xEE, 720, 240))),
+                  dcs(0x3C, case_pixels(0xEE, 720, 480)),
+                  bad_crc(dcs(0x2A, be16(0), be16(239))) + dcs(0x3C, case_pixels(0xEE, 720, 240)),
+                  dcs(0x2B, be16(210), be16(213)),
+                  dcs(0x3C, case_pixels(3, 720, 480)) + SHORT_WRITE])
+
+    # No sequence open, two damaged headers in a row, then window commands that are not accepted
+    cases.append([window(300, 301) + flip_header(header(0x05, 0x0036)),
+                  flip_header(dcs(0x3C, case_pixels(0xEE, 0, 240))),
+                  dcs(0x2B, be16(310), be16(305)) + dcs(0x2A, be16(0), 1) + dcs(0x3C, case_pixels(0xEE, 0, 240)),
+                  dcs(0x2C, case_pixels(4, 0, 480)) + SHORT_WRITE])
+
+    return [[padded(stream) for stream in bursts] for bursts in cases]
 
 
 def words(stream):
     return [stream[i] | stream[i + 1] << 8 | stream[i + 2] << 16 | stream[i + 3] << 24
             for i in range(0, len(stream), 4)]
+
+
+# Paths below this count in the random bursts of one seed fail the run
+LEAST_HITS = 10
 
 
 def main():
@@ -260,7 +378,7 @@ def main():
     cycles = [(0, 0)] * 4
     first = Decoder()
     for _ in range(args.bursts):
-        stream = random_burst(rng)
+        stream = random_burst(rng, first.discarding)
         first.burst(stream)
         cycles += [(1, w) for w in words(stream)] + [(0, 0)] * rng.choice([1, 1, 2, 3, 5, 16])
 
@@ -274,11 +392,16 @@ def main():
 
     second = Decoder()
     for _ in range(args.bursts // 4):
-        stream = random_burst(rng)
+        stream = random_burst(rng, second.discarding)
         second.burst(stream)
         cycles += [(1, w) for w in words(stream)] + [(0, 0)] * rng.choice([1, 2, 4])
     cycles += [(0, 0)] * 16
+    hits = {name: first.paths[name] + second.paths[name] for name in PATHS}
 
+    # The short write closes a sequence left open by the random bursts.
+    separator = padded(SHORT_WRITE)
+    second.burst(separator)
+    cycles += [(1, w) for w in words(separator)]
     case_starts = []
     for bursts in damaged_header_cases():
         cycles += [(0, 0)] * 16
@@ -304,6 +427,11 @@ def main():
             handle.write("%x\n" % start)
     print("cycles %d entries %d reset at %d, counts before reset %s, after %s"
           % (len(cycles), len(first.entries + second.entries), reset_at, first.counts, second.counts))
+    print("random paths: " + ", ".join("%s %d" % (name, hits[name]) for name in PATHS))
+
+    rare = [name for name in PATHS if hits[name] < LEAST_HITS]
+    if rare:
+        raise SystemExit("paths hit fewer than %d times: %s" % (LEAST_HITS, ", ".join(rare)))
 
 
 if __name__ == "__main__":

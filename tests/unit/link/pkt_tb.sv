@@ -8,7 +8,7 @@ module pkt_tb;
 
   logic [32:0]        stimulus [DEPTH];
   logic [52:0]        expected [DEPTH];
-  logic [31:0]        params [6];
+  logic [31:0]        params [8];
   logic [7:0]         counts [8];
 
   logic               clk = 1'b0;
@@ -117,69 +117,180 @@ module pkt_tb;
   end
 
   // DAMAGED HEADER CASES
-  // Checked apart from the model: the window, then every pixel in order with no END entry, and
-  // one ECC2 count. Case 1 loses an EoTp header, case 2 the header of a 0x3C.
-  localparam int CASE_LINE [2] = '{100, 36};
-  localparam int CASE_PIXELS [2] = '{1920, 1440};
+  // Checked apart from the model against a plan of entries per case. Case 1 loses an EoTp
+  // header and case 2 the header of a 0x3C, each with a sequence open, and both are taken up
+  // again by a 0x2C. Case 3 meets a 0x2A with a bad CRC and then an accepted 0x2B while
+  // discarding, case 4 two damaged headers with no sequence open and two window commands that
+  // are not accepted. A sequence open at a damaged header ends with a plain END (bit 50 clear).
+  localparam int CASES = 4;
 
+  typedef struct {
+    logic [1:0] kind;
+    logic       start;    // start flag of the first pixel entry
+    int         red;
+    int         first;    // pixel number, or window start
+    int         count;    // pixels, or window end
+  } plan_item_t;
+
+  plan_item_t plan [$];
   int         damaged_case = 0;
+  int         plan_step;
+  int         step_entries;
+  int         step_pixels;
   int         case_entries;
   int         case_pixels;
   int         case_ends;
   int         case_errors = 0;
+  int         case_faults;
+  int         case_ecc2_step;
+  int         case_crc_step;
   logic [7:0] case_ecc2;
+  logic [7:0] case_crc;
 
-  task automatic case_entry(input logic [ENTRY_W-1:0] entry);
-    int line;
-    logic [23:0] pixel;
-    line = CASE_LINE[damaged_case - 1];
-    if (case_entries == 0 && entry !== {KIND_COLS, 3'd0, 23'd0, 9'd479, 7'd0, 9'd0}) begin
-      case_errors++;
-      $display("case %0d: entry %014x where the column window was expected", damaged_case, entry);
-    end else if (case_entries == 1 && entry !== {KIND_ROWS, 3'd0, 23'd0, 9'(line + 3), 7'd0, 9'(line)}) begin
-      case_errors++;
-      $display("case %0d: entry %014x where the page window was expected", damaged_case, entry);
-    end else if (case_entries >= 2) begin
-      if (entry[52:51] == KIND_END) begin
-        case_ends++;
-        case_errors++;
-        $display("case %0d: END entry after %0d pixels at %0t", damaged_case, case_pixels, $time);
-      end else if (entry[52:51] != KIND_PIX) begin
-        case_errors++;
-        $display("case %0d: entry %014x after %0d pixels", damaged_case, entry, case_pixels);
-      end else begin
-        if (entry[50] != (case_entries == 2)) begin
-          case_errors++;
-          $display("case %0d: start flag %0d after %0d pixels", damaged_case, entry[50], case_pixels);
-        end
-        for (int index = 0; index < int'(entry[49:48]); index++) begin
-          pixel = entry[24*index +: 24];
-          if (pixel !== {8'(damaged_case), 16'(case_pixels)}) begin
-            case_errors++;
-            if (case_errors < 10) begin
-              $display("case %0d: pixel %0d is %06x", damaged_case, case_pixels, pixel);
-            end
-          end
-          case_pixels++;
-        end
-      end
+  function automatic plan_item_t item(input logic [1:0] kind, input logic start, input int red,
+                                      input int first, input int count);
+    plan_item_t result;
+    result.kind = kind;
+    result.start = start;
+    result.red = red;
+    result.first = first;
+    result.count = count;
+    return result;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] plan_entry(input plan_item_t step);
+    if (step.kind == KIND_END) begin
+      return {KIND_END, 51'd0};
     end
+    return {step.kind, 3'd0, 23'd0, 9'(step.count), 7'd0, 9'(step.first)};
+  endfunction
+
+  task automatic plan_window(input int first_line, input int last_line);
+    plan.push_back(item(KIND_COLS, 1'b0, 0, 0, 479));
+    plan.push_back(item(KIND_ROWS, 1'b0, 0, first_line, last_line));
+  endtask
+
+  task automatic plan_case(input int number);
+    plan.delete();
+    case_ecc2_step = 1;
+    case_crc_step = 0;
+    case (number)
+      1: begin
+        plan_window(100, 103);
+        plan.push_back(item(KIND_PIX, 1'b1, 1, 0, 480));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan.push_back(item(KIND_PIX, 1'b1, 1, 480, 480));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+      end
+      2: begin
+        plan_window(36, 39);
+        plan.push_back(item(KIND_PIX, 1'b1, 2, 0, 480));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan.push_back(item(KIND_PIX, 1'b1, 2, 480, 0));
+        plan.push_back(item(KIND_PIX, 1'b0, 2, 480, 960));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+      end
+      3: begin
+        plan_window(200, 203);
+        plan.push_back(item(KIND_PIX, 1'b1, 3, 0, 720));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan.push_back(item(KIND_ROWS, 1'b0, 0, 210, 213));
+        plan.push_back(item(KIND_PIX, 1'b0, 3, 720, 480));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        case_crc_step = 1;
+      end
+      default: begin
+        plan_window(300, 301);
+        plan.push_back(item(KIND_PIX, 1'b1, 4, 0, 480));
+        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        case_ecc2_step = 2;
+      end
+    endcase
+  endtask
+
+  task automatic case_error(input string message);
+    case_errors++;
+    case_faults++;
+    if (case_faults <= 12) begin
+      $display("case %0d, step %0d: %s at %0t", damaged_case, plan_step, message, $time);
+    end
+  endtask
+
+  // An entry of the wrong kind is reported and the plan waits, so one extra or missing entry
+  // gives one error and not a run of pixel mismatches.
+  task automatic case_entry(input logic [ENTRY_W-1:0] entry);
+    plan_item_t  step;
+    logic [23:0] pixel;
+
     case_entries++;
+    if (entry[52:51] == KIND_END) begin
+      case_ends++;
+    end
+    if (entry[52:51] == KIND_PIX) begin
+      case_pixels += int'(entry[49:48]);
+    end
+    if (plan_step >= plan.size()) begin
+      case_error($sformatf("entry %014x after the last planned one", entry));
+      return;
+    end
+
+    step = plan[plan_step];
+    if (entry[52:51] != step.kind) begin
+      case_error($sformatf("entry %014x where %s was planned", entry,
+                           (step.kind == KIND_PIX) ? $sformatf("pixel %0d", step.first + step_pixels)
+                                                   : $sformatf("%014x", plan_entry(step))));
+      return;
+    end
+
+    if (step.kind != KIND_PIX) begin
+      if (entry !== plan_entry(step)) begin
+        case_error($sformatf("entry %014x where %014x was planned", entry, plan_entry(step)));
+      end
+      plan_step++;
+      return;
+    end
+
+    if (entry[50] != (step.start && (step_entries == 0))) begin
+      case_error($sformatf("start flag %0d on pixel %0d", entry[50], step.first + step_pixels));
+    end
+    for (int index = 0; index < int'(entry[49:48]); index++) begin
+      pixel = entry[24*index +: 24];
+      if (step_pixels >= step.count) begin
+        case_error($sformatf("pixel %06x beyond the %0d planned", pixel, step.count));
+      end else if (pixel !== {8'(step.red), 16'(step.first + step_pixels)}) begin
+        case_error($sformatf("pixel %0d is %06x", step.first + step_pixels, pixel));
+      end
+      step_pixels++;
+    end
+    step_entries++;
+    if (step_pixels >= step.count) begin
+      plan_step++;
+      step_entries = 0;
+      step_pixels = 0;
+    end
   endtask
 
   task automatic case_open(input int number);
     damaged_case = number;
+    plan_case(number);
+    plan_step = 0;
+    step_entries = 0;
+    step_pixels = 0;
     case_entries = 0;
     case_pixels = 0;
     case_ends = 0;
+    case_faults = 0;
     case_ecc2 = free_count[1];
+    case_crc = free_count[2];
   endtask
 
   task automatic case_close();
-    if (case_pixels != CASE_PIXELS[damaged_case - 1] || free_count[1] != case_ecc2 + 8'd1) begin
-      case_errors++;
-      $display("case %0d: %0d pixels written, expected %0d, ECC2 count %0d to %0d",
-               damaged_case, case_pixels, CASE_PIXELS[damaged_case - 1], case_ecc2, free_count[1]);
+    if (plan_step != plan.size()) begin
+      case_error($sformatf("ended at step %0d of %0d", plan_step, plan.size()));
+    end
+    if (free_count[1] != case_ecc2 + 8'(case_ecc2_step) || free_count[2] != case_crc + 8'(case_crc_step)) begin
+      case_error($sformatf("ECC2 count %0d to %0d and CRC count %0d to %0d, planned steps %0d and %0d",
+                           case_ecc2, free_count[1], case_crc, free_count[2], case_ecc2_step, case_crc_step));
     end
     $display("damaged header case %0d: %0d entries, %0d pixels, %0d END entries, ECC2 count %0d to %0d",
              damaged_case, case_entries, case_pixels, case_ends, case_ecc2, free_count[1]);
@@ -206,12 +317,13 @@ module pkt_tb;
     for (int cycle = 0; cycle < int'(params[0]); cycle++) begin
       @(posedge clk);
       #2;
-      if (cycle == int'(params[3])) begin
-        case_open(1);
-      end
-      if (cycle == int'(params[4])) begin
-        case_close();
-        case_open(2);
+      for (int number = 1; number <= CASES; number++) begin
+        if (cycle == int'(params[2 + number])) begin
+          if (number > 1) begin
+            case_close();
+          end
+          case_open(number);
+        end
       end
       if (cycle == int'(params[2])) begin
         for (int index = 0; index < 4; index++) begin

@@ -1,0 +1,88 @@
+# DAMAGED HEADERS
+# Top-level bench cases of uncorrectable packet headers, written by model/damaged_cases.py. The
+# bench reads tests/cases relative to its working directory, so every run starts in DAMAGED_DIR.
+# Prerequisites that name bench.mk variables use the second expansion, so that the order in
+# which the Makefile reads mk/*.mk does not matter.
+
+DAMAGED_DIR := build/damaged
+DAMAGED_MODEL := model/blockcode.py model/ddic_model.py model/cases.py model/damaged_cases.py
+# The last commit before the uncorrectable-header mend in pkt
+DAMAGED_BEFORE := cfc6c73
+
+.PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-fails
+
+# $(call damaged_sources,FOLDER,FILES) is the bench RTL with FILES taken from FOLDER.
+damaged_sources = $(foreach file,$(BENCH_RTL),$(if $(filter $(2),$(notdir $(file))),$(1)/$(notdir $(file)),$(file)))
+
+# $(call damaged_bench,FOLDER) builds FOLDER/rtl/ddic_tb from tb/ddic_tb.sv and the RTL in $^.
+define damaged_bench
+mkdir -p $(1)/rtl
+verilator $(BENCH_FLAGS) -Mdir $(1)/rtl -o ddic_tb $^ $(BENCH_KIT) > $(1)/rtl/build.log 2>&1 \
+	|| (tail -n 40 $(1)/rtl/build.log; exit 1)
+endef
+
+# $(call damaged_run,BENCH,FOLDER) runs every case with BENCH, both paths from DAMAGED_DIR, and
+# keeps the logs and the table results.txt in FOLDER. It fails if a case did not pass.
+define damaged_run
+cd $(DAMAGED_DIR) && mkdir -p $(2) && \
+for stimulus in tests/cases/*.stim.hex; do \
+	name=$$(basename $$stimulus .stim.hex); \
+	start=$$(date +%s.%N); \
+	timeout 600 $(1) +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $(2)/$$name.log 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	if grep -q '^BENCH PASS' $(2)/$$name.log && ! grep -q 'BENCH FAIL\|%Error' $(2)/$$name.log; then \
+		verdict=PASS; \
+	else \
+		verdict=FAIL; \
+	fi; \
+	printf '%-26s %s %5.1f s  OVF %-3s %s\n' $$name $$verdict $$seconds \
+		"$$(sed -n 's/^FIGURE fifo_overflows //p' $(2)/$$name.log)" \
+		"$$(grep -m 1 'MISMATCH\|BENCH FAIL\|%Error' $(2)/$$name.log)"; \
+done > $(2)/results.txt; \
+cat $(2)/results.txt; \
+! awk '$$2 != "PASS" { failed = 1 } END { exit !failed }' $(2)/results.txt
+endef
+
+# CASES
+$(DAMAGED_DIR)/cases.log: $(DAMAGED_MODEL)
+	rm -rf $(DAMAGED_DIR)/tests/cases
+	mkdir -p $(DAMAGED_DIR)/tests/cases
+	python3 -m model.damaged_cases --out $(DAMAGED_DIR)/tests/cases > $@.new
+	mv $@.new $@
+
+damaged-cases: $(DAMAGED_DIR)/cases.log
+
+# DESIGN
+damaged-headers: $(DAMAGED_DIR)/cases.log $$(BENCH_DIR)/rtl/ddic_tb
+	@$(call damaged_run,../bench/rtl/ddic_tb,logs)
+
+# BEFORE THE MEND
+# pkt as it was before the mend, with the rest of the RTL as it is now (blk_gather is the same
+# in both). The git history is needed here, so the table is a record and no check depends on it.
+$(DAMAGED_DIR)/before/src/%.sv:
+	mkdir -p $(@D)
+	git show $(DAMAGED_BEFORE):rtl/$*.sv > $@
+
+$(DAMAGED_DIR)/before/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/before/src,pkt.sv)
+	$(call damaged_bench,$(DAMAGED_DIR)/before)
+
+damaged-headers-before: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/before/rtl/ddic_tb
+	@$(call damaged_run,before/rtl/ddic_tb,before) || true
+
+# BAD INPUT
+# The line of pkt that starts the discarding is removed in a copy, so that the packets after an
+# uncorrectable header are taken while its flush runs. At least one case must fail.
+$(DAMAGED_DIR)/altered/src/pkt.sv: rtl/pkt.sv
+	mkdir -p $(@D)
+	sed '/^ *discard_next = 1.b1;$$/d' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" -eq 1
+
+$(DAMAGED_DIR)/altered/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/altered/src,pkt.sv)
+	$(call damaged_bench,$(DAMAGED_DIR)/altered)
+
+damaged-headers-fails: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/altered/rtl/ddic_tb
+	@if $(call damaged_run,altered/rtl/ddic_tb,altered); then \
+		echo "damaged-headers-fails: every case passed with the discarding never started"; exit 1; fi
+	@awk '$$2 == "FAIL" { failed++ } \
+		END { printf "damaged-headers-fails: %d of %d cases fail with the discarding never started\n", failed, NR }' \
+		$(DAMAGED_DIR)/altered/results.txt
