@@ -1,14 +1,20 @@
 # CONTINUOUS INTEGRATION
-# The landing check: bench, design, mutants and (since the RTL freeze) coverage on the RTL, the
-# flow through global placement with its floorplan check, and the early sign-off on the placed
-# database.
+# The landing check: the unit checks below, bench, design, mutants and (since the RTL freeze)
+# coverage on the RTL, the flow through global placement with its floorplan check, and the early
+# sign-off on the placed database.
 
 SIGNOFF_CONFIG := signoff/ddic.toml
 CI_ONLY ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-early ci-units
 
-ci: ci-signoff ci-flow ci-early
+ci: ci-units ci-signoff ci-flow ci-early
+
+# The model's own tests, the packet unit bench and the damaged-header cases on the chip bench
+ci-units:
+	$(MAKE) model-test
+	$(MAKE) -C tests/unit/link pkt
+	$(MAKE) damaged-headers
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY)
