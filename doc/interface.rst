@@ -228,7 +228,9 @@ the payload bytes only, and it is checked on all long packets.
      - Corrected, and the packet is used.
      - ECC1
    * - Any other nonzero syndrome
-     - The rest of the burst is dropped, and a write sequence ends.
+     - The rest of the burst is dropped, and a write sequence ends. Later
+       packets are discarded, as after a reset (below), even when no
+       sequence was open.
      - ECC2
    * - CRC mismatch
      - Pixels of the packet are already written, and the write sequence
@@ -294,8 +296,9 @@ has fewer than 4 parameter bytes, or when its CRC fails. Parameter bytes
 after the fourth are ignored. A discarded window command still ends the
 write sequence.
 
-After a link reset, a core reset or a FIFO reset handshake, the link side
-discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
+After a link reset, a core reset, a FIFO reset handshake or an
+uncorrectable header, the link side discards everything until the next
+accepted 0x2A or 0x2B or the next 0x2C.
 A window command that is itself discarded does not end the discarding.
 ECC1, ECC2, CRC and TRUNC still count while it discards.
 
@@ -365,6 +368,10 @@ The host keeps to these rules to avoid overflow:
   BIST_STAT bit 0), because the FIFO is not read then. Other packets may
   be sent meanwhile, up to 16 FIFO entries, and later ones may be dropped
   and counted.
+
+These rules hold for the packets that the host sent, whichever header was
+damaged on the link, because the packets that follow an uncorrectable
+header are discarded while its flush runs.
 
 
 Panel

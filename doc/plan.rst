@@ -369,6 +369,17 @@ FIFO ahead of the ending entry, at 2 core cycles each, and the crossing
 adds about 0.1 us. The host therefore waits 6.5 us after the packet that
 ended the sequence before it sends pixels at the full rate again.
 
+A sequence that an uncorrectable header ends is flushed in the same way,
+although the host cannot see the damage and keeps its own rules. ``pkt``
+therefore discards every later packet until a 0x2C or an accepted window
+command, and none waits in the FIFO behind the flush. That command comes in
+a later burst, at least 16 link cycles (0.32 us) after the damage. Before it
+may send pixels at the peak, the host either waits 6.5 us or sends the
+lower-line pixels that pair with the pending upper pixels. Those take 15 ns
+each on the link, against one core cycle (11.6 ns) each in the flush. The
+flush's fixed 0.45 us is covered by the gap and by the 16 FIFO entries,
+which take at least another 0.32 us to fill at one entry per link cycle.
+
 A sequence that is paused for longer than the idle time is flushed in the
 same way. The idle count starts only when the FIFO has drained, shortly
 after the last byte, so a host that resumes within the idle time less 1 us
