@@ -1,3 +1,96 @@
+Release 1.3
+===========
+
+Version 1.3 of ``ddic`` is commit ce7ccb2. It mends the last fault of the
+round that 1.2 left open: an uncorrectable header no longer lets the host's
+next, correct writes overflow the FIFO. The testbench is release 1.0's, and
+its ``errors`` case was replaced before the mend so that it no longer
+decides how a damaged sequence ends. Its figures come from one run (run
+record r23): a new build folder on 1ed8415, whose RTL, constraints and flow
+ce7ccb2 keeps unchanged (the commits between them hold tests, documents
+and CI), built at 12 threads with ``make final`` and its GDS. Then ``make
+signoff-run SIGNOFF_FLAGS=--record``, with ``make -j 2 handoff`` and ``make
+-k own-checks`` beside it.
+
+What changed from 1.2
+---------------------
+
+- After an uncorrectable header ``pkt`` discards every packet until the
+  next 0x2C or accepted 0x2A or 0x2B, as after a reset, whether or not a
+  write sequence was open. The sequence still ends there and is flushed,
+  and the packets that the host goes on sending at the peak no longer wait
+  in the FIFO behind the flush.
+- The ``errors`` case damages a 0x3C with no pixels pending and then opens
+  a new window; the model gives its files byte for byte.
+- ``make damaged-headers`` runs 24 chip cases of damaged headers, and the
+  pkt unit bench follows the rule; both run in CI with the model's tests.
+- Placement makes a failed legalisation again with a millimetre of reach,
+  as the later stages already did.
+- The interface document says that entries after the 16th may be dropped
+  during a memory clear or BIST, and the CROSSINGS comment of
+  ``constraints/func.sdc`` describes the link status crossing.
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
+(not signed off): 28 passed; open: routing``. Every check passes but the
+``tool:`` routing row, as in 1.0 to 1.2. Its last check, lvs, ended 8,375 s
+into the run. ``signoff run --release`` was not run on this layout.
+
+Figures against 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (b7f72ea, r22)
+     - 1.3 (ce7ccb2, r23)
+   * - Setup and hold, every mode and corner
+     - +0.233 ns, +0.095 ns
+     - +0.217 ns, +0.080 ns
+   * - ``cell_power_mw`` (goal at most 19.2 mW), ``power_mw``
+     - 18.975 mW, 26.485 mW
+     - 18.898 mW, 26.276 mW
+   * - Sign-off ``ir``
+     - 0.21% VDD, 0.24% VSS
+     - 0.22% VDD, 0.24% VSS
+   * - Cells after synthesis
+     - 78,265
+     - 77,553
+   * - Hold buffers: tree, ECO, fix stage
+     - 6,722, 292, 4
+     - 6,628, 418, 10
+   * - Coverage, mutants
+     - 98.29%, 97.55%; 27 of 30, 17 of 20
+     - 98.29%, 97.55%; 27 of 30, 17 of 20
+   * - Throughput, refresh latency, FIFO overflows
+     - 66.17 Mpx/s, 8 core cycles, 0
+     - 66.17 Mpx/s, 8 core cycles, 0
+   * - Damaged-header chip cases
+     - 11 of 24 pass (pkt of cfc6c73)
+     - 24 of 24 pass, OVF 0
+   * - Hand-off, worst clock to output
+     - 10.442 / 6.563 / 4.522 ns
+     - 9.890 / 6.153 / 4.270 ns
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 24.161 mW; idle 14.2%, partial load 14.8%
+     - full load 24.125 mW; idle 13.4%, partial load 14.0%
+
+Open
+----
+
+- ``routing``, item ``top_layer``: the ``tool:`` row, as before.
+- Not run on this layout: ``signoff run --release``, ``make
+  power-breakdown``, ``make clock-tree``. Every own check passes (idle
+  13.4% of full-load cell power, limit 15%; IR drop 1.12% VSS at 1.25
+  times full load, limit 2%; clock gating 96.7%).
+- ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
+  stage into a lockup latch. None did on this placement, and the fix stage
+  mends one on the routed database where it does.
+
+
 Release 1.2
 ===========
 

@@ -302,11 +302,24 @@ column gives the reports, the cause and what followed.
      - pass
      - 78,265 synthesized
      - r22_release
+   * - ce7ccb2, a new build folder on 1ed8415 (release 1.3)
+     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 28 passed,
+       routing open under its ``tool:`` row), own checks, hand-off;
+       ``cell_power_mw`` 18.898 (goal 19.2); idle 13.4%; 24 damaged-header
+       cases pass with OVF 0
+     - +0.217
+     - 0
+     - +0.080
+     - 0
+     - pass
+     - 77,553 synthesized
+     - r23_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r22 (release 1.2;
-1.1's are in r21 and in git at 30cf260, 1.0's in r18 and at 2d3ce14). It is
+``signoff.csv`` holds the main figures of the whole run in r23 (release 1.3;
+1.2's are in r22 and in git at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
+in r18 and at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
 runs with it (within 2%).

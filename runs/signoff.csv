@@ -2,18 +2,18 @@ name,figure,value
 ddic,bench_fifo_overflows,0
 ddic,bench_link_mpx_s,66.17
 ddic,bench_refresh_latency_cycles,8
-ddic,cell_area_um2,1.5488e+06
-ddic,cell_power_mw,18.9754
+ddic,cell_area_um2,1.54296e+06
+ddic,cell_power_mw,18.8983
 ddic,core_area_um2,1.24271e+07
 ddic,die_area_um2,1.82927e+07
-ddic,excepted_endpoints,1760
+ddic,excepted_endpoints,1765
 ddic,exceptions,32
-ddic,hold_slack_ns,0.095238
+ddic,hold_slack_ns,0.080434
 ddic,max_delays_ns,11.574
 ddic,multicycles,11
 ddic,period_ns,11.574
-ddic,power_mw,26.4845
-ddic,setup_slack_ns,0.232566
-ddic,synth_cells,78314
-ddic,timed_endpoints,59017
-ddic,wire_length_um,7.46645e+06
+ddic,power_mw,26.2757
+ddic,setup_slack_ns,0.21714
+ddic,synth_cells,77602
+ddic,timed_endpoints,59025
+ddic,wire_length_um,7.42714e+06
