@@ -302,6 +302,18 @@ column gives the reports, the cause and what followed.
      - pass
      - 78,265 synthesized
      - r22_release
+   * - 0d428a0 (the drop-flag mend, later taken out)
+     - placement failed in legalisation after setup repair (DPL-0036, one
+       rebuffer at the ``pix_d[23]`` pad beyond the placer's reach); with
+       the retry of 1ed8415 it placed, and the run was stopped in the tree
+       stage when 3eaf12c changed the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,377 synthesized
+     - r23_release
    * - ce7ccb2, a new build folder on 1ed8415 (release 1.3)
      - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 28 passed,
        routing open under its ``tool:`` row), own checks, hand-off;

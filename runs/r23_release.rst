@@ -38,9 +38,11 @@ The first version of the mend (0d428a0) also set a drop flag on that END,
 so that ``blk_gather`` lost the pending upper pixels and spent no time in
 the foreground. The 24 chip cases below read OVF 0 with the flag never set,
 and the flag lost an upper line that the host had sent whole, so 3eaf12c
-took it out again and ``blk_gather`` is that of 1.2. Only the first
-placement of 0d428a0 ran; it failed on one rebuffer beyond the placer's
-reach (below), and its layout was not continued.
+took it out again and ``blk_gather`` is that of 1.2. The layout of 0d428a0
+went no further than the tree stage: its first placement failed on one
+rebuffer beyond the placer's reach (below), a second one with the retry of
+1ed8415 passed, and the run was stopped in the tree stage when 3eaf12c
+changed the RTL.
 
 Tests
 -----
@@ -82,7 +84,8 @@ The model follows the same rule and keeps the 16 files of the fixed cases
 byte for byte (``make cases`` into a scratch folder, then ``cmp``); ``make
 model-test`` runs 50 tests. The new ``errors`` case damages a 0x3C with no
 pixels pending and then opens a new window, and the model's ``cases.py``
-gives it byte for byte. ``make bench`` on 3eaf12c: 8 of 8 pass.
+gives it byte for byte. The 8 bench runs, each started by hand with the
+binary of ``make bench-build`` on 3eaf12c: 8 of 8 pass.
 
 Sources in the sign-off tool
 ----------------------------
@@ -271,6 +274,7 @@ Not run
 - ``make power-breakdown``, ``make clock-tree`` and the tree's power by
   workload were not run on this layout.
 - The kit's extra DRC rules were not run.
-- The full ``make bench`` was run on 3eaf12c (8 of 8 pass) and inside the
-  whole run (13 of 13 items); ``make damaged-headers-before`` needs the
-  git history and only records a table.
+- ``make bench`` itself was not run; its 8 runs were started by hand on
+  3eaf12c (8 of 8 pass), and the whole run's bench check passed (13 of 13
+  items). ``make damaged-headers-before`` needs the git history and only
+  records a table.
