@@ -662,7 +662,8 @@ def errors():
                    flip_bits(write_continue(pixels[4]), 1, 17), write_continue(pixels[5]),
                    end_of_transmission()])
     program.link_idle(16)
-    program.burst([page_set(4, 11), write_start([]), end_of_transmission()], comment="new window at line 4")
+    program.burst([column_set(0, 59), page_set(4, 11), write_start([]), end_of_transmission()],
+                  comment="new window at line 4")
     program.link_idle(16)
 
     program.note("CRC error keeps the pixels and the sequence")
