@@ -229,8 +229,9 @@ the payload bytes only, and it is checked on all long packets.
      - ECC1
    * - Any other nonzero syndrome
      - The rest of the burst is dropped, and a write sequence ends. Later
-       packets are discarded, as after a reset (below), even when no
-       sequence was open.
+       pixels are discarded, even when no sequence was open, until a 0x2C
+       that follows both window commands sent again (below). Writes before
+       that 0x2C are lost.
      - ECC2
    * - CRC mismatch
      - Pixels of the packet are already written, and the write sequence
@@ -296,11 +297,22 @@ has fewer than 4 parameter bytes, or when its CRC fails. Parameter bytes
 after the fourth are ignored. A discarded window command still ends the
 write sequence.
 
-After a link reset, a core reset, a FIFO reset handshake or an
-uncorrectable header, the link side discards everything until the next
-accepted 0x2A or 0x2B or the next 0x2C.
-A window command that is itself discarded does not end the discarding.
-ECC1, ECC2, CRC and TRUNC still count while it discards.
+After a link reset, a core reset or a FIFO reset handshake, the link side
+discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
+
+After an uncorrectable header the link side discards 0x2C and 0x3C packets
+until a 0x2A and a 0x2B have both been accepted after that header, and
+takes the next 0x2C and what follows it as usual. Window commands are
+applied while it discards. The damaged packet, or the rest of its burst,
+may have carried the host's window commands, and only both of them sent
+again make the window and position the host's. A host that sets its
+window once and afterwards writes with 0x2C alone therefore loses its
+writes after an uncorrectable header until it sends both window commands
+again.
+
+A window command that is itself discarded does not count towards the end
+of either discarding. ECC1, ECC2, CRC and TRUNC still count while the link
+side discards.
 
 Panel control (display on and off, timing) is done through the ring and
 not by DCS commands.
@@ -370,8 +382,9 @@ The host keeps to these rules to avoid overflow:
   and counted.
 
 These rules hold for the packets that the host sent, whichever header was
-damaged on the link, because the packets that follow an uncorrectable
-header are discarded while its flush runs.
+damaged on the link. After an uncorrectable header the pixels that follow
+are discarded while its flush runs, and pixels are taken again only in a
+window that the host has set whole after the damage.
 
 
 Panel

@@ -370,15 +370,25 @@ adds about 0.1 us. The host therefore waits 6.5 us after the packet that
 ended the sequence before it sends pixels at the full rate again.
 
 A sequence that an uncorrectable header ends is flushed in the same way,
-although the host cannot see the damage and keeps its own rules. ``pkt``
-therefore discards every later packet until a 0x2C or an accepted window
-command, and none waits in the FIFO behind the flush. That command comes in
-a later burst, at least 16 link cycles (0.32 us) after the damage. Before it
-may send pixels at the peak, the host either waits 6.5 us or sends the
-lower-line pixels that pair with the pending upper pixels. Those take 15 ns
-each on the link, against one core cycle (11.6 ns) each in the flush. The
-flush's fixed 0.45 us is covered by the gap and by the 16 FIFO entries,
-which take at least another 0.32 us to fill at one entry per link cycle.
+although the host cannot see the damage and keeps its own rules. The
+damaged packet, or the rest of its burst, may also have carried window
+commands, so the window and position that the chip holds may no longer be
+the host's. Pixels written into such a window can come faster than a
+narrow window takes them, or leave an upper line pending where the host
+has none, and the next 0x2A then starts a flush that the host does not
+wait for. ``pkt`` therefore discards pixels until a 0x2A and a 0x2B have
+both been accepted after the damage, and takes pixels again from the next
+0x2C. From there the window and position are the host's, and the host's
+rules cover every later write except the flush of the damaged sequence.
+
+No discarded packet waits in the FIFO behind that flush. The 0x2C that ends
+the discarding comes in a later burst, at least 16 link cycles (0.32 us)
+after the damage. Before it may send pixels at the peak, the host either
+waits 6.5 us or sends the lower-line pixels that pair with the pending
+upper pixels. Those take 15 ns each on the link, against one core cycle
+(11.6 ns) each in the flush. The flush's fixed 0.45 us is covered by the
+gap and by the 16 FIFO entries, which take at least another 0.32 us to
+fill at one entry per link cycle.
 
 A sequence that is paused for longer than the idle time is flushed in the
 same way. The idle count starts only when the FIFO has drained, shortly

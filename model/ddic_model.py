@@ -291,6 +291,8 @@ class PacketUnit:
         self.counters = {"ecc1": 0, "ecc2": 0, "crc": 0, "trunc": 0}
         self.in_sequence = False
         self.discarding = True
+        self.damaged = False
+        self.new_windows = set()
 
     def clear_counters(self):
         for name in self.counters:
@@ -353,14 +355,17 @@ class PacketUnit:
             header = data[offset:offset + 4]
             status, fixed = check_header(header)
             header_command = command(offset + 3)
-            # An open sequence ends and is flushed as by any END, and the link side then discards as
-            # after a reset, whether or not a sequence was open.
+            # An open sequence ends and is flushed as by any END, and the link side then discards,
+            # whether or not a sequence was open, until a 0x2A and a 0x2B have both been accepted
+            # and a 0x2C follows.
             if status == "uncorrectable":
                 self.count("ecc2")
                 if self.in_sequence:
                     add(Entry(KIND_END, avail=header_command, due=header_command, damaged=True), offset + 3)
                     self.in_sequence = False
                 self.discarding = True
+                self.damaged = True
+                self.new_windows = set()
                 break
             if status == "corrected":
                 self.count("ecc1")
@@ -384,14 +389,29 @@ class PacketUnit:
             if dcs in (DCS_COLUMNS, DCS_PAGES) and whole and crc_good:
                 limits = window_limits(dcs, payload)
 
-            # The counters go on while discarding.
+            # The counters go on while discarding. After a reset a 0x2C or an accepted window
+            # command ends the discarding; after an uncorrectable header window commands are
+            # applied and only a 0x2C after an accepted 0x2A and 0x2B ends it.
             if self.discarding:
-                if dcs == DCS_WRITE_START or limits is not None:
+                if self.damaged:
+                    if limits is not None:
+                        self.new_windows.add(dcs)
+                        kind = KIND_COLS if dcs == DCS_COLUMNS else KIND_ROWS
+                        add(Entry(kind, first=limits[0], last=limits[1], avail=packet_last, due=packet_last,
+                                  header=header_command), packet_end - 1)
+                        offset = packet_end
+                        continue
+                    ends = dcs == DCS_WRITE_START and self.new_windows == {DCS_COLUMNS, DCS_PAGES}
+                else:
+                    ends = dcs == DCS_WRITE_START or limits is not None
+                if ends:
                     self.discarding = False
+                    self.damaged = False
                 else:
                     if whole and not crc_good:
                         self.count("crc")
-                    if dcs == DCS_WRITE_CONTINUE and packet_end > len(data) and reset_kind != "link":
+                    if (dcs in (DCS_WRITE_START, DCS_WRITE_CONTINUE) and packet_end > len(data)
+                            and reset_kind != "link"):
                         self.count("trunc")
                     offset = packet_end
                     continue

@@ -255,7 +255,9 @@ module pkt
   logic [31:0]         params;
   logic                params_full;
   logic                in_sequence;
-  logic                discard;        // after an uncorrectable header, until a write start or window command
+  logic                discard;        // after an uncorrectable header, until a write start that follows
+  logic                columns_new;    // an accepted 0x2A since the uncorrectable header
+  logic                pages_new;      // an accepted 0x2B since the uncorrectable header
   logic                end_pending;
 
   packet_class_t       class_next;
@@ -267,6 +269,9 @@ module pkt
   logic                params_full_next;
   logic                sequence_next;
   logic                discard_next;
+  logic                columns_new_next;
+  logic                pages_new_next;
+  logic                start_here;
   logic                main_valid;
   logic [ENTRY_W-1:0]  main_entry;
   logic                extra_end;
@@ -298,6 +303,8 @@ module pkt
     params_full_next = params_full;
     sequence_next = in_sequence;
     discard_next = discard;
+    columns_new_next = columns_new;
+    pages_new_next = pages_new;
     main_valid = 1'b0;
     main_entry = '0;
     extra_end = 1'b0;
@@ -365,8 +372,10 @@ module pkt
       partial_next = (pixel_count == 2'd0) ? {slot[7:0], slot[15:8]} : {slot[31:24], slot[39:32]};
     end
 
-    // Entry from the packet body; while discarding, pixels are taken only after a write start
-    if (command_here && (class_next == CLASS_START)) begin
+    // Entry from the packet body; while discarding, a write start and its pixels are taken only
+    // once a 0x2A and a 0x2B have both been accepted since the uncorrectable header
+    start_here = command_here && (class_next == CLASS_START);
+    if (start_here && (!discard || (columns_new && pages_new))) begin
       main_valid = 1'b1;
       discard_next = 1'b0;
     end
@@ -374,7 +383,7 @@ module pkt
         && !discard_next) begin
       main_valid = 1'b1;
     end
-    main_entry = {KIND_PIX, command_here && (class_next == CLASS_START), pixel_count,
+    main_entry = {KIND_PIX, start_here, pixel_count,
                   (pixel_count == 2'd2) ? {slot[31:24], slot[39:32], slot[47:40]} : 24'd0,
                   (pixel_count != 2'd0) ? {slot[7:0], slot[15:8], slot[23:16]} : 24'd0};
     if (main_valid) begin
@@ -413,7 +422,11 @@ module pkt
           main_entry = {(class_next == CLASS_PAGES) ? KIND_ROWS : KIND_COLS, 3'd0,
                         23'd0, last_value[8:0], 7'd0, first_value[8:0]};
           sequence_next = 1'b0;
-          discard_next = 1'b0;
+          if (class_next == CLASS_PAGES) begin
+            pages_new_next = 1'b1;
+          end else begin
+            columns_new_next = 1'b1;
+          end
         end else if (sequence_next) begin
           main_valid = 1'b1;
           main_entry = ENTRY_END;
@@ -442,11 +455,15 @@ module pkt
     end
 
     // Uncorrectable header: the sequence ends and its flush starts at once. The host cannot see
-    // the damage and may go on at the peak, so later packets are discarded until a write start
-    // or window command, and none of them waits in the FIFO behind the flush.
+    // the damage, which may have taken window commands with it, and may go on at the peak. Later
+    // pixels are discarded until a 0x2A and a 0x2B have both been accepted and a write start
+    // follows, so that window and position are the host's again; window commands are applied
+    // meanwhile, and no pixel waits in the FIFO behind the flush.
     if (record_bad) begin
       class_next = CLASS_NONE;
       discard_next = 1'b1;
+      columns_new_next = 1'b0;
+      pages_new_next = 1'b0;
       if (sequence_next) begin
         extra_end = 1'b1;
         sequence_next = 1'b0;
@@ -477,12 +494,16 @@ module pkt
       params_full <= 1'b0;
       in_sequence <= 1'b0;
       discard <= 1'b0;
+      columns_new <= 1'b0;
+      pages_new <= 1'b0;
     end else if (record_valid) begin
       packet_class <= class_next;
       partial_count <= partial_count_next;
       params_full <= params_full_next;
       in_sequence <= sequence_next;
       discard <= discard_next;
+      columns_new <= columns_new_next;
+      pages_new <= pages_new_next;
     end
   end
 
