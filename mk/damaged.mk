@@ -6,10 +6,12 @@
 
 DAMAGED_DIR := build/damaged
 DAMAGED_MODEL := model/blockcode.py model/ddic_model.py model/cases.py model/damaged_cases.py
-# The last commit before the uncorrectable-header mend in pkt
+# Release 1.2, whose pkt does not discard after an uncorrectable header
 DAMAGED_BEFORE := cfc6c73
+# Release 1.3, whose pkt discards until the next 0x2C or accepted window command
+DAMAGED_RELEASE := ce7ccb2
 
-.PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-fails
+.PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-release damaged-headers-fails
 
 # $(call damaged_sources,FOLDER,FILES) is the bench RTL with FILES taken from FOLDER.
 damaged_sources = $(foreach file,$(BENCH_RTL),$(if $(filter $(2),$(notdir $(file))),$(1)/$(notdir $(file)),$(file)))
@@ -35,7 +37,7 @@ for stimulus in tests/cases/*.stim.hex; do \
 	else \
 		verdict=FAIL; \
 	fi; \
-	printf '%-26s %s %5.1f s  OVF %-3s %s\n' $$name $$verdict $$seconds \
+	printf '%-34s %s %5.1f s  OVF %-3s %s\n' $$name $$verdict $$seconds \
 		"$$(sed -n 's/^FIGURE fifo_overflows //p' $(2)/$$name.log)" \
 		"$$(grep -m 1 'MISMATCH\|BENCH FAIL\|%Error' $(2)/$$name.log)"; \
 done > $(2)/results.txt; \
@@ -56,9 +58,9 @@ damaged-cases: $(DAMAGED_DIR)/cases.log
 damaged-headers: $(DAMAGED_DIR)/cases.log $$(BENCH_DIR)/rtl/ddic_tb
 	@$(call damaged_run,../bench/rtl/ddic_tb,logs)
 
-# BEFORE THE MEND
-# pkt as it was before the mend, with the rest of the RTL as it is now (blk_gather is the same
-# in both). The git history is needed here, so the table is a record and no check depends on it.
+# RELEASE 1.2
+# pkt of release 1.2, with the rest of the RTL as it is now (only pkt differs). The git history
+# is needed here, so the table is a record and no check depends on it.
 $(DAMAGED_DIR)/before/src/%.sv:
 	mkdir -p $(@D)
 	git show $(DAMAGED_BEFORE):rtl/$*.sv > $@
@@ -68,6 +70,24 @@ $(DAMAGED_DIR)/before/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAG
 
 damaged-headers-before: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/before/rtl/ddic_tb
 	@$(call damaged_run,before/rtl/ddic_tb,before) || true
+
+# RELEASE 1.3
+# pkt of release 1.3, with the rest of the RTL as it is now (only pkt differs). The cases of a
+# damaged 0x2A after a narrow window or a pending upper line must fail here, so the target fails
+# if one of them passes. The table is kept as a record.
+$(DAMAGED_DIR)/release/src/%.sv:
+	mkdir -p $(@D)
+	git show $(DAMAGED_RELEASE):rtl/$*.sv > $@
+
+$(DAMAGED_DIR)/release/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/release/src,pkt.sv)
+	$(call damaged_bench,$(DAMAGED_DIR)/release)
+
+damaged-headers-release: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/release/rtl/ddic_tb
+	@$(call damaged_run,release/rtl/ddic_tb,release) || true
+	@awk '$$1 ~ /^(narrow_window|pending_line)_/ { cases++; if ($$2 == "PASS") { passed++; print $$1 " passes" } } \
+		END { printf "damaged-headers-release: %d of %d window command cases pass with the pkt of %s\n", \
+			passed, cases, "$(DAMAGED_RELEASE)"; exit !(cases > 0 && passed == 0) }' \
+		$(DAMAGED_DIR)/release/results.txt
 
 # BAD INPUT
 # The line of pkt that starts the discarding is removed in a copy, so that the packets after an

@@ -1,19 +1,24 @@
 import argparse
 import functools
+import math
 import pathlib
 
 from . import cases
-from .cases import FIGURE_OVERFLOWS, Program, region
+from .cases import FIGURE_OVERFLOWS, Program, image, region
 from .ddic_model import (
-    COLUMNS, bad_crc, blanking_packet, column_set, dcs_long, dcs_short, end_of_transmission, flip_bits,
-    null_packet, page_set, write_continue, write_start,
+    COLUMNS, LINK_PERIOD_NS, bad_crc, blanking_packet, column_set, dcs_long, dcs_short, end_of_transmission,
+    flip_bits, null_packet, page_set, write_continue, write_start,
 )
 
 WATCHDOG_US = 2500
+# Cases that show lines down to 31 wait about 1.7 ms for the panel.
+LONG_WATCHDOG_US = 4000
 # DI bit 1 and data0 bit 1 give a syndrome that no single-bit error gives.
 DAMAGED_BITS = (1, 9)
 HOST_WAIT_NS = 6600.0
 LOWER_CUT = 250
+PASS_NS = 460.0
+BLOCK_RATE_MPX = 21.6
 
 # WINDOW LINES
 # Every write ends long before the panel reaches these lines in the first frame.
@@ -36,8 +41,8 @@ def host_packets(kind, pixels, sent, second):
     """The packet that arrives damaged and the next burst, as the host sends them.
 
     The flag tells whether the host takes the packet for a sequence end, after which it waits
-    before it sends pixels again. After the damaged 0x2B the host narrows the columns, so that the
-    0x2C, which the chip places on the old lines, leaves half of them as they were.
+    before it sends pixels again. After a damaged 0x2A or 0x2B the host sends only the other window
+    command, so the chip drops the 0x2C after it and the second window is lost.
     """
     rest = [write_continue(pixels[sent:])]
     new_window = full_width(SECOND_LINE, SECOND_LINE + 1) + [write_start(second)]
@@ -62,13 +67,13 @@ def host_packets(kind, pixels, sent, second):
     raise ValueError(kind)
 
 
-def finish_case(program, first_version, last_line):
+def finish_case(program, first_version, last_line, watchdog_us=WATCHDOG_US):
     last_version = program.version_count()
     program.wait_line(program.active_line(last_line + 1))
     program.shown(first_version, last_version, f"the writes up to line {last_line}")
     program.emit(FIGURE_OVERFLOWS, 0, "overflow figure")
     program.finish()
-    if program.now > 0.6 * WATCHDOG_US * 1000.0:
+    if program.now > 0.6 * watchdog_us * 1000.0:
         raise RuntimeError(f"{program.name}: {program.now / 1000.0:.0f} us leaves too little watchdog margin")
     return program
 
@@ -126,7 +131,8 @@ def damaged_eotp(name, first_column, last_column, lines, sent, seed):
 
 
 def pages_then_continue(seed):
-    """An accepted 0x2B ends the discarding and keeps the position, so a 0x3C goes on from the lower line."""
+    """An accepted 0x2B is applied while discarding and the 0x3C after it is dropped, so lines 5 to 7 keep
+    the clear colour."""
     program = Program("eotp_then_pages_continue", WATCHDOG_US)
     program.setup()
     first_version = program.version_count()
@@ -168,14 +174,14 @@ def discard_counters(seed):
     return finish_case(program, first_version, THIRD_LINE + 1)
 
 
-def block_rewritten(seed):
-    """The block that a damaged 0x3C leaves open is merged, and the next burst writes it again at once.
+def columns_then_continue(seed):
+    """The block that a damaged 0x3C leaves open is merged, and the window sent again is dropped.
 
-    The host takes the 8-column window for complete and sends it again after 16 link idle cycles.
-    The accepted 0x2A keeps the position, so the chip goes on from the cut with a merge read that
-    must wait for the merged block, and its last block waits for the idle time.
+    The host takes the 8-column window for complete and sends it again with a 0x2A and a 0x3C
+    after 16 link idle cycles. The 0x2A is applied and the 0x3C is dropped, so the merged blocks
+    stay as the flush left them.
     """
-    program = Program("narrow_cut_block_rewritten", WATCHDOG_US)
+    program = Program("narrow_cut_then_columns_continue", WATCHDOG_US)
     program.setup()
     first_version = program.version_count()
     pixels = region(seed, 0, 7, FIRST_LINE, FIRST_LINE + 1)
@@ -212,6 +218,128 @@ def lower_line_damaged(name, first_column, last_column, seed):
     return finish_case(program, first_version, SECOND_LINE + 1)
 
 
+# DAMAGED WINDOW COMMANDS
+
+def block_columns(first_column, last_column):
+    return last_column // 4 - first_column // 4 + 1
+
+
+def paced(first_column, last_column, pixels, start=True):
+    """Pixel packets that keep every window line to 21.6 x W / nb Mpx/s and a pass to 0.46 us or more.
+
+    One packet at the link peak is used where it keeps to both. Otherwise each line gets its own
+    packet and a null packet where the line packet alone is too short.
+    """
+    width = last_column - first_column + 1
+    lines = len(pixels) // width
+    line_ns = max(1000.0 * block_columns(first_column, last_column) / BLOCK_RATE_MPX, PASS_NS / lines)
+    if 3 * width / 4 * LINK_PERIOD_NS >= line_ns:
+        return [write_start(pixels) if start else write_continue(pixels)]
+    line_bytes = 4 * math.ceil(line_ns / LINK_PERIOD_NS)
+    packets = []
+    for line in range(lines):
+        row = pixels[line * width:(line + 1) * width]
+        packets.append(write_start(row) if start and line == 0 else write_continue(row))
+        filler = line_bytes - len(packets[-1])
+        if filler > 0:
+            packets.append(null_packet(max(filler - 6, 0)))
+    return packets
+
+
+def picture_setup(program, seed, display):
+    """Cleared memory and a picture on lines 0 to 31; returns the first version after the clear."""
+    program.setup(display=display)
+    first_version = program.version_count()
+    program.note("picture on lines 0 to 31 at the link peak")
+    for part in range(2):
+        rows = image(seed + part, COLUMNS, 16)
+        if part == 0:
+            packets = full_width(0, 31) + [write_start(rows[0])]
+        else:
+            packets = [write_continue(rows[0])]
+        packets += [write_continue(row) for row in rows[1:]] + [end_of_transmission()]
+        program.burst(packets, comment=f"lines {16 * part} to {16 * part + 15}")
+        program.link_idle(16)
+    return first_version
+
+
+def show_all(program, display, first_version):
+    if not display:
+        program.display_on()
+    return finish_case(program, first_version, 31, LONG_WATCHDOG_US)
+
+
+def narrow_window(name, display, pages_alone, seed):
+    """A damaged 0x2A right after a narrow window, with B at the link peak behind it.
+
+    The damaged header takes the 0x2B of window B with the rest of its burst. Discarding until
+    the 0x2C of C keeps B out of the 8-column window A, which cannot take it at the link peak.
+    With pages_alone the host sends C with its 0x2B alone, so C is lost as well, and then a window
+    D with both window commands.
+    """
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, display)
+
+    program.note("window A, columns 349 to 356, lines 6 and 7, paced for 3 block columns")
+    program.burst([column_set(349, 356), page_set(6, 7)] + paced(349, 356, region(seed + 2, 349, 356, 6, 7)))
+    program.link_idle(30)
+
+    program.note("window B: damaged 0x2A, 0x2B, then its 0x2C at the link peak")
+    program.burst([damage(column_set(0, COLUMNS - 1)), page_set(18, 21)], comment="0x2A 0 to 479 damaged")
+    program.link_idle(16)
+    program.burst([write_start(region(seed + 3, 0, COLUMNS - 1, 18, 21))], comment="lines 18 to 21")
+    program.link_idle(16)
+
+    if pages_alone:
+        program.note("window C with a 0x2B alone")
+        program.burst([page_set(26, 29), write_start(region(seed + 4, 0, COLUMNS - 1, 26, 29))],
+                      comment="lines 26 to 29")
+        program.link_idle(16)
+        program.note("window D with both window commands")
+        program.burst(full_width(22, 25) + [write_start(region(seed + 5, 0, COLUMNS - 1, 22, 25))],
+                      comment="lines 22 to 25")
+    else:
+        program.note("window C at the link peak")
+        program.burst(full_width(26, 29) + [write_start(region(seed + 4, 0, COLUMNS - 1, 26, 29))],
+                      comment="lines 26 to 29")
+    program.link_idle(16)
+    return show_all(program, display, first_version)
+
+
+def pending_line(name, display, pages_alone, seed):
+    """A damaged 0x2A that ends a window with its upper line pending, seen by the host as a plain end.
+
+    The damaged header flushes line 4 and takes the 0x2B of window B with it. The 0x2C of B is
+    dropped, so no upper line is left pending for the 0x2A of C to flush behind the host's back.
+    With pages_alone the host sends C with its 0x2B alone and then a window D with both commands.
+    """
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, display)
+
+    program.note("upper line 4 of window A, damaged 0x2A and the 0x2B of window B")
+    program.burst(full_width(4, 7) + [write_start(region(seed + 2, 0, COLUMNS - 1, 4, 4)),
+                                       damage(column_set(312, 319)), page_set(16, 19)],
+                  comment="line 4, then 0x2A 312 to 319 damaged")
+    program.wait_ns(HOST_WAIT_NS)
+
+    program.note("window B, columns 312 to 319, lines 16 to 19")
+    program.burst(paced(312, 319, region(seed + 3, 312, 319, 16, 19)))
+    program.link_idle(16)
+
+    if pages_alone:
+        program.note("window C with a 0x2B alone, columns 312 to 319 to the host")
+        program.burst([page_set(28, 31)] + paced(312, 319, region(seed + 4, 312, 319, 28, 31)))
+        program.link_idle(16)
+        program.note("window D, columns 387 to 398, lines 24 to 27, paced for 4 block columns")
+        program.burst([column_set(387, 398), page_set(24, 27)] +
+                      paced(387, 398, region(seed + 5, 387, 398, 24, 27)))
+    else:
+        program.note("window C, columns 387 to 398, lines 28 to 31, paced for 4 block columns")
+        program.burst([column_set(387, 398), page_set(28, 31)] +
+                      paced(387, 398, region(seed + 4, 387, 398, 28, 31)))
+    program.link_idle(16)
+    return show_all(program, display, first_version)
+
 def all_cases():
     runs = {}
     for number, kind in enumerate(KINDS):
@@ -227,7 +355,15 @@ def all_cases():
     runs["eotp_narrow_lower_cut"] = functools.partial(damaged_eotp, "eotp_narrow_lower_cut", 202, 213, 2, 17, 1240)
     runs["eotp_then_pages_continue"] = functools.partial(pages_then_continue, 1250)
     runs["discard_counters"] = functools.partial(discard_counters, 1260)
-    runs["narrow_cut_block_rewritten"] = functools.partial(block_rewritten, 1270)
+    runs["narrow_cut_then_columns_continue"] = functools.partial(columns_then_continue, 1270)
+    for name, display, pages_alone, seed in (("narrow_window_damaged_columns", True, False, 1300),
+                                              ("narrow_window_damaged_columns_off", False, False, 1310),
+                                              ("narrow_window_pages_alone", True, True, 1320)):
+        runs[name] = functools.partial(narrow_window, name, display, pages_alone, seed)
+    for name, display, pages_alone, seed in (("pending_line_damaged_columns", True, False, 1330),
+                                              ("pending_line_damaged_columns_off", False, False, 1340),
+                                              ("pending_line_pages_alone", True, True, 1350)):
+        runs[name] = functools.partial(pending_line, name, display, pages_alone, seed)
     return runs
 
 

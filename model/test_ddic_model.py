@@ -95,7 +95,10 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(chip.gather.x, 4)
         run(chip, [m.column_set(0, 7), m.write_continue(solid((4, 4, 4), 12))[:20]])
         self.assertEqual(chip.link.counters["trunc"], 2)
-        self.assertEqual((chip.gather.x, chip.gather.y), (1, 0))
+        self.assertEqual((chip.gather.first_column, chip.gather.x, chip.gather.y), (0, 4, 1))
+        run(chip, [m.page_set(0, 1), m.write_start(solid((5, 5, 5), 12))[:20]])
+        self.assertEqual(chip.link.counters["trunc"], 3)
+        self.assertEqual((chip.gather.x, chip.gather.y), (5, 0))
 
     def test_uncorrectable_header_ends_the_sequence(self):
         chip = m.Chip()
@@ -112,8 +115,10 @@ class LinkTest(unittest.TestCase):
         entries = run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.flip_bits(m.dcs_short(0x29), 1, 9)])
         self.assertEqual([e.kind for e in entries], [m.KIND_COLS, m.KIND_ROWS])
         self.assertEqual(run(chip, [m.write_continue(solid((2, 2, 2), 4)), m.dcs_short(0x29)]), [])
-        entries = run(chip, [m.write_start(solid((3, 3, 3), 2))])
-        self.assertTrue(entries[0].start)
+        self.assertEqual(run(chip, [m.write_start(solid((3, 3, 3), 2))]), [])
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((3, 3, 3), 2))])
+        self.assertEqual([e.kind for e in entries[:3]], [m.KIND_COLS, m.KIND_ROWS, m.KIND_PIX])
+        self.assertTrue(entries[2].start)
         self.assertEqual(sum(len(e.pixels) for e in entries), 2)
 
     def test_discard_after_uncorrectable_header(self):
@@ -126,9 +131,9 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(entries, [])
         self.assertEqual((chip.link.counters["crc"], chip.link.counters["trunc"]), (1, 1))
         entries = run(chip, [m.page_set(4, 7), m.write_continue(solid((3, 3, 3), 2))])
-        self.assertEqual([e.kind for e in entries], [m.KIND_ROWS] + [m.KIND_PIX] * (len(entries) - 1))
-        self.assertFalse(any(e.start for e in entries))
-        self.assertEqual((chip.gather.x, chip.gather.y), (2, 4))
+        self.assertEqual([e.kind for e in entries], [m.KIND_ROWS])
+        self.assertTrue(chip.link.discarding)
+        self.assertEqual((chip.gather.x, chip.gather.y), (0, 4))
 
     def test_rejected_window_command_keeps_discarding(self):
         chip = m.Chip()
@@ -154,6 +159,145 @@ class LinkTest(unittest.TestCase):
         chip.burst(data, 0)
         self.assertEqual(chip.link.counters, {"ecc1": 0, "ecc2": 0, "crc": 0, "trunc": 0})
 
+
+
+def kinds_of(entries):
+    """Entry kinds, with the pixel entries of one packet counted once."""
+    kinds = []
+    for entry in entries:
+        if not (entry.kind == m.KIND_PIX and kinds and kinds[-1] == m.KIND_PIX and not entry.start):
+            kinds.append(entry.kind)
+    return kinds
+
+
+class DamagedDiscardTest(unittest.TestCase):
+    def setUp(self):
+        self.chip = m.Chip()
+        self.chip.frame.words = [blockcode.clear_word(100, 100, 100)] * m.BLOCKS
+        run(self.chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((1, 1, 1), 8))])
+
+    def damage(self):
+        return run(self.chip, [m.flip_bits(m.end_of_transmission(), 1, 9)])
+
+    def kinds(self, packets):
+        return kinds_of(run(self.chip, packets))
+
+    def window(self):
+        gather = self.chip.gather
+        return (gather.first_column, gather.last_column, gather.first_line, gather.last_line)
+
+    def test_window_commands_applied_while_discarding(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.column_set(100, 0x3FF), m.write_continue(solid((2, 2, 2), 4)),
+                                     m.page_set(10, 13)]), [m.KIND_COLS, m.KIND_ROWS])
+        self.assertEqual(self.window(), (100, 479, 10, 13))
+        self.assertEqual((self.chip.gather.x, self.chip.gather.y), (100, 10))
+        self.assertTrue(self.chip.link.discarding)
+        self.assertFalse(self.chip.pending())
+
+    def test_start_after_columns_alone_stays_discarded(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.column_set(8, 15), m.write_start(solid((2, 2, 2), 8))]), [m.KIND_COLS])
+        self.assertEqual(self.kinds([m.write_start(solid((2, 2, 2), 8)), m.column_set(16, 23),
+                                     m.write_start(solid((2, 2, 2), 8))]), [m.KIND_COLS])
+        self.assertTrue(self.chip.link.discarding)
+        self.assertFalse(self.chip.pending())
+
+    def test_start_after_pages_alone_stays_discarded(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.page_set(8, 11), m.write_start(solid((2, 2, 2), 8)),
+                                     m.page_set(12, 15), m.write_start(solid((2, 2, 2), 8))]),
+                         [m.KIND_ROWS, m.KIND_ROWS])
+        self.assertTrue(self.chip.link.discarding)
+        self.assertEqual((self.chip.gather.x, self.chip.gather.y), (0, 12))
+        self.assertFalse(self.chip.pending())
+
+    def test_start_after_both_ends_the_discarding(self):
+        self.damage()
+        flushed = len(self.chip.frame.versions)
+        pixels = [(i, 0, 0) for i in range(6)]
+        kinds = self.kinds([m.page_set(8, 9), m.write_continue(solid((2, 2, 2), 4)), m.column_set(4, 6),
+                            m.write_continue(solid((2, 2, 2), 4)), m.write_start(pixels)])
+        self.assertEqual(kinds[:2], [m.KIND_ROWS, m.KIND_COLS])
+        self.assertEqual(kinds[2:], [m.KIND_PIX])
+        self.assertFalse(self.chip.link.discarding)
+        block = m.block_index(1, 4)
+        self.assertEqual([v.block for v in self.chip.frame.versions[flushed:]], [block])
+        old = (100, 100, 100)
+        self.assertEqual(self.chip.frame.words[block], blockcode.encode(pixels[:3] + [old] + pixels[3:] + [old]))
+        entries = run(self.chip, [m.write_continue(solid((3, 3, 3), 2))])
+        self.assertEqual(sum(len(e.pixels) for e in entries), 2)
+
+    def test_continue_after_both_stays_discarded(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.column_set(0, 7), m.page_set(0, 3), m.write_continue(solid((2, 2, 2), 8))]),
+                         [m.KIND_COLS, m.KIND_ROWS])
+        self.assertTrue(self.chip.link.discarding)
+
+    def test_window_commands_before_the_damage_do_not_count(self):
+        self.assertEqual(self.kinds([m.column_set(0, 7), m.page_set(4, 5)]),
+                         [m.KIND_END, m.KIND_COLS, m.KIND_ROWS])
+        self.damage()
+        self.assertEqual(self.kinds([m.write_start(solid((2, 2, 2), 8))]), [])
+        self.assertEqual(run(self.chip, [m.column_set(0, 7), m.page_set(4, 5),
+                                         m.flip_bits(m.dcs_short(0x29), 1, 9)])[-1].kind, m.KIND_ROWS)
+        self.assertEqual(self.kinds([m.write_start(solid((2, 2, 2), 8))]), [])
+        self.assertTrue(self.chip.link.discarding)
+
+    def test_second_damaged_header_starts_the_count_again(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.column_set(0, 7)]), [m.KIND_COLS])
+        self.damage()
+        self.assertEqual(self.kinds([m.page_set(4, 5), m.write_start(solid((2, 2, 2), 8))]), [m.KIND_ROWS])
+        self.assertTrue(self.chip.link.discarding)
+        self.assertEqual(self.kinds([m.column_set(0, 7), m.write_start(solid((2, 2, 2), 8))]),
+                         [m.KIND_COLS, m.KIND_PIX])
+        self.assertEqual(self.chip.link.counters["ecc2"], 2)
+
+    def test_rejected_window_commands_do_not_count(self):
+        self.damage()
+        rejected = [m.column_set(9, 8), m.dcs_long(0x2A, [0, 1, 0]), m.bad_crc(m.column_set(0, 7)),
+                    m.flip_bits(m.column_set(0, 7), 1, 9)]
+        for packet in rejected:
+            self.assertEqual(self.kinds([m.page_set(4, 5), packet, m.write_start(solid((2, 2, 2), 8))]),
+                             [m.KIND_ROWS])
+            self.assertTrue(self.chip.link.discarding)
+        self.assertEqual(self.window(), (0, 7, 4, 5))
+        self.assertEqual((self.chip.link.counters["crc"], self.chip.link.counters["ecc2"]), (1, 2))
+        self.assertEqual(self.kinds([m.column_set(0, 7), m.write_start(solid((2, 2, 2), 8))]), [m.KIND_COLS])
+        self.assertEqual(self.kinds([m.page_set(4, 5), m.write_start(solid((2, 2, 2), 8))]),
+                         [m.KIND_ROWS, m.KIND_PIX])
+
+    def test_cut_start_while_discarding_counts_as_truncated(self):
+        self.damage()
+        self.assertEqual(self.kinds([m.column_set(0, 7), m.write_start(solid((2, 2, 2), 8))[:20]]), [m.KIND_COLS])
+        self.assertEqual(self.chip.link.counters["trunc"], 1)
+        self.assertEqual(self.kinds([m.write_continue(solid((2, 2, 2), 8))[:20]]), [])
+        self.assertEqual(self.chip.link.counters["trunc"], 2)
+        self.assertTrue(self.chip.link.discarding)
+
+    def test_reset_discarding_ends_at_a_start(self):
+        chip = m.Chip()
+        self.assertEqual(run(chip, [m.write_continue(solid((1, 2, 3), 4))]), [])
+        entries = run(chip, [m.write_start(solid((4, 5, 6), 2))])
+        self.assertEqual(kinds_of(entries), [m.KIND_PIX])
+        self.assertTrue(entries[0].start)
+
+    def test_reset_discarding_ends_at_one_window_command(self):
+        for packet, kind in ((m.column_set(0, 7), m.KIND_COLS), (m.page_set(0, 1), m.KIND_ROWS)):
+            chip = m.Chip()
+            entries = run(chip, [m.write_continue(solid((1, 2, 3), 4)), packet,
+                                 m.write_continue(solid((4, 5, 6), 2))])
+            self.assertEqual(kinds_of(entries), [kind, m.KIND_PIX])
+            self.assertFalse(entries[1].start)
+
+    def test_link_reset_after_damage_discards_as_after_a_reset(self):
+        self.damage()
+        data = m.burst_bytes([m.column_set(0, 7), m.write_continue(solid((3, 3, 3), 40))])
+        self.chip.burst(data, 0, uncertain_from=20, reset_at=40, reset_kind="link")
+        self.assertTrue(self.chip.link.discarding)
+        self.assertEqual(self.kinds([m.write_start(solid((4, 5, 6), 2))]), [m.KIND_PIX])
+        self.assertFalse(self.chip.link.discarding)
 
 class EmissionTest(unittest.TestCase):
     def setUp(self):

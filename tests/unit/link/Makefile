@@ -5,11 +5,11 @@ CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN
 SEED ?= 1
 
-.PHONY: all pkt pkt-fails pix_fifo ring
+.PHONY: all pkt pkt-fails pkt-before pix_fifo ring
 
 all: pkt pix_fifo ring
 
-pkt pkt-fails: VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-SPECIFYIGN
+pkt pkt-fails pkt-before: VERILATOR := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-SPECIFYIGN
 
 pkt:
 	mkdir -p $(OUT)/pkt
@@ -20,13 +20,29 @@ pkt:
 	grep -q "PKT PASS" $(OUT)/pkt/run.log
 
 # ALTERED COPIES OF PKT
-# The bench must fail on each copy: discarding never starts, a damaged header writes no END for
-# the open sequence, and an accepted window command leaves the discarding on. Every sed must
-# change exactly one line of rtl/pkt.sv.
-ALTERED := no_discard no_end window_keeps_discarding
+# Each sed changes exactly one line of rtl/pkt.sv, and the bench must fail on every copy:
+#   no_discard             a damaged header starts no discarding
+#   no_end                 a damaged header writes no END for the open sequence
+#   window_ends_discard    one accepted window command ends the discarding
+#   either_window          a 0x2C after a 0x2A or a 0x2B alone ends it
+#   start_ignores_windows  any 0x2C ends it
+#   columns_flag_kept      a damaged header leaves the 0x2A flag set
+#   pages_flag_kept        a damaged header leaves the 0x2B flag set
+#   pages_sets_columns     a 0x2B counts for both window commands
+#   windows_held           window commands are not applied while discarding
+#   trunc_not_counted      a cut 0x2C or 0x3C is not counted while discarding
+ALTERED := no_discard no_end window_ends_discard either_window start_ignores_windows \
+  columns_flag_kept pages_flag_kept pages_sets_columns windows_held trunc_not_counted
 sed_no_discard := s/discard_next = 1'b1;/discard_next = 1'b0;/
 sed_no_end := /if (record_bad) begin/,/^    end$$/ s/extra_end = 1'b1;/extra_end = 1'b0;/
-sed_window_keeps_discarding := /if (window_ok) begin/,/end else if/ {/discard_next = 1'b0;/d}
+sed_window_ends_discard := /if (window_ok) begin/,/end else if/ s/sequence_next = 1'b0;/sequence_next = 1'b0; discard_next = 1'b0;/
+sed_either_window := s/(columns_new \&\& pages_new)/(columns_new || pages_new)/
+sed_start_ignores_windows := s/if (start_here \&\& (!discard || (columns_new \&\& pages_new))) begin/if (start_here) begin/
+sed_columns_flag_kept := /if (record_bad) begin/,/^    end$$/ {/columns_new_next = 1'b0;/d}
+sed_pages_flag_kept := /if (record_bad) begin/,/^    end$$/ {/pages_new_next = 1'b0;/d}
+sed_pages_sets_columns := s/pages_new_next = 1'b1;/pages_new_next = 1'b1; columns_new_next = 1'b1;/
+sed_windows_held := s/if (window_ok) begin/if (window_ok \&\& !discard) begin/
+sed_trunc_not_counted := s/if ((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) begin/if (((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) \&\& !discard) begin/
 
 # $(call altered_run,NAME) builds the copy that sed_NAME makes and requires PKT FAIL on it.
 define altered_run
@@ -44,6 +60,22 @@ pkt-fails:
 	python3 pkt_ref.py --seed $(SEED) --bursts 1500 --out $(OUT)/altered
 	$(foreach copy,$(ALTERED),$(call altered_run,$(copy)))
 	@echo "pkt-fails: the bench fails on all $(words $(ALTERED)) altered copies"
+	@for copy in $(ALTERED); do echo "  $$copy: $$(grep -h 'PKT FAIL' $(OUT)/altered/$$copy.log)"; done
+
+# RELEASE 1.3 PKT
+# Its damaged header ends the discarding at the next 0x2C or accepted window command, so the
+# bench must fail on it.
+RELEASE_BEFORE := ce7ccb2
+
+pkt-before:
+	mkdir -p $(OUT)/before
+	git -C $(ROOT) show $(RELEASE_BEFORE):rtl/pkt.sv > $(OUT)/before/pkt.sv
+	python3 pkt_ref.py --seed $(SEED) --bursts 1500 --out $(OUT)/before
+	$(VERILATOR) --top-module pkt_tb -Mdir $(OUT)/before/obj \
+	  $(RTL)/ddic_pkg.sv $(RTL)/link_rx.sv $(OUT)/before/pkt.sv pkt_tb.sv
+	cd $(OUT)/before && ./obj/Vpkt_tb | tee run.log
+	grep -q "PKT FAIL" $(OUT)/before/run.log
+	@echo "pkt-before: pkt of $(RELEASE_BEFORE) gives $$(grep -h 'PKT FAIL' $(OUT)/before/run.log)"
 
 pix_fifo:
 	mkdir -p $(OUT)/pix_fifo

@@ -47,8 +47,12 @@ def long_packet(data_type, payload):
 # Byte by byte, one burst at a time. Pixels are grouped into entries by the link word in
 # which they complete, which is how the hardware writes them.
 
-PATHS = ("damage_open", "damage_closed", "damage_again", "continue_discarded",
-         "window_bad_crc", "window_reversed", "window_short", "resume_window", "resume_start")
+PATHS = ("damage_open", "damage_closed", "damage_again", "damage_again_windows",
+         "window_applied", "window_bad_crc", "window_reversed", "window_short",
+         "start_no_window", "start_columns_only", "start_pages_only", "start_stale_window",
+         "continue_discarded", "continue_both_windows", "trunc_discarded", "resume_start")
+
+BOTH_WINDOWS = {0x2A, 0x2B}
 
 
 class Decoder:
@@ -56,6 +60,8 @@ class Decoder:
         self.entries = []
         self.in_sequence = False
         self.discarding = False
+        self.windows_since_damage = set()
+        self.windows_accepted = set()
         self.counts = {"ecc1": 0, "ecc2": 0, "crc": 0, "trunc": 0}
         self.paths = dict.fromkeys(PATHS, 0)
 
@@ -74,17 +80,20 @@ class Decoder:
         if self.in_sequence:
             self.emit(KIND_END)
 
-    # The open sequence ends with a plain END, and nothing is written until a write start or
-    # an accepted window command, however many bursts that takes.
+    # The open sequence ends with a plain END. Pixels are then dropped until a 0x2C that
+    # follows an accepted 0x2A and 0x2B, both from after the last damaged header.
     def damaged(self):
         if self.discarding:
             self.paths["damage_again"] += 1
+            if self.windows_since_damage:
+                self.paths["damage_again_windows"] += 1
         elif self.in_sequence:
             self.paths["damage_open"] += 1
             self.emit(KIND_END)
         else:
             self.paths["damage_closed"] += 1
         self.discarding = True
+        self.windows_since_damage = set()
 
     def burst(self, stream):
         position = 0
@@ -123,6 +132,8 @@ class Decoder:
             if not complete:
                 if command in (0x2C, 0x3C):
                     self.bump("trunc")
+                    if self.discarding:
+                        self.paths["trunc_discarded"] += 1
                 if command in (0x2A, 0x2B, 0x2C, 0x3C):
                     self.end_sequence()
                 return
@@ -134,6 +145,7 @@ class Decoder:
                 self.window(command, payload, crc_ok)
             position = body + count + 2
 
+    # Accepted window commands are applied while discarding as at any other time.
     def window(self, command, payload, crc_ok):
         last = 479 if command == 0x2A else 319
         if not crc_ok:
@@ -146,8 +158,9 @@ class Decoder:
             reason = "window_reversed" if first > final else None
         if reason is None:
             if self.discarding:
-                self.paths["resume_window"] += 1
-                self.discarding = False
+                self.paths["window_applied"] += 1
+                self.windows_since_damage.add(command)
+            self.windows_accepted.add(command)
             self.emit(KIND_COLS if command == 0x2A else KIND_ROWS, data=final << 16 | first)
         else:
             if self.discarding:
@@ -155,6 +168,14 @@ class Decoder:
             self.end_sequence()
 
     def pixels(self, command, payload, body):
+        if self.discarding:
+            if command == 0x2C and self.windows_since_damage == BOTH_WINDOWS:
+                self.paths["resume_start"] += 1
+                self.discarding = False
+            else:
+                self.dropped(command)
+                return
+
         groups = {}
         for index in range(3, len(payload), 3):
             red, green, blue = payload[index - 2], payload[index - 1], payload[index]
@@ -162,15 +183,25 @@ class Decoder:
             groups.setdefault(word, []).append(red << 16 | green << 8 | blue)
         command_word = body // 4
         if command == 0x2C:
-            if self.discarding:
-                self.paths["resume_start"] += 1
-                self.discarding = False
             self.emit(KIND_PIX, start=1, pixels=groups.pop(command_word, []))
-        elif self.discarding:
-            self.paths["continue_discarded"] += 1
-            return
         for word in sorted(groups):
             self.emit(KIND_PIX, pixels=groups[word])
+
+    def dropped(self, command):
+        since = self.windows_since_damage
+        if command == 0x3C:
+            self.paths["continue_discarded"] += 1
+            if since == BOTH_WINDOWS:
+                self.paths["continue_both_windows"] += 1
+            return
+        if not since:
+            self.paths["start_no_window"] += 1
+        elif since == {0x2A}:
+            self.paths["start_columns_only"] += 1
+        else:
+            self.paths["start_pages_only"] += 1
+        if self.windows_accepted == BOTH_WINDOWS:
+            self.paths["start_stale_window"] += 1
 
 
 # STIMULUS
@@ -247,20 +278,24 @@ def damage(rng, packet):
 # Packets that probe the discarding after an uncorrectable header
 def recovery_packet(rng):
     choice = rng.random()
-    if choice < 0.25:
+    if choice < 0.20:
         return continue_packet(rng)
     command = rng.choice([0x2A, 0x2B])
-    if choice < 0.40:
+    if choice < 0.30:
         packet = long_packet(0x39, window_command(rng, command))
         packet[-rng.randrange(1, 3)] ^= 1 << rng.randrange(8)
         return packet
-    if choice < 0.50:
+    if choice < 0.37:
         return long_packet(0x39, window_command(rng, command, reversed_order=True))
-    if choice < 0.55:
+    if choice < 0.42:
         return long_packet(0x39, window_command(rng, command)[:rng.randrange(1, 5)])
-    if choice < 0.70:
+    if choice < 0.68:
         return long_packet(0x39, window_command(rng, command))
-    if choice < 0.85:
+    if choice < 0.78:
+        commands = rng.sample([0x2A, 0x2B], 2)
+        return (long_packet(0x39, window_command(rng, commands[0]))
+                + long_packet(0x39, window_command(rng, commands[1])))
+    if choice < 0.94:
         count = rng.choice([0, 3, 6, 30])
         return long_packet(0x39, [0x2C] + [rng.randrange(256) for _ in range(count)])
     return flip_bits(random_packet(rng), rng.sample(range(30), 2))
@@ -292,7 +327,8 @@ def padded(stream):
 # DAMAGED HEADER CASES
 # A header with DI bit 1 and data0 bit 1 flipped ends a burst. Pixel n of case k is
 # (k, n >> 8, n & 0xFF), and pixels that must never be written have red 0xEE. Every case
-# ends with a DCS short write, so the next case starts with no sequence open.
+# opens with both window commands and a 0x2C and ends with a DCS short write, so it starts
+# with no sequence open and no discarding, whatever came before.
 
 def case_pixels(red, first, count):
     data = []
@@ -302,6 +338,7 @@ def case_pixels(red, first, count):
 
 
 def flip_header(packet):
+    packet = list(packet)
     packet[0] ^= 0x02
     packet[1] ^= 0x02
     return packet
@@ -314,8 +351,16 @@ def dcs(*payload):
     return long_packet(0x39, data)
 
 
+def columns(first, last):
+    return dcs(0x2A, be16(first), be16(last))
+
+
+def pages(first, last):
+    return dcs(0x2B, be16(first), be16(last))
+
+
 def window(first_line, last_line):
-    return dcs(0x2A, be16(0), be16(479)) + dcs(0x2B, be16(first_line), be16(last_line))
+    return columns(0, 479) + pages(first_line, last_line)
 
 
 def bad_crc(packet):
@@ -323,36 +368,124 @@ def bad_crc(packet):
     return packet
 
 
+# Line pacing as the host does it: a group of pixels, then a null packet as filler
+def paced(red, first, count, group=4, filler=20):
+    stream = dcs(0x2C, case_pixels(red, first, group))
+    for number in range(first + group, first + count, group):
+        stream += long_packet(0x09, [0] * filler)
+        stream += dcs(0x3C, case_pixels(red, number, min(group, first + count - number)))
+    return stream
+
+
+def cut(stream, length):
+    assert length % 4 == 0 and length < len(stream)
+    return stream[:length]
+
+
 SHORT_WRITE = header(0x05, 0x0036)
+EOTP = header(0x08, 0)
 
 
 def damaged_header_cases():
     cases = []
 
-    # EoTp header lost after an upper line, the host goes on with a 0x3C
+    # 1: EoTp header lost after an upper line, the host goes on with a 0x3C and then a 0x2C alone
     cases.append([window(100, 103) + dcs(0x2C, case_pixels(1, 0, 480)) + flip_header(header(0x08, 0x0F0F)),
-                  dcs(0x3C, case_pixels(1, 480, 1440)),
-                  dcs(0x2C, case_pixels(1, 480, 480)) + SHORT_WRITE])
+                  dcs(0x3C, case_pixels(0xEE, 480, 1440)),
+                  dcs(0x2C, case_pixels(0xEE, 480, 480)) + SHORT_WRITE,
+                  window(104, 107) + dcs(0x2C, case_pixels(1, 480, 480)) + SHORT_WRITE])
 
-    # 0x3C header lost, the write start that ends the discarding carries no pixels
+    # 2: 0x3C header lost, the write start that ends the discarding carries no pixels
     cases.append([window(36, 39) + dcs(0x2C, case_pixels(2, 0, 480))
                   + flip_header(dcs(0x3C, case_pixels(0xEE, 480, 480))),
-                  dcs(0x3C, case_pixels(2, 480, 960)),
-                  dcs(0x2C) + dcs(0x3C, case_pixels(2, 480, 960)) + SHORT_WRITE])
+                  dcs(0x3C, case_pixels(0xEE, 480, 960)),
+                  window(38, 39) + dcs(0x2C) + dcs(0x3C, case_pixels(2, 480, 960)) + SHORT_WRITE])
 
-    # Window commands while discarding, a bad CRC one and then an accepted one
+    # 3: a 0x2A with a bad CRC and an accepted 0x2B, then a 0x2A that completes the pair
     cases.append([window(200, 203) + dcs(0x2C, case_pixels(3, 0, 480)) + dcs(0x3C, case_pixels(3, 480, 240))
                   + flip_header(dcs(0x3C, case_pixels(0xEE, 720, 240))),
                   dcs(0x3C, case_pixels(0xEE, 720, 480)),
-                  bad_crc(dcs(0x2A, be16(0), be16(239))) + dcs(0x3C, case_pixels(0xEE, 720, 240)),
-                  dcs(0x2B, be16(210), be16(213)),
-                  dcs(0x3C, case_pixels(3, 720, 480)) + SHORT_WRITE])
+                  bad_crc(columns(0, 239)) + dcs(0x3C, case_pixels(0xEE, 720, 240)),
+                  pages(210, 213),
+                  dcs(0x3C, case_pixels(0xEE, 720, 480)),
+                  columns(0, 239) + dcs(0x2C, case_pixels(3, 720, 480)) + SHORT_WRITE])
 
-    # No sequence open, two damaged headers in a row, then window commands that are not accepted
+    # 4: no sequence open, two damaged headers in a row, window commands that are not accepted
     cases.append([window(300, 301) + flip_header(header(0x05, 0x0036)),
                   flip_header(dcs(0x3C, case_pixels(0xEE, 0, 240))),
-                  dcs(0x2B, be16(310), be16(305)) + dcs(0x2A, be16(0), 1) + dcs(0x3C, case_pixels(0xEE, 0, 240)),
-                  dcs(0x2C, case_pixels(4, 0, 480)) + SHORT_WRITE])
+                  pages(310, 305) + dcs(0x2A, be16(0), 1) + dcs(0x3C, case_pixels(0xEE, 0, 240)),
+                  dcs(0x2C, case_pixels(0xEE, 0, 480)) + SHORT_WRITE,
+                  window(300, 301) + dcs(0x2C, case_pixels(4, 0, 480)) + SHORT_WRITE])
+
+    # 5: window commands applied while discarding, in separate bursts
+    cases.append([window(10, 13) + dcs(0x2C, case_pixels(5, 0, 480))
+                  + flip_header(dcs(0x3C, case_pixels(0xEE, 480, 480))),
+                  columns(100, 219) + dcs(0x3C, case_pixels(0xEE, 0, 120)),
+                  pages(20, 23) + dcs(0x3C, case_pixels(0xEE, 0, 120)),
+                  dcs(0x2C, case_pixels(5, 480, 480)) + SHORT_WRITE])
+
+    # 6: a 0x2C after only a 0x2A, twice, and then a 0x2B
+    cases.append([window(40, 41) + dcs(0x2C, case_pixels(6, 0, 960)) + flip_header(EOTP),
+                  columns(0, 239) + dcs(0x2C, case_pixels(0xEE, 0, 480)) + dcs(0x3C, case_pixels(0xEE, 0, 240)),
+                  columns(240, 479) + dcs(0x2C, case_pixels(0xEE, 0, 480)),
+                  pages(42, 43) + dcs(0x2C, case_pixels(6, 960, 480)) + SHORT_WRITE])
+
+    # 7: a 0x2C after only a 0x2B, twice, and then the whole window
+    cases.append([window(50, 51) + dcs(0x2C, case_pixels(7, 0, 960)) + flip_header(header(0x05, 0x0036)),
+                  pages(52, 53) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  pages(54, 55) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  window(56, 57) + dcs(0x2C, case_pixels(7, 960, 960)) + SHORT_WRITE])
+
+    # 8: window commands accepted in the burst of the damaged header, before it
+    cases.append([window(60, 61) + dcs(0x2C, case_pixels(8, 0, 960)) + SHORT_WRITE,
+                  window(62, 63) + flip_header(header(0x05, 0x0036)),
+                  dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  pages(62, 63) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  columns(0, 479) + dcs(0x2C, case_pixels(8, 960, 960)) + SHORT_WRITE])
+
+    # 9: a second and a third damaged header start the count again
+    cases.append([window(70, 71) + dcs(0x2C, case_pixels(9, 0, 960)) + flip_header(EOTP),
+                  window(72, 73) + flip_header(dcs(0x2C, case_pixels(0xEE, 0, 960))),
+                  dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  columns(0, 479) + flip_header(EOTP),
+                  pages(72, 73) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  columns(0, 479) + dcs(0x2C, case_pixels(9, 960, 960)) + SHORT_WRITE])
+
+    # 10: rejected window commands do not count, a clipped one does
+    cases.append([window(80, 81) + dcs(0x2C, case_pixels(10, 0, 960)) + flip_header(EOTP),
+                  bad_crc(columns(0, 479)) + pages(82, 83) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  columns(500, 400) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  dcs(0x2A, be16(0), 1) + dcs(0x2C, case_pixels(0xEE, 0, 960)),
+                  columns(500, 600) + dcs(0x2C, case_pixels(10, 960, 2)) + SHORT_WRITE])
+
+    # 11: a 0x2C and a 0x3C cut by the burst end while discarding, then a taken 0x2C cut one
+    # byte into pixel 200 (22 bytes of window commands, 5 of header and command, 601 of pixels)
+    cases.append([window(90, 91) + dcs(0x2C, case_pixels(11, 0, 960)) + flip_header(EOTP),
+                  cut(dcs(0x2C, case_pixels(0xEE, 0, 480)), 100),
+                  cut(pages(90, 91) + dcs(0x3C, case_pixels(0xEE, 0, 480)), 200),
+                  cut(window(92, 93) + dcs(0x2C, case_pixels(11, 960, 480)), 628),
+                  SHORT_WRITE])
+
+    # 12: a narrow old window, the damaged 0x2A takes the 0x2B of window B with it
+    cases.append([columns(349, 356) + pages(6, 7) + paced(12, 0, 16),
+                  flip_header(columns(0, 479)) + pages(18, 21),
+                  dcs(0x2C, case_pixels(0xEE, 0, 1920)),
+                  columns(0, 479) + pages(26, 29) + dcs(0x2C, case_pixels(12, 16, 1920)),
+                  SHORT_WRITE])
+
+    # 13: an upper line of window A left pending by the damaged 0x2A of window B
+    cases.append([window(4, 7) + dcs(0x2C, case_pixels(13, 0, 480)) + flip_header(columns(312, 319))
+                  + pages(16, 19),
+                  paced(0xEE, 0, 32),
+                  columns(387, 398) + pages(28, 31) + paced(13, 480, 48),
+                  SHORT_WRITE])
+
+    # 14: as 12, with a 0x2B alone for the next window and the whole window after it
+    cases.append([columns(349, 356) + pages(6, 7) + paced(14, 0, 16),
+                  flip_header(columns(0, 479)) + pages(18, 21),
+                  pages(22, 25) + dcs(0x2C, case_pixels(0xEE, 0, 1920)),
+                  columns(0, 479) + pages(26, 29) + dcs(0x2C, case_pixels(14, 16, 1920)),
+                  SHORT_WRITE])
 
     return [[padded(stream) for stream in bursts] for bursts in cases]
 

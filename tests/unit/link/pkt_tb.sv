@@ -8,7 +8,7 @@ module pkt_tb;
 
   logic [32:0]        stimulus [DEPTH];
   logic [52:0]        expected [DEPTH];
-  logic [31:0]        params [8];
+  logic [31:0]        params [32];
   logic [7:0]         counts [8];
 
   logic               clk = 1'b0;
@@ -117,12 +117,11 @@ module pkt_tb;
   end
 
   // DAMAGED HEADER CASES
-  // Checked apart from the model against a plan of entries per case. Case 1 loses an EoTp
-  // header and case 2 the header of a 0x3C, each with a sequence open, and both are taken up
-  // again by a 0x2C. Case 3 meets a 0x2A with a bad CRC and then an accepted 0x2B while
-  // discarding, case 4 two damaged headers with no sequence open and two window commands that
-  // are not accepted. A sequence open at a damaged header ends with a plain END (bit 50 clear).
-  localparam int CASES = 4;
+  // Checked apart from the model against a plan of entries per case. Pixels are taken again
+  // only at a 0x2C after an accepted 0x2A and 0x2B, both later than the last damaged header,
+  // and window commands are applied while discarding. A sequence open at a damaged header
+  // ends with a plain END (bit 50 clear).
+  localparam int CASES = 14;
 
   typedef struct {
     logic [1:0] kind;
@@ -144,8 +143,10 @@ module pkt_tb;
   int         case_faults;
   int         case_ecc2_step;
   int         case_crc_step;
+  int         case_trunc_step;
   logic [7:0] case_ecc2;
   logic [7:0] case_crc;
+  logic [7:0] case_trunc;
 
   function automatic plan_item_t item(input logic [1:0] kind, input logic start, input int red,
                                       input int first, input int count);
@@ -165,45 +166,170 @@ module pkt_tb;
     return {step.kind, 3'd0, 23'd0, 9'(step.count), 7'd0, 9'(step.first)};
   endfunction
 
+  task automatic plan_columns(input int first, input int last);
+    plan.push_back(item(KIND_COLS, 1'b0, 0, first, last));
+  endtask
+
+  task automatic plan_pages(input int first, input int last);
+    plan.push_back(item(KIND_ROWS, 1'b0, 0, first, last));
+  endtask
+
   task automatic plan_window(input int first_line, input int last_line);
-    plan.push_back(item(KIND_COLS, 1'b0, 0, 0, 479));
-    plan.push_back(item(KIND_ROWS, 1'b0, 0, first_line, last_line));
+    plan_columns(0, 479);
+    plan_pages(first_line, last_line);
+  endtask
+
+  task automatic plan_write(input int red, input int first, input int count);
+    plan.push_back(item(KIND_PIX, 1'b1, red, first, count));
+  endtask
+
+  task automatic plan_end();
+    plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
   endtask
 
   task automatic plan_case(input int number);
     plan.delete();
     case_ecc2_step = 1;
     case_crc_step = 0;
+    case_trunc_step = 0;
     case (number)
+      // EoTp header lost, then a 0x3C and a 0x2C alone
       1: begin
         plan_window(100, 103);
-        plan.push_back(item(KIND_PIX, 1'b1, 1, 0, 480));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
-        plan.push_back(item(KIND_PIX, 1'b1, 1, 480, 480));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan_write(1, 0, 480);
+        plan_end();
+        plan_window(104, 107);
+        plan_write(1, 480, 480);
+        plan_end();
       end
+      // 0x3C header lost, taken again by a 0x2C without pixels
       2: begin
         plan_window(36, 39);
-        plan.push_back(item(KIND_PIX, 1'b1, 2, 0, 480));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
-        plan.push_back(item(KIND_PIX, 1'b1, 2, 480, 0));
+        plan_write(2, 0, 480);
+        plan_end();
+        plan_window(38, 39);
+        plan_write(2, 480, 0);
         plan.push_back(item(KIND_PIX, 1'b0, 2, 480, 960));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan_end();
       end
+      // 0x2A with a bad CRC, a lone 0x2B, then the 0x2A
       3: begin
         plan_window(200, 203);
-        plan.push_back(item(KIND_PIX, 1'b1, 3, 0, 720));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
-        plan.push_back(item(KIND_ROWS, 1'b0, 0, 210, 213));
-        plan.push_back(item(KIND_PIX, 1'b0, 3, 720, 480));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan_write(3, 0, 720);
+        plan_end();
+        plan_pages(210, 213);
+        plan_columns(0, 239);
+        plan_write(3, 720, 480);
+        plan_end();
         case_crc_step = 1;
       end
-      default: begin
+      // Two damaged headers, no sequence open, rejected window commands
+      4: begin
         plan_window(300, 301);
-        plan.push_back(item(KIND_PIX, 1'b1, 4, 0, 480));
-        plan.push_back(item(KIND_END, 1'b0, 0, 0, 0));
+        plan_window(300, 301);
+        plan_write(4, 0, 480);
+        plan_end();
         case_ecc2_step = 2;
+      end
+      // Window commands applied while discarding
+      5: begin
+        plan_window(10, 13);
+        plan_write(5, 0, 480);
+        plan_end();
+        plan_columns(100, 219);
+        plan_pages(20, 23);
+        plan_write(5, 480, 480);
+        plan_end();
+      end
+      // 0x2C after a 0x2A alone
+      6: begin
+        plan_window(40, 41);
+        plan_write(6, 0, 960);
+        plan_end();
+        plan_columns(0, 239);
+        plan_columns(240, 479);
+        plan_pages(42, 43);
+        plan_write(6, 960, 480);
+        plan_end();
+      end
+      // 0x2C after a 0x2B alone
+      7: begin
+        plan_window(50, 51);
+        plan_write(7, 0, 960);
+        plan_end();
+        plan_pages(52, 53);
+        plan_pages(54, 55);
+        plan_window(56, 57);
+        plan_write(7, 960, 960);
+        plan_end();
+      end
+      // Window commands before the damaged header
+      8: begin
+        plan_window(60, 61);
+        plan_write(8, 0, 960);
+        plan_end();
+        plan_window(62, 63);
+        plan_pages(62, 63);
+        plan_columns(0, 479);
+        plan_write(8, 960, 960);
+        plan_end();
+      end
+      // Count started again by later damaged headers
+      9: begin
+        plan_window(70, 71);
+        plan_write(9, 0, 960);
+        plan_end();
+        plan_window(72, 73);
+        plan_window(72, 73);
+        plan_columns(0, 479);
+        plan_write(9, 960, 960);
+        plan_end();
+        case_ecc2_step = 3;
+      end
+      // Rejected window commands, then one clipped to a single column
+      10: begin
+        plan_window(80, 81);
+        plan_write(10, 0, 960);
+        plan_end();
+        plan_pages(82, 83);
+        plan_columns(479, 479);
+        plan_write(10, 960, 2);
+        plan_end();
+        case_crc_step = 1;
+      end
+      // Truncated writes while discarding and after it
+      11: begin
+        plan_window(90, 91);
+        plan_write(11, 0, 960);
+        plan_end();
+        plan_pages(90, 91);
+        plan_window(92, 93);
+        plan_write(11, 960, 200);
+        plan_end();
+        case_trunc_step = 3;
+      end
+      // Narrow old window, window B lost with its 0x2B
+      12, 14: begin
+        plan_columns(349, 356);
+        plan_pages(6, 7);
+        plan_write(number, 0, 16);
+        plan_end();
+        if (number == 14) begin
+          plan_pages(22, 25);
+        end
+        plan_window(26, 29);
+        plan_write(number, 16, 1920);
+        plan_end();
+      end
+      // Upper line of window A ended by the damaged 0x2A of window B
+      default: begin
+        plan_window(4, 7);
+        plan_write(13, 0, 480);
+        plan_end();
+        plan_columns(387, 398);
+        plan_pages(28, 31);
+        plan_write(13, 480, 48);
+        plan_end();
       end
     endcase
   endtask
@@ -282,18 +408,21 @@ module pkt_tb;
     case_faults = 0;
     case_ecc2 = free_count[1];
     case_crc = free_count[2];
+    case_trunc = free_count[3];
   endtask
 
   task automatic case_close();
     if (plan_step != plan.size()) begin
       case_error($sformatf("ended at step %0d of %0d", plan_step, plan.size()));
     end
-    if (free_count[1] != case_ecc2 + 8'(case_ecc2_step) || free_count[2] != case_crc + 8'(case_crc_step)) begin
-      case_error($sformatf("ECC2 count %0d to %0d and CRC count %0d to %0d, planned steps %0d and %0d",
-                           case_ecc2, free_count[1], case_crc, free_count[2], case_ecc2_step, case_crc_step));
+    if (free_count[1] != case_ecc2 + 8'(case_ecc2_step) || free_count[2] != case_crc + 8'(case_crc_step)
+        || free_count[3] != case_trunc + 8'(case_trunc_step)) begin
+      case_error($sformatf("ECC2 count %0d to %0d, CRC count %0d to %0d and TRUNC count %0d to %0d, planned steps %0d, %0d and %0d",
+                           case_ecc2, free_count[1], case_crc, free_count[2], case_trunc, free_count[3],
+                           case_ecc2_step, case_crc_step, case_trunc_step));
     end
-    $display("damaged header case %0d: %0d entries, %0d pixels, %0d END entries, ECC2 count %0d to %0d",
-             damaged_case, case_entries, case_pixels, case_ends, case_ecc2, free_count[1]);
+    $display("damaged header case %0d: %0d entries, %0d pixels, %0d END entries, ECC2 count %0d to %0d, %0d errors",
+             damaged_case, case_entries, case_pixels, case_ends, case_ecc2, free_count[1], case_faults);
     damaged_case = 0;
   endtask
 
