@@ -94,7 +94,7 @@ self-test (`make ci-flow`), and the early sign-off on the placed database
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; open only routing (a `tool:` row) | whole run of release 1.3, ce7ccb2 (runs/r23); 1.2, b7f72ea (runs/r22); 1.1, 30cf260 (runs/r21); 1.0, 2d3ce14 (runs/r18) |
 | Link throughput | at least 66.0 Mpx/s | 66.17 Mpx/s | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
 | FIFO overflows at full load | 0 | 0 | bench `full_load` in the release run, 2d3ce14 (runs/r18) |
-| FIFO overflows after an uncorrectable header, the host keeping its rules | 0 | 0 in each of the 24 damaged-header cases, whose pictures match the model (on the pkt of cfc6c73 13 of 24 fail, OVF up to 255) | `make damaged-headers`, 3eaf12c (runs/r23) |
+| FIFO overflows after an uncorrectable header, the host keeping its rules | 0 | 0 in each of the 30 damaged-header cases, whose pictures match the model, among them a damaged 0x2A after a narrow window and after a pending upper line (on the pkt of release 1.3 these 6 fail with OVF 13 to 191; on that of release 1.2, 25 of 30 fail) | `make damaged-headers`, `damaged-headers-release`, `damaged-headers-before`, 06f779c (runs/r24) |
 | Refresh latency | at most 12 core cycles from line start to the first pixel in the panel output registers, upper and lower lines | checked by an assertion in `refresh` at every line start of every bench run, which holds in all 8 bench runs and in the refresh unit bench (it fails on a copy with one more output stage and on one that reads before line start, runs/r22); the bench figure `refresh_latency_cycles`, 8, is the `pix_de` rise counted from the `pix_hs` fall, and no change of the design moves it | `make bench` and `-C tests/unit/mem refresh`, 8337f47 (runs/r22) |
 | Bench runs | 8 of 8 pass | 8 of 8 (13 of 13 items) | whole run of release 1.3, ce7ccb2 (runs/r23) |
 | Mutants, all modules | at least 26 of 30 | 27 of 30 (1.0: 28 of 30) | whole run of release 1.3, ce7ccb2 (runs/r23); runs/r02 |
@@ -166,8 +166,8 @@ is not part of this repository. `make model` also needs rumur (Debian package
 | `make gating`, `make xcheck`, `make scan-sim` | clock-gating share on the placed database; four-state reset simulation in Icarus; scan shift through both chains of the final netlist (`SCAN_STAGE=place` for the placed one) |
 | `make signal-layers` | routed wires and vias of every regular net in the final DEF on Metal1 to Metal5 (ports and supplies left out); it stands in for the routing check's `top_layer` item, which counts the bond pads' ports (`make signal-layers-fails` shows it failing on an altered DEF) |
 | `make -f mk/bench.mk cases bench` | regenerate the bench cases from the model and run the bench |
-| `make damaged-headers`, `make damaged-headers-fails` | 24 chip-bench cases of uncorrectable headers, written by `model/damaged_cases.py` into `build/damaged`, each ending with OVF and STATUS read back; the second shows 13 of them failing on a copy of `pkt` that does not discard (`make damaged-headers-before` records the table on the pkt of cfc6c73, from the git history) |
-| `make -C tests/unit/link pkt`, `pkt-fails` | packet unit bench against its Python reference, random bursts and four damaged-header cases; the second shows three altered copies of `pkt` failing |
+| `make damaged-headers`, `make damaged-headers-fails` | 30 chip-bench cases of uncorrectable headers, written by `model/damaged_cases.py` into `build/damaged`, each ending with OVF and STATUS read back; the second shows 25 of them failing on a copy of `pkt` that does not discard. From the git history, `make damaged-headers-release` fails unless the 6 cases of damaged window commands fail on the pkt of release 1.3 (ce7ccb2), and `make damaged-headers-before` records the table on that of release 1.2 (cfc6c73) |
+| `make -C tests/unit/link pkt`, `pkt-fails`, `pkt-before` | packet unit bench against its Python reference, random bursts and 14 directed cases of damaged headers; the second shows ten altered copies of `pkt` failing, the third the pkt of release 1.3 |
 | `make model` | Murphi models of bank ordering (outside CI) |
 | `make picture picture-final` | scaled placement and routed pictures for `runs/` |
 | `make power-workloads`, `make ir-bist` | standard-cell, SRAM and pad power of the three workloads on the final netlist; static IR drop at full load, at 1.25 times full load and in BIST |
