@@ -1,3 +1,98 @@
+Release 1.4
+===========
+
+Version 1.4 of ``ddic`` is commit 77dfbd8. It mends a fault that the
+discarding of 1.3 left: an uncorrectable header that takes window commands
+with it no longer lets the host's later writes overflow the FIFO and lose
+the next window. The testbench is release 1.0's, with the ``errors`` case
+replaced before the mend. Its figures come from one run (run record r24):
+a new build folder on 06f779c, whose RTL, constraints and flow 77dfbd8
+keeps unchanged (the commits between them hold tests, documents and CI),
+built at 12 threads with ``make final`` and its GDS. Then ``make
+signoff-run SIGNOFF_FLAGS=--record``, with ``make -j 2 handoff`` and
+``make -k own-checks`` beside it.
+
+What changed from 1.3
+---------------------
+
+- After an uncorrectable header ``pkt`` discards 0x2C and 0x3C packets
+  until a 0x2A and a 0x2B have both been accepted after the damage, and
+  takes the next 0x2C as usual. Window commands are applied meanwhile. A
+  host that writes with 0x2C alone, or sends only one window command for
+  its next window, loses those writes until both come again.
+- The ``errors`` case sets both window coordinates in the burst after its
+  two-bit header error; the model gives its files byte for byte.
+- ``make damaged-headers`` runs 30 chip cases, 6 of them of damaged window
+  commands, and the pkt unit bench has 14 directed cases and ten altered
+  copies; both run in CI with the model's 62 tests.
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic (not signed off): 28 passed; open: routing``. Every
+check passes but the ``tool:`` routing row, as in 1.0 to 1.3. Its last
+check, lvs, ended 8,106 s into the run. ``signoff run
+--release`` was not run on this layout.
+
+Figures against 1.3
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (ce7ccb2, r23)
+     - 1.4 (77dfbd8, r24)
+   * - Setup and hold, every mode and corner
+     - +0.217 ns, +0.080 ns
+     - +0.294 ns, +0.074 ns
+   * - ``cell_power_mw`` (goal at most 19.2 mW), ``power_mw``
+     - 18.898 mW, 26.276 mW
+     - 19.021 mW, 26.198 mW
+   * - Sign-off ``ir``
+     - 0.22% VDD, 0.24% VSS
+     - 0.21% VDD, 0.26% VSS
+   * - Cells after synthesis
+     - 77,553
+     - 79,317
+   * - Hold buffers: tree, ECO, fix stage
+     - 6,628, 418, 10
+     - 6,484, 221, 12
+   * - Coverage, mutants
+     - 98.29%, 97.55%; 27 of 30, 17 of 20
+     - 98.31%, 97.56%; 27 of 30, 17 of 20
+   * - Throughput, refresh latency, FIFO overflows
+     - 66.17 Mpx/s, 8 core cycles, 0
+     - 66.17 Mpx/s, 8 core cycles, 0
+   * - Damaged-header chip cases
+     - 24 of 24 pass; on its pkt 12 of the 30 cases of 1.4 fail
+     - 30 of 30 pass, OVF 0
+   * - Hand-off, worst clock to output
+     - 9.890 / 6.153 / 4.270 ns
+     - 10.249 / 6.439 / 4.449 ns
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 24.125 mW; idle 13.4%, partial load 14.0%
+     - full load 24.272 mW; idle 13.4%, partial load 14.1%
+   * - Core_clk tree (``make clock-tree``)
+     - not measured
+     - latest flop 3.493 ns at slow; 2,385 tree cells, no dummy load;
+       344 mm of clock wire
+
+Open
+----
+
+- ``routing``, item ``top_layer``: the ``tool:`` row, as before.
+- Not run on this layout: ``signoff run --release`` and the kit's extra DRC
+  rules. Every own check passes (idle 13.4% of full-load cell power, limit
+  15%; IR drop 1.26% VSS at 1.25 times full load, limit 2%; clock gating
+  96.7%).
+- ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
+  stage into a lockup latch. None did on this placement, and the fix stage
+  mends one on the routed database where it does.
+- Writes that a host sends after an uncorrectable header with a 0x2C alone,
+  or after only one window command, are lost, as the interface states.
+
+
 Release 1.3
 ===========
 

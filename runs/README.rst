@@ -326,11 +326,23 @@ column gives the reports, the cause and what followed.
      - pass
      - 77,553 synthesized
      - r23_release
+   * - 77dfbd8, a new build folder on 06f779c (release 1.4)
+     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 28 passed,
+       routing open under its ``tool:`` row), own checks, hand-off, clock
+       tree and power breakdown; ``cell_power_mw`` 19.021 (goal 19.2);
+       idle 13.4%; 30 damaged-header cases pass with OVF 0
+     - +0.294
+     - 0
+     - +0.074
+     - 0
+     - pass
+     - 79,317 synthesized
+     - r24_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r23 (release 1.3;
-1.2's are in r22 and in git at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
+``signoff.csv`` holds the main figures of the whole run in r24 (release 1.4;
+1.3's are in r23 and in git at ce7ccb2, 1.2's in r22 and at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
 in r18 and at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
