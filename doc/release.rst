@@ -29,10 +29,10 @@ What changed from 1.3
 Verdict
 -------
 
-The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic (not signed off): 28 passed; open: routing``. Every
-check passes but the ``tool:`` routing row, as in 1.0 to 1.3. Its last
-check, lvs, ended 8,106 s into the run. ``signoff run
---release`` was not run on this layout.
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic
+(not signed off): 28 passed; open: routing``. Every check passes but the
+``tool:`` routing row, as in 1.0 to 1.3. Its last check, lvs, ended 8,106 s
+into the run. ``signoff run --release`` was not run on this layout.
 
 Figures against 1.3
 -------------------

@@ -56,8 +56,8 @@ Tests
    * - ``make damaged-headers``: 30 chip cases, the 24 of 1.3 and 6 of
        damaged window commands (a damaged 0x2A after a narrow window and
        after a pending upper line, each with the display on and off, and
-       each with the next window sent with a 0x2B alone, then a window sent
-       whole)
+       each once more with the display on and the next window sent with a
+       0x2B alone, then a window sent whole)
      - 12 of 30 fail: the 6 new cases with OVF 172, 189, 191 (narrow
        window) and 13, 13, 17 (pending line); 6 older cases on the picture
        with OVF 0, whose expected pictures changed with the rule
