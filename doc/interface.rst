@@ -235,11 +235,18 @@ the payload bytes only, and it is checked on all long packets.
      - ECC2
    * - CRC mismatch
      - Pixels of the packet are already written, and the write sequence
-       goes on. A window command is discarded.
+       goes on. A window command is discarded and ends a write sequence,
+       and later pixels are discarded as after an uncorrectable header.
+       Writes before the 0x2C that follows both window commands sent again
+       are lost.
      - CRC
    * - 0x2C or 0x3C packet cut short by the end of its burst
      - Pixels before the cut are kept, and the sequence ends.
      - TRUNC
+   * - 0x2A or 0x2B packet cut short by the end of its burst
+     - Discarded, and the sequence ends. Later pixels are discarded as
+       after an uncorrectable header.
+     - none
    * - Any other packet cut short
      - Ended at the cut.
      - none
@@ -300,19 +307,23 @@ write sequence.
 After a link reset, a core reset or a FIFO reset handshake, the link side
 discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
 
-After an uncorrectable header the link side discards 0x2C and 0x3C packets
-until a 0x2A and a 0x2B have both been accepted after that header, and
-takes the next 0x2C and what follows it as usual. Window commands are
-applied while it discards. The damaged packet, or the rest of its burst,
-may have carried the host's window commands, and only both of them sent
-again make the window and position the host's. A host that sets its
-window once and afterwards writes with 0x2C alone therefore loses its
-writes after an uncorrectable header until it sends both window commands
-again.
+After an uncorrectable header, a window command that fails its CRC or a
+window command cut short by the end of its burst, the link side discards
+0x2C and 0x3C packets until a 0x2A and a 0x2B have both been accepted after
+that error, and takes the next 0x2C and what follows it as usual. Window
+commands are applied while it discards. The damaged packet, or the rest of
+its burst, may have carried the host's window commands, and a lost window
+command leaves the old window in place. Only both window commands sent
+again make the window and position the host's. A host that sets its window
+once and afterwards writes with 0x2C alone therefore loses its writes after
+such an error until it sends both window commands again. This includes a
+0x2C sent right after a window command that fails its CRC, and a 0x2C sent
+after a 0x2A alone when the 0x2B before it failed its CRC.
 
-A window command that is itself discarded does not count towards the end
-of either discarding. ECC1, ECC2, CRC and TRUNC still count while the link
-side discards.
+A window command that is discarded for its parameters does not count
+towards the end of either discarding. One that fails its CRC or is cut
+short starts the discarding after an error anew. ECC1, ECC2, CRC and TRUNC
+still count while the link side discards.
 
 Panel control (display on and off, timing) is done through the ring and
 not by DCS commands.
@@ -382,9 +393,10 @@ The host keeps to these rules to avoid overflow:
   and counted.
 
 These rules hold for the packets that the host sent, whichever header was
-damaged on the link. After an uncorrectable header the pixels that follow
-are discarded while its flush runs, and pixels are taken again only in a
-window that the host has set whole after the damage.
+damaged and whichever window command was lost on the link. After an
+uncorrectable header or a lost window command the pixels that follow are
+discarded, and pixels are taken again only in a window that the host has
+set whole after the error.
 
 
 Panel

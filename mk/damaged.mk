@@ -10,8 +10,11 @@ DAMAGED_MODEL := model/blockcode.py model/ddic_model.py model/cases.py model/dam
 DAMAGED_BEFORE := cfc6c73
 # Release 1.3, whose pkt discards until the next 0x2C or accepted window command
 DAMAGED_RELEASE := ce7ccb2
+# Release 1.5, whose pkt starts no discarding after a window command lost on the link
+DAMAGED_LOST := d11ccad
 
-.PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-release damaged-headers-fails
+.PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-release damaged-headers-lost \
+	damaged-headers-fails
 
 # $(call damaged_sources,FOLDER,FILES) is the bench RTL with FILES taken from FOLDER.
 damaged_sources = $(foreach file,$(BENCH_RTL),$(if $(filter $(2),$(notdir $(file))),$(1)/$(notdir $(file)),$(file)))
@@ -89,13 +92,31 @@ damaged-headers-release: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/release/rtl/ddi
 			passed, cases, "$(DAMAGED_RELEASE)"; exit !(cases > 0 && passed == 0) }' \
 		$(DAMAGED_DIR)/release/results.txt
 
+# RELEASE 1.5
+# pkt of release 1.5, with the rest of the RTL as it is now (only pkt differs). The cases of a
+# window command lost to its CRC or cut short must fail here, so the target fails if one of
+# them passes. The table is kept as a record.
+$(DAMAGED_DIR)/lost/src/%.sv:
+	mkdir -p $(@D)
+	git show $(DAMAGED_LOST):rtl/$*.sv > $@
+
+$(DAMAGED_DIR)/lost/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/lost/src,pkt.sv)
+	$(call damaged_bench,$(DAMAGED_DIR)/lost)
+
+damaged-headers-lost: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/lost/rtl/ddic_tb
+	@$(call damaged_run,lost/rtl/ddic_tb,lost) || true
+	@awk '$$1 ~ /^(crc|cut)_/ { cases++; if ($$2 == "PASS") { passed++; print $$1 " passes" } } \
+		END { printf "damaged-headers-lost: %d of %d lost window command cases pass with the pkt of %s\n", \
+			passed, cases, "$(DAMAGED_LOST)"; exit !(cases > 0 && passed == 0) }' \
+		$(DAMAGED_DIR)/lost/results.txt
+
 # BAD INPUT
-# The line of pkt that starts the discarding is removed in a copy, so that the packets after an
-# uncorrectable header are taken while its flush runs. At least one case must fail.
+# The three lines of pkt that start the discarding are removed in a copy, so that the packets
+# after an uncorrectable header or a lost window command are taken. At least one case must fail.
 $(DAMAGED_DIR)/altered/src/pkt.sv: rtl/pkt.sv
 	mkdir -p $(@D)
 	sed '/^ *discard_next = 1.b1;$$/d' $< > $@
-	test "$$(diff $< $@ | grep -c '^<')" -eq 1
+	test "$$(diff $< $@ | grep -c '^<')" -eq 3
 
 $(DAMAGED_DIR)/altered/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/altered/src,pkt.sv)
 	$(call damaged_bench,$(DAMAGED_DIR)/altered)

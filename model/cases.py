@@ -678,7 +678,9 @@ def errors():
     program.link_idle(16)
 
     program.note("window command with a CRC error, ignored packets inside a sequence")
-    program.burst([bad_crc(column_set(100, 200)), page_set(8, 11), write_start(pixels[8]),
+    program.burst([bad_crc(column_set(100, 200)), end_of_transmission()])
+    program.link_idle(16)
+    program.burst([column_set(0, 59), page_set(8, 11), write_start(pixels[8]),
                    null_packet(10), write_continue(pixels[9]), blanking_packet(6), end_of_transmission(),
                    write_continue(pixels[10]), long_packet(DT_GENERIC_LONG, [1, 2, 3]),
                    end_of_transmission()], comment="generic long write ends the sequence at line 10")

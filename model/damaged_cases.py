@@ -246,19 +246,20 @@ def paced(first_column, last_column, pixels, start=True):
     return packets
 
 
-def picture_setup(program, seed, display):
-    """Cleared memory and a picture on lines 0 to 31; returns the first version after the clear."""
+def picture_setup(program, seed, display, lines=32):
+    """Cleared memory and a picture on the first lines; returns the first version after the clear."""
     program.setup(display=display)
     first_version = program.version_count()
-    program.note("picture on lines 0 to 31 at the link peak")
-    for part in range(2):
-        rows = image(seed + part, COLUMNS, 16)
+    program.note(f"picture on lines 0 to {lines - 1} at the link peak")
+    for part, first_line in enumerate(range(0, lines, 16)):
+        last_line = min(first_line + 15, lines - 1)
+        rows = image(seed + part, COLUMNS, last_line - first_line + 1)
         if part == 0:
-            packets = full_width(0, 31) + [write_start(rows[0])]
+            packets = full_width(0, lines - 1) + [write_start(rows[0])]
         else:
             packets = [write_continue(rows[0])]
         packets += [write_continue(row) for row in rows[1:]] + [end_of_transmission()]
-        program.burst(packets, comment=f"lines {16 * part} to {16 * part + 15}")
+        program.burst(packets, comment=f"lines {first_line} to {last_line}")
         program.link_idle(16)
     return first_version
 
@@ -340,6 +341,97 @@ def pending_line(name, display, pages_alone, seed):
     program.link_idle(16)
     return show_all(program, display, first_version)
 
+# WINDOW COMMANDS LOST ON THE LINK
+
+def crc_columns_pending_line(seed):
+    """A 0x2A with a CRC error ends window A with its upper line pending, unseen by the host.
+
+    To the host the 0x2A and the 0x2B that follows it set window B, and its wait after the
+    pending line is over before B's 0x2C. The chip must not take B's pixels into A, where they
+    would form an upper line that C's 0x2A flushes while the host sends C.
+    """
+    name = "crc_columns_pending_line"
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, True, lines=120)
+
+    program.note("upper line 0 of window A, a 0x2A with a CRC error, the 0x2B of window B")
+    program.burst(full_width(0, 3) + [write_start(region(seed + 8, 0, COLUMNS - 1, 0, 0)),
+                                       bad_crc(column_set(183, 190)), page_set(20, 23)],
+                  comment="line 0, then 0x2A 183 to 190 with a CRC error", host_wait=HOST_WAIT_NS)
+    program.wait_ns(HOST_WAIT_NS)
+    window_version = program.version_count()
+
+    program.note("window B, columns 183 to 190, lines 20 to 23")
+    program.burst(paced(183, 190, region(seed + 9, 183, 190, 20, 23)))
+    program.link_idle(16)
+
+    program.note("window C, columns 347 to 358, lines 28 to 31, paced for 4 block columns")
+    program.burst([column_set(347, 358), page_set(28, 31)] + paced(347, 358, region(seed + 10, 347, 358, 28, 31)))
+    program.link_idle(16)
+
+    return finish_lost(program, first_version, first_version + COLUMNS // 4 * 16, window_version)
+
+
+def finish_lost(program, first_version, picture_version, window_version):
+    """Checks the picture on lines 0 to 31 and the writes after window A on the panel.
+
+    Window A lies on lines that the panel has passed when it is written, so its blocks are left
+    to the comparison of every line shown.
+    """
+    last_version = program.version_count()
+    program.wait_line(program.active_line(32))
+    program.shown(first_version, picture_version, "the picture on lines 0 to 31")
+    program.shown(window_version, last_version, "the writes after window A")
+    program.emit(FIGURE_OVERFLOWS, 0, "overflow figure")
+    program.finish()
+    if program.now > 0.6 * LONG_WATCHDOG_US * 1000.0:
+        raise RuntimeError(f"{program.name}: {program.now / 1000.0:.0f} us leaves too little watchdog margin")
+    return program
+
+
+def lost_after_narrow_window(name, old_window, lost, second_pages, seed):
+    """A window command lost on the link after a narrow window A, with B and C at the link peak.
+
+    The burst after A carries the host's 0x2A and 0x2B of B, 0 to 479 on lines 18 to 21. Of
+    them the 0x2A or the 0x2B fails its CRC, or the burst ends 8 bytes into the 0x2A. With
+    second_pages B's burst begins with a 0x2B for lines 22 to 25. B's pixels must not go into
+    A's window, which cannot take them at the link peak, so that C lands whole.
+    """
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, True)
+    picture_version = program.version_count()
+    first_column, last_column, first_line, last_line = old_window
+
+    program.note(f"window A, columns {first_column} to {last_column}, lines {first_line} to {last_line}")
+    program.burst([column_set(first_column, last_column), page_set(first_line, last_line)] +
+                  paced(first_column, last_column,
+                        region(seed + 2, first_column, last_column, first_line, last_line)))
+    program.wait_ns(600.0)
+    window_version = program.version_count()
+
+    program.note(f"window commands of B, {lost}")
+    columns, pages = column_set(0, COLUMNS - 1), page_set(18, 21)
+    if lost == "columns":
+        packets = [bad_crc(columns), pages]
+    elif lost == "pages":
+        packets = [columns, bad_crc(pages)]
+    else:
+        packets = [(columns + pages)[:8]]
+    program.burst(packets)
+    program.link_idle(16)
+
+    program.note("window B, 1920 pixels at the link peak")
+    b_lines = (22, 25) if second_pages else (18, 21)
+    packets = [page_set(*b_lines)] if second_pages else []
+    program.burst(packets + [write_start(region(seed + 3, 0, COLUMNS - 1, *b_lines))])
+    program.link_idle(16)
+
+    program.note("window C, lines 28 to 31 at the link peak")
+    program.burst(full_width(28, 31) + [write_start(region(seed + 4, 0, COLUMNS - 1, 28, 31))])
+    program.link_idle(16)
+    return finish_lost(program, first_version, picture_version, window_version)
+
+
 def all_cases():
     runs = {}
     for number, kind in enumerate(KINDS):
@@ -364,6 +456,13 @@ def all_cases():
                                               ("pending_line_damaged_columns_off", False, False, 1340),
                                               ("pending_line_pages_alone", True, True, 1350)):
         runs[name] = functools.partial(pending_line, name, display, pages_alone, seed)
+    runs["crc_columns_pending_line"] = functools.partial(crc_columns_pending_line, 1400)
+    for name, old_window, lost, second_pages, seed in (
+            ("crc_columns_narrow_window", (41, 43, 2, 2), "columns", False, 1410),
+            ("crc_columns_narrow_two_lines", (81, 84, 4, 5), "columns", True, 1420),
+            ("crc_pages_narrow_window", (41, 43, 2, 2), "pages", False, 1430),
+            ("cut_columns_narrow_window", (41, 43, 2, 2), "cut", False, 1440)):
+        runs[name] = functools.partial(lost_after_narrow_window, name, old_window, lost, second_pages, seed)
     return runs
 
 

@@ -388,6 +388,9 @@ class PacketUnit:
             limits = None
             if dcs in (DCS_COLUMNS, DCS_PAGES) and whole and crc_good:
                 limits = window_limits(dcs, payload)
+            # A window command that fails its CRC or is cut short by the end of its burst leaves the
+            # old window in place, so the link side discards as after an uncorrectable header.
+            window_lost = dcs in (DCS_COLUMNS, DCS_PAGES) and not crc_good and reset_kind != "link"
 
             # The counters go on while discarding. After a reset a 0x2C or an accepted window
             # command ends the discarding; after an uncorrectable header window commands are
@@ -413,6 +416,9 @@ class PacketUnit:
                     if (dcs in (DCS_WRITE_START, DCS_WRITE_CONTINUE) and packet_end > len(data)
                             and reset_kind != "link"):
                         self.count("trunc")
+                    if window_lost:
+                        self.damaged = True
+                        self.new_windows = set()
                     offset = packet_end
                     continue
 
@@ -454,6 +460,10 @@ class PacketUnit:
                     kind = KIND_COLS if dcs == DCS_COLUMNS else KIND_ROWS
                     add(Entry(kind, first=limits[0], last=limits[1], avail=packet_last, due=packet_last,
                               header=header_command), packet_end - 1)
+                if window_lost:
+                    self.discarding = True
+                    self.damaged = True
+                    self.new_windows = set()
             else:
                 end_sequence(header_command, packet_last, packet_end - 1)
             offset = packet_end

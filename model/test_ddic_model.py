@@ -136,12 +136,38 @@ class LinkTest(unittest.TestCase):
         self.assertEqual((chip.gather.x, chip.gather.y), (0, 4))
 
     def test_rejected_window_command_keeps_discarding(self):
+        # The 0x2B with a CRC error turns the discarding after reset into that of a lost window.
         chip = m.Chip()
         entries = run(chip, [m.column_set(9, 8), m.bad_crc(m.page_set(0, 1)), m.dcs_long(0x2B, [0, 1, 0]),
                              m.write_continue(solid((1, 2, 3), 4)), m.write_start(solid((4, 5, 6), 2))])
-        self.assertEqual({e.kind for e in entries}, {m.KIND_PIX})
-        self.assertTrue(entries[0].start)
+        self.assertEqual(entries, [])
+        self.assertTrue(chip.link.discarding)
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((4, 5, 6), 2))])
+        self.assertEqual([e.kind for e in entries[:2]], [m.KIND_COLS, m.KIND_ROWS])
+        self.assertEqual({e.kind for e in entries[2:]}, {m.KIND_PIX})
+        self.assertTrue(entries[2].start)
         self.assertEqual(sum(len(e.pixels) for e in entries), 2)
+
+    def test_window_command_lost_to_crc(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((1, 1, 1), 8)),
+                             m.bad_crc(m.column_set(4, 7)), m.page_set(2, 3)])
+        self.assertEqual([e.kind for e in entries[-2:]], [m.KIND_END, m.KIND_ROWS])
+        self.assertEqual(chip.link.counters["crc"], 1)
+        self.assertEqual(run(chip, [m.write_start(solid((2, 2, 2), 4))]), [])
+        entries = run(chip, [m.column_set(4, 7), m.write_start(solid((2, 2, 2), 4))])
+        self.assertEqual(entries[0].kind, m.KIND_COLS)
+        self.assertEqual({e.kind for e in entries[1:]}, {m.KIND_PIX})
+        self.assertEqual(sum(len(e.pixels) for e in entries), 4)
+
+    def test_window_command_cut_short(self):
+        chip = m.Chip()
+        entries = run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((1, 1, 1), 8)),
+                             m.page_set(2, 3)[:8]])
+        self.assertEqual(entries[-1].kind, m.KIND_END)
+        self.assertEqual(chip.link.counters["trunc"], 0)
+        self.assertEqual(run(chip, [m.write_start(solid((2, 2, 2), 4))]), [])
+        self.assertTrue(chip.link.discarding)
 
     def test_ignored_packets_keep_the_sequence(self):
         chip = m.Chip()

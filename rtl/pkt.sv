@@ -255,9 +255,9 @@ module pkt
   logic [31:0]         params;
   logic                params_full;
   logic                in_sequence;
-  logic                discard;        // after an uncorrectable header, until a write start that follows
-  logic                columns_new;    // an accepted 0x2A since the uncorrectable header
-  logic                pages_new;      // an accepted 0x2B since the uncorrectable header
+  logic                discard;        // after a header or window command lost on the link
+  logic                columns_new;    // an accepted 0x2A since the loss
+  logic                pages_new;      // an accepted 0x2B since the loss
   logic                end_pending;
 
   packet_class_t       class_next;
@@ -432,6 +432,13 @@ module pkt
           main_entry = ENTRY_END;
           sequence_next = 1'b0;
         end
+        // A window command that fails its CRC leaves the old window in place, which the host
+        // cannot see, so the discarding starts as after an uncorrectable header.
+        if (checksum_error) begin
+          discard_next = 1'b1;
+          columns_new_next = 1'b0;
+          pages_new_next = 1'b0;
+        end
       end
       class_next = CLASS_NONE;
       partial_count_next = 2'd0;
@@ -481,6 +488,12 @@ module pkt
           extra_end = 1'b1;
           sequence_next = 1'b0;
         end
+      end
+      // Likewise for a window command cut short
+      if ((class_next == CLASS_COLUMNS) || (class_next == CLASS_PAGES)) begin
+        discard_next = 1'b1;
+        columns_new_next = 1'b0;
+        pages_new_next = 1'b0;
       end
       class_next = CLASS_NONE;
       partial_count_next = 2'd0;

@@ -31,9 +31,12 @@ pkt:
 #   pages_sets_columns     a 0x2B counts for both window commands
 #   windows_held           window commands are not applied while discarding
 #   trunc_not_counted      a cut 0x2C or 0x3C is not counted while discarding
+#   crc_window_kept        a window command that fails its CRC starts no discarding
+#   cut_window_kept        a window command cut short starts no discarding
 ALTERED := no_discard no_end window_ends_discard either_window start_ignores_windows \
-  columns_flag_kept pages_flag_kept pages_sets_columns windows_held trunc_not_counted
-sed_no_discard := s/discard_next = 1'b1;/discard_next = 1'b0;/
+  columns_flag_kept pages_flag_kept pages_sets_columns windows_held trunc_not_counted \
+  crc_window_kept cut_window_kept
+sed_no_discard := /if (record_bad) begin/,/^    end$$/ s/discard_next = 1'b1;/discard_next = 1'b0;/
 sed_no_end := /if (record_bad) begin/,/^    end$$/ s/extra_end = 1'b1;/extra_end = 1'b0;/
 sed_window_ends_discard := /if (window_ok) begin/,/end else if/ s/sequence_next = 1'b0;/sequence_next = 1'b0; discard_next = 1'b0;/
 sed_either_window := s/(columns_new \&\& pages_new)/(columns_new || pages_new)/
@@ -42,6 +45,8 @@ sed_columns_flag_kept := /if (record_bad) begin/,/^    end$$/ {/columns_new_next
 sed_pages_flag_kept := /if (record_bad) begin/,/^    end$$/ {/pages_new_next = 1'b0;/d}
 sed_pages_sets_columns := s/pages_new_next = 1'b1;/pages_new_next = 1'b1; columns_new_next = 1'b1;/
 sed_windows_held := s/if (window_ok) begin/if (window_ok \&\& !discard) begin/
+sed_crc_window_kept := /if (checksum_error) begin/,/end/ s/discard_next = 1'b1;/discard_next = 1'b0;/
+sed_cut_window_kept := /Likewise for a window command cut short/,/end/ s/discard_next = 1'b1;/discard_next = 1'b0;/
 sed_trunc_not_counted := s/if ((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) begin/if (((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) \&\& !discard) begin/
 
 # $(call altered_run,NAME) builds the copy that sed_NAME makes and requires PKT FAIL on it.
@@ -62,10 +67,11 @@ pkt-fails:
 	@echo "pkt-fails: the bench fails on all $(words $(ALTERED)) altered copies"
 	@for copy in $(ALTERED); do echo "  $$copy: $$(grep -h 'PKT FAIL' $(OUT)/altered/$$copy.log)"; done
 
-# RELEASE 1.3 PKT
-# Its damaged header ends the discarding at the next 0x2C or accepted window command, so the
-# bench must fail on it.
-RELEASE_BEFORE := ce7ccb2
+# EARLIER PKT
+# Release 1.3's damaged header ends the discarding at the next 0x2C or accepted window
+# command, and in release 1.5 a lost window command starts no discarding, so the bench must
+# fail on either (RELEASE_BEFORE=d11ccad).
+RELEASE_BEFORE ?= ce7ccb2
 
 pkt-before:
 	mkdir -p $(OUT)/before

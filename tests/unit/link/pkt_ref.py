@@ -50,7 +50,8 @@ def long_packet(data_type, payload):
 PATHS = ("damage_open", "damage_closed", "damage_again", "damage_again_windows",
          "window_applied", "window_bad_crc", "window_reversed", "window_short",
          "start_no_window", "start_columns_only", "start_pages_only", "start_stale_window",
-         "continue_discarded", "continue_both_windows", "trunc_discarded", "resume_start")
+         "continue_discarded", "continue_both_windows", "trunc_discarded", "resume_start",
+         "window_lost_crc", "window_lost_cut")
 
 BOTH_WINDOWS = {0x2A, 0x2B}
 
@@ -95,6 +96,12 @@ class Decoder:
         self.discarding = True
         self.windows_since_damage = set()
 
+    # A window command that fails its CRC or is cut short starts the same discarding.
+    def window_lost(self, path):
+        self.paths[path] += 1
+        self.discarding = True
+        self.windows_since_damage = set()
+
     def burst(self, stream):
         position = 0
         while position + 4 <= len(stream):
@@ -136,6 +143,8 @@ class Decoder:
                         self.paths["trunc_discarded"] += 1
                 if command in (0x2A, 0x2B, 0x2C, 0x3C):
                     self.end_sequence()
+                if command in (0x2A, 0x2B):
+                    self.window_lost("window_lost_cut")
                 return
             received = stream[body + count] | stream[body + count + 1] << 8
             crc_ok = received == crc16(payload)
@@ -166,6 +175,8 @@ class Decoder:
             if self.discarding:
                 self.paths[reason] += 1
             self.end_sequence()
+            if not crc_ok:
+                self.window_lost("window_lost_crc")
 
     def pixels(self, command, payload, body):
         if self.discarding:
@@ -486,6 +497,23 @@ def damaged_header_cases():
                   pages(22, 25) + dcs(0x2C, case_pixels(0xEE, 0, 1920)),
                   columns(0, 479) + pages(26, 29) + dcs(0x2C, case_pixels(14, 16, 1920)),
                   SHORT_WRITE])
+
+    # 15: an upper line of window A left pending by a 0x2A with a CRC error
+    cases.append([window(0, 3) + dcs(0x2C, case_pixels(15, 0, 480)) + bad_crc(columns(183, 190))
+                  + pages(20, 23),
+                  paced(0xEE, 0, 32),
+                  columns(347, 358) + pages(28, 31) + paced(15, 480, 48),
+                  SHORT_WRITE])
+
+    # 16 to 18: a narrow old window, then B's 0x2A with a CRC error, B's 0x2B with a CRC error,
+    # or B's window commands cut 8 bytes into the 0x2A
+    for number, lost in ((16, [bad_crc(columns(0, 479)) + pages(18, 21)]),
+                         (17, [columns(0, 479) + bad_crc(pages(18, 21))]),
+                         (18, [cut(window(18, 21), 8)])):
+        cases.append([columns(41, 43) + pages(2, 2) + paced(number, 0, 3, group=3)] + lost +
+                     [dcs(0x2C, case_pixels(0xEE, 0, 1920)),
+                      window(28, 31) + dcs(0x2C, case_pixels(number, 3, 1920)),
+                      SHORT_WRITE])
 
     return [[padded(stream) for stream in bursts] for bursts in cases]
 

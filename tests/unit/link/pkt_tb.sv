@@ -118,10 +118,10 @@ module pkt_tb;
 
   // DAMAGED HEADER CASES
   // Checked apart from the model against a plan of entries per case. Pixels are taken again
-  // only at a 0x2C after an accepted 0x2A and 0x2B, both later than the last damaged header,
-  // and window commands are applied while discarding. A sequence open at a damaged header
-  // ends with a plain END (bit 50 clear).
-  localparam int CASES = 14;
+  // only at a 0x2C after an accepted 0x2A and 0x2B, both later than the last damaged header
+  // or lost window command, and window commands are applied while discarding. A sequence open
+  // at a damaged header ends with a plain END (bit 50 clear).
+  localparam int CASES = 18;
 
   typedef struct {
     logic [1:0] kind;
@@ -322,7 +322,7 @@ module pkt_tb;
         plan_end();
       end
       // Upper line of window A ended by the damaged 0x2A of window B
-      default: begin
+      13: begin
         plan_window(4, 7);
         plan_write(13, 0, 480);
         plan_end();
@@ -330,6 +330,55 @@ module pkt_tb;
         plan_pages(28, 31);
         plan_write(13, 480, 48);
         plan_end();
+      end
+      // Upper line of window A ended by the 0x2A of window B with a CRC error
+      15: begin
+        plan_window(0, 3);
+        plan_write(15, 0, 480);
+        plan_end();
+        plan_pages(20, 23);
+        plan_columns(347, 358);
+        plan_pages(28, 31);
+        plan_write(15, 480, 48);
+        plan_end();
+        case_ecc2_step = 0;
+        case_crc_step = 1;
+      end
+      // Narrow old window, B's 0x2A with a CRC error
+      16: begin
+        plan_columns(41, 43);
+        plan_pages(2, 2);
+        plan_write(16, 0, 3);
+        plan_end();
+        plan_pages(18, 21);
+        plan_window(28, 31);
+        plan_write(16, 3, 1920);
+        plan_end();
+        case_ecc2_step = 0;
+        case_crc_step = 1;
+      end
+      // Narrow old window, B's 0x2B with a CRC error
+      17: begin
+        plan_columns(41, 43);
+        plan_pages(2, 2);
+        plan_write(17, 0, 3);
+        plan_columns(0, 479);
+        plan_window(28, 31);
+        plan_write(17, 3, 1920);
+        plan_end();
+        case_ecc2_step = 0;
+        case_crc_step = 1;
+      end
+      // Narrow old window, B's window commands cut short
+      default: begin
+        plan_columns(41, 43);
+        plan_pages(2, 2);
+        plan_write(18, 0, 3);
+        plan_end();
+        plan_window(28, 31);
+        plan_write(18, 3, 1920);
+        plan_end();
+        case_ecc2_step = 0;
       end
     endcase
   endtask
