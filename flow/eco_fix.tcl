@@ -134,7 +134,9 @@ dict set counts scan_swaps $scan_swaps
 
 if {!$scan_swaps && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength [electrical_misses]]} {
   puts "eco fix: setup, hold, slew and capacitance met at every corner, database saved unchanged"
-  save_stage eco_fix
+  # The ECO's own file is copied, since the extraction above dropped the router's patches.
+  file copy -force $build_dir/eco.odb $build_dir/eco_fix.odb.tmp
+  file rename -force $build_dir/eco_fix.odb.tmp $build_dir/eco_fix.odb
   write_counts
   exit
 }
