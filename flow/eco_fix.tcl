@@ -134,8 +134,10 @@ dict set counts scan_swaps $scan_swaps
 
 if {!$scan_swaps && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength [electrical_misses]]} {
   puts "eco fix: setup, hold, slew and capacitance met at every corner, database saved unchanged"
-  # The ECO's own file is copied, since the extraction above dropped the router's patches.
+  # The ECO's own file is copied, since the extraction above dropped the router's patches. The
+  # copy takes the current time, so that make sees the stage done.
   file copy -force $build_dir/eco.odb $build_dir/eco_fix.odb.tmp
+  file mtime $build_dir/eco_fix.odb.tmp [clock seconds]
   file rename -force $build_dir/eco_fix.odb.tmp $build_dir/eco_fix.odb
   write_counts
   exit
