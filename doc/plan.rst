@@ -381,15 +381,6 @@ both been accepted after the damage, and takes pixels again from the next
 0x2C. From there the window and position are the host's, and the host's
 rules cover every later write except the flush of the damaged sequence.
 
-A window command that fails its CRC, or is cut short by the end of its
-burst, is lost in the same way. The chip keeps the old window, so the
-host's next pixels meet the same two hazards, and ``pkt`` discards after
-it exactly as after an uncorrectable header. The sequence that such a
-command ends is one that the host ended too, with that window command, so
-the host's own wait covers its flush. The cost is that a host that sends
-one window command at a time loses its writes after such a loss until it
-has sent both again.
-
 No discarded packet waits in the FIFO behind that flush. The 0x2C that ends
 the discarding comes in a later burst, at least 16 link cycles (0.32 us)
 after the damage. Before it may send pixels at the peak, the host either
@@ -398,6 +389,15 @@ upper pixels. Those take 15 ns each on the link, against one core cycle
 (11.6 ns) each in the flush. The flush's fixed 0.45 us is covered by the
 gap and by the 16 FIFO entries, which take at least another 0.32 us to
 fill at one entry per link cycle.
+
+A window command that fails its CRC, or is cut short by the end of its
+burst, is lost in the same way. The chip keeps the old window, so the
+host's next pixels meet the same two hazards, and ``pkt`` discards after
+it exactly as after an uncorrectable header. The sequence that such a
+command ends is one that the host ended too, with that window command, so
+the host's own wait covers its flush. The cost is that a host that sends
+one window command at a time loses its writes after such a loss until it
+has sent both again.
 
 A sequence that is paused for longer than the idle time is flushed in the
 same way. The idle count starts only when the FIFO has drained, shortly

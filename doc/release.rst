@@ -1,3 +1,121 @@
+Release 1.6
+===========
+
+Version 1.6 of ``ddic`` is commit fe8f1d4. It mends a fault of the
+link side: a 0x2A or 0x2B lost on the link to its CRC, or cut short by the
+end of its burst, left the old window in place, and the host's next
+writes, sent by its own rules, could overflow the FIFO and lose a whole
+later window. The RTL change is in ``pkt`` alone. The testbench is 1.5's,
+with the ``errors`` case replaced before the mend; its ``windows`` case
+now fails and is a listed miss (below). Its figures come from one run
+(run record r26): a new build folder on 312a772, built at 12 threads with
+``make final``, whose fix stage and final stage were run again with the
+fix stage of 40c7cf2, then its GDS. Then ``make signoff-run
+SIGNOFF_FLAGS=--record``, with ``make -j 2 handoff`` and ``make -k
+own-checks`` beside it.
+
+What changed from 1.5
+---------------------
+
+- A window command that fails its CRC or is cut short starts the
+  discarding of an uncorrectable header: pixels are discarded until a 0x2A
+  and a 0x2B have both been accepted and a 0x2C follows. The cost is that
+  a 0x2C sent right after such a command is dropped, and a host that sends
+  one window command at a time loses its writes until it has sent both
+  again (DDIC interface, Headers and checks).
+- Five chip-bench cases of lost window commands join the damaged-header
+  cases (``make damaged-headers``, 35 cases): the two cases of the fault,
+  a second 0x2B for the next lines, a 0x2B with a CRC error and window
+  commands cut short. On the pkt of 1.5 all five fail, with OVF up to 255
+  (``make damaged-headers-lost``); now all 35 pass with OVF 0. The packet
+  unit bench has four directed cases and two altered copies more.
+- ``make windows-now`` runs the bench on the ``windows`` case as the model
+  now writes it, with the same stimulus byte for byte; CI runs it and its
+  bad input.
+- The ECO fix stage, when it finds nothing to mend, copies the ECO's
+  database instead of writing its own after the extraction, which drops
+  the router's patches (r26).
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, routing``.
+Open are the ``tool:`` routing row, as in 1.0 to 1.5, and the locked
+``windows`` case: the bench and the gate-level bench fail on it, and
+coverage and mutants stop on it. Every other check passes. Its last check,
+lvs, ended 4,582 s into the run. ``signoff run --release`` was not
+run on this layout.
+
+Figures against 1.5
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (d11ccad, r25)
+     - 1.6 (fe8f1d4, r26)
+   * - Setup and hold, every mode and corner
+     - +0.174 ns, +0.080 ns
+     - +0.297 ns, +0.002 ns
+   * - ``cell_power_mw`` (goal at most 19.2 mW), ``power_mw``
+     - 19.026 mW, 26.202 mW
+     - 18.874 mW, 26.385 mW
+   * - Sign-off ``ir``
+     - 0.21% VDD, 0.25% VSS
+     - 0.21% VDD, 0.22% VSS
+   * - FIFO overflows after a lost window command (5 chip-bench cases)
+     - OVF 13, 255, 181, 0 and 255; all five fail
+     - 0; all five pass
+   * - Bench runs
+     - 8 of 8
+     - 7 of 8 (the locked ``windows`` case fails)
+   * - Coverage, mutants
+     - 98.31%, 97.56%; 27 of 30, 17 of 20
+     - not measured by the whole run; 98.06%, 97.43%; 27 of 30, 17 of 20
+       on a copy with the model's ``windows`` versions file
+   * - Cells after synthesis
+     - 79,317
+     - 79,297
+   * - Hold buffers: tree, ECO, fix stage
+     - 6,484, 229, 13
+     - 6,854, 241, 0
+   * - Hand-off, worst clock to output
+     - 10.288 / 6.460 / 4.460 ns
+     - 10.435 / 6.529 / 4.491 ns
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 24.279 mW; idle 13.5%, partial load 14.1%
+     - full load 24.051 mW; idle 13.9%, partial load 14.5%
+   * - Core_clk tree (``make clock-tree``)
+     - latest flop 3.487 ns at slow; 2,385 tree cells; 344 mm of clock
+       wire
+     - latest flop 4.331 ns at slow; 2,438 tree cells; 334 mm of clock
+       wire
+
+Open
+----
+
+- ``routing``, item ``top_layer``: the ``tool:`` row, as before.
+- ``bench`` and ``gatesim``: the locked ``windows`` case expects the
+  pixels of a 0x2C sent right after a 0x2A with a CRC error, which 1.6
+  drops. The case needs replacing with the one that the model writes
+  (``make windows-now``). ``coverage`` and ``mutants`` stop on it.
+- The branch of ``pkt`` for a window command cut short is not reached by
+  the eight bench runs.
+- Hold closes with 2 ps at the fast corner, at buffer B's SRAM address
+  pins.
+- Not run on this layout: ``signoff run --release`` and the kit's extra DRC
+  rules. Every own check passes (idle 13.9% of full-load cell power, limit
+  15%; IR drop 0.63% VSS at 1.25 times full load, limit 2%; clock gating
+  96.7%; TopMetal2 space, no marker).
+- The kit's own statement of TM2.bR does not flag two wide TopMetal2 lines
+  too close on this machine's KLayout; the project's deck stands in.
+- The memory unit benches are not in CI, and their Makefile needs
+  ``build/mem`` made first.
+- ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
+  stage into a lockup latch; none did on this placement.
+
+
 Release 1.5
 ===========
 

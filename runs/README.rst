@@ -362,11 +362,37 @@ column gives the reports, the cause and what followed.
      - pass
      - 79,317 synthesized
      - r25_release
+   * - 312a772, a new build folder (window commands lost on the link start
+       the discarding)
+     - GDS at 12 threads and a whole ``signoff run``: drc failed (23
+       markers, M2.a, M2.b, M3.a, M3.b) and routing (17,137 Min_Area
+       markers on Metal2) where the fix stage, with nothing to mend, had
+       saved the database after its extraction
+     - +0.297
+     - 0
+     - +0.002
+     - 0
+     - fail
+     - 79,297 synthesized
+     - r26_release
+   * - fe8f1d4, the stages to the ECO of 312a772 and the fix stage of
+       40c7cf2 (release 1.6)
+     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 25 passed; routing open under its ``tool:`` row, and bench, gatesim, coverage and mutants under the rows of the locked ``windows`` case), own
+       checks, hand-off, clock tree and power breakdown; ``cell_power_mw``
+       18.874 (goal 19.2); idle 13.9%; 35 damaged-header cases pass with
+       OVF 0
+     - +0.297
+     - 0
+     - +0.002
+     - 0
+     - pass
+     - 79,297 synthesized
+     - r26_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r25 (release 1.5;
-1.4's are in r24 and in git at 77dfbd8, 1.3's in r23 and at ce7ccb2, 1.2's in r22 and at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
+``signoff.csv`` holds the main figures of the whole run in r26 (release 1.6;
+1.5's are in r25 and in git at d11ccad, 1.4's in r24 and at 77dfbd8, 1.3's in r23 and at ce7ccb2, 1.2's in r22 and at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
 in r18 and at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
