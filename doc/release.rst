@@ -9,8 +9,8 @@ later window. The RTL change is in ``pkt`` alone. The testbench is 1.5's,
 with the ``errors`` case replaced before the mend; its ``windows`` case
 now fails and is a listed miss (below). Its figures come from one run
 (run record r26): a new build folder on 312a772, built at 12 threads with
-``make final``, whose fix stage and final stage were run again with the
-fix stage of 40c7cf2, then its GDS. Then ``make signoff-run
+``make final``, whose fix stage was run again with that of 40c7cf2 (the
+final stage's input came out the same file), then its GDS. Then ``make signoff-run
 SIGNOFF_FLAGS=--record``, with ``make -j 2 handoff`` and ``make -k
 own-checks`` beside it.
 
