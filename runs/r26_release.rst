@@ -94,8 +94,9 @@ commands, a 0x2A with three parameters, a 0x2A with a CRC error and then a
 0x2C with 20 pixels, and its versions file expects those pixels at line 0.
 With the mend the chip drops them, so the run fails at its first mismatch
 (line 0, block 110). No mend that meets the two cases above can take that
-0x2C: a 0x2A with a CRC error followed by a 0x2C in one burst at the peak
-would overflow a narrow old window in the same way. The case is locked, so
+0x2C: by the same reasoning, a 0x2A with a CRC error followed by a 0x2C
+in one burst at the peak would overflow a narrow old window (reasoned,
+not run as a case). The case is locked, so
 it stands in ``signoff/pending`` as a listed miss, with the gate-level
 runs of the same case. The sign-off's ``coverage`` and ``mutants`` stop
 when a run fails with nothing changed, so they stand there too.
@@ -108,7 +109,8 @@ discarding. CI runs both.
 
 The same sign-off checks, ``signoff run --only design,bench,mutants,coverage``,
 were run on a copy of the project whose ``windows.versions.hex`` is the
-one that ``make windows-now`` writes (all other files as in 312a772):
+one that ``make windows-now`` writes (the RTL, bench, cases and sign-off
+configuration otherwise those of 312a772):
 
 .. code-block:: text
 
