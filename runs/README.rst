@@ -375,9 +375,22 @@ column gives the reports, the cause and what followed.
      - fail
      - 79,297 synthesized
      - r26_release
+   * - 312a772 on a copy whose ``windows.versions.hex`` is the one that
+       ``make windows-now`` writes
+     - ``signoff run --only design,bench,mutants,coverage``: 8 of 8 bench
+       runs; coverage 98.056% and 97.432%; mutants 27 of 30 and 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r26_release
    * - fe8f1d4, the stages to the ECO of 312a772 and the fix stage of
        40c7cf2 (release 1.6)
-     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 25 passed; routing open under its ``tool:`` row, and bench, gatesim, coverage and mutants under the rows of the locked ``windows`` case), own
+     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 25 passed;
+       routing open under its ``tool:`` row, and bench, gatesim, coverage
+       and mutants under the rows of the locked ``windows`` case), own
        checks, hand-off, clock tree and power breakdown; ``cell_power_mw``
        18.874 (goal 19.2); idle 13.9%; 35 damaged-header cases pass with
        OVF 0
