@@ -674,7 +674,11 @@ def errors():
     cut = write_continue(pixels[6])[:96]
     program.burst([cut], comment="30 pixels and one byte of the next")
     program.link_idle(16)
-    program.burst([write_continue(pixels[6][30:] + pixels[7]), end_of_transmission()])
+    program.burst([column_set(30, 59), page_set(6, 6), write_start(pixels[6][30:]), end_of_transmission()],
+                  comment="the rest of line 6 after both window commands")
+    program.link_idle(16)
+    program.burst([column_set(0, 59), page_set(7, 11), write_start(pixels[7]), end_of_transmission()],
+                  comment="line 7 after both window commands")
     program.link_idle(16)
 
     program.note("window command with a CRC error, ignored packets inside a sequence")

@@ -388,9 +388,14 @@ class PacketUnit:
             limits = None
             if dcs in (DCS_COLUMNS, DCS_PAGES) and whole and crc_good:
                 limits = window_limits(dcs, payload)
-            # A window command that fails its CRC or is cut short by the end of its burst leaves the
-            # old window in place, so the link side discards as after an uncorrectable header.
-            window_lost = dcs in (DCS_COLUMNS, DCS_PAGES) and not crc_good and reset_kind != "link"
+            # A window command that fails its CRC leaves the old window in place. The CRC covers the
+            # command byte too, so a DCS long write of any other command that fails it may have been
+            # one. A burst cut inside any packet body loses the rest of the burst, which may have
+            # held window commands. Each makes the link side discard as after an uncorrectable
+            # header.
+            lost = reset_kind != "link" and (
+                not whole or (not crc_good and dcs is not None
+                              and dcs not in (DCS_WRITE_START, DCS_WRITE_CONTINUE)))
 
             # The counters go on while discarding. After a reset a 0x2C or an accepted window
             # command ends the discarding; after an uncorrectable header window commands are
@@ -416,7 +421,7 @@ class PacketUnit:
                     if (dcs in (DCS_WRITE_START, DCS_WRITE_CONTINUE) and packet_end > len(data)
                             and reset_kind != "link"):
                         self.count("trunc")
-                    if window_lost:
+                    if lost:
                         self.damaged = True
                         self.new_windows = set()
                     offset = packet_end
@@ -460,12 +465,13 @@ class PacketUnit:
                     kind = KIND_COLS if dcs == DCS_COLUMNS else KIND_ROWS
                     add(Entry(kind, first=limits[0], last=limits[1], avail=packet_last, due=packet_last,
                               header=header_command), packet_end - 1)
-                if window_lost:
-                    self.discarding = True
-                    self.damaged = True
-                    self.new_windows = set()
             else:
                 end_sequence(header_command, packet_last, packet_end - 1)
+            if lost:
+                end_sequence(packet_last, packet_last, min(packet_end, len(data)) - 1)
+                self.discarding = True
+                self.damaged = True
+                self.new_windows = set()
             offset = packet_end
 
         if reset_kind == "link":

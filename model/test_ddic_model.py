@@ -96,8 +96,12 @@ class LinkTest(unittest.TestCase):
         run(chip, [m.column_set(0, 7), m.write_continue(solid((4, 4, 4), 12))[:20]])
         self.assertEqual(chip.link.counters["trunc"], 2)
         self.assertEqual((chip.gather.first_column, chip.gather.x, chip.gather.y), (0, 4, 1))
+        # Each cut starts the discarding again, so a 0x2B alone does not end it.
         run(chip, [m.page_set(0, 1), m.write_start(solid((5, 5, 5), 12))[:20]])
         self.assertEqual(chip.link.counters["trunc"], 3)
+        self.assertEqual((chip.gather.x, chip.gather.y), (4, 1))
+        run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((5, 5, 5), 12))[:20]])
+        self.assertEqual(chip.link.counters["trunc"], 4)
         self.assertEqual((chip.gather.x, chip.gather.y), (5, 0))
 
     def test_uncorrectable_header_ends_the_sequence(self):
@@ -168,6 +172,28 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(chip.link.counters["trunc"], 0)
         self.assertEqual(run(chip, [m.write_start(solid((2, 2, 2), 4))]), [])
         self.assertTrue(chip.link.discarding)
+
+    def test_damaged_command_byte_starts_discarding(self):
+        chip = m.Chip()
+        run(chip, [m.column_set(0, 7), m.page_set(0, 3), m.write_start(solid((1, 1, 1), 8))])
+        damaged = bytearray(m.column_set(0, 3))
+        damaged[4] ^= 0x10
+        entries = run(chip, [bytes(damaged), m.page_set(2, 3)])
+        self.assertEqual([e.kind for e in entries], [m.KIND_END, m.KIND_ROWS])
+        self.assertEqual(chip.link.counters["crc"], 1)
+        self.assertTrue(chip.link.discarding)
+        self.assertEqual(run(chip, [m.write_start(solid((2, 2, 2), 4))]), [])
+
+    def test_cut_inside_any_packet_starts_discarding(self):
+        for lost in (m.null_packet(12)[:8], m.write_start(solid((3, 3, 3), 8))[:12]):
+            chip = m.Chip()
+            run(chip, [m.column_set(0, 7), m.page_set(0, 1), m.write_start(solid((1, 1, 1), 4))])
+            entries = run(chip, [lost])
+            self.assertEqual(entries[-1].kind, m.KIND_END)
+            self.assertTrue(chip.link.discarding)
+            self.assertEqual(run(chip, [m.write_continue(solid((2, 2, 2), 4))]), [])
+            self.assertEqual(run(chip, [m.page_set(0, 1), m.write_start(solid((2, 2, 2), 4))])[-1].kind,
+                             m.KIND_ROWS)
 
     def test_ignored_packets_keep_the_sequence(self):
         chip = m.Chip()

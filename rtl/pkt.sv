@@ -432,13 +432,16 @@ module pkt
           main_entry = ENTRY_END;
           sequence_next = 1'b0;
         end
-        // A window command that fails its CRC leaves the old window in place, which the host
-        // cannot see, so the discarding starts as after an uncorrectable header.
-        if (checksum_error) begin
-          discard_next = 1'b1;
-          columns_new_next = 1'b0;
-          pages_new_next = 1'b0;
-        end
+      end
+      // A window command that fails its CRC leaves the old window in place, which the host
+      // cannot see. The CRC covers the command byte too, so a DCS long write of any other
+      // command that fails it may have been a window command. Either starts the discarding as
+      // after an uncorrectable header.
+      if (checksum_error && ((class_next == CLASS_COLUMNS) || (class_next == CLASS_PAGES)
+                             || (class_next == CLASS_OTHER))) begin
+        discard_next = 1'b1;
+        columns_new_next = 1'b0;
+        pages_new_next = 1'b0;
       end
       class_next = CLASS_NONE;
       partial_count_next = 2'd0;
@@ -477,24 +480,20 @@ module pkt
       end
     end
 
-    // Burst ended inside the body
+    // Burst ended inside the body: the rest of the burst is lost as after an uncorrectable
+    // header, and it may have carried window commands or pixels that the host counts as
+    // written, so the sequence ends and the discarding starts whatever the packet was.
     if (record_trunc) begin
       if ((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) begin
         trunc_counted = 1'b1;
       end
-      if ((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)
-          || (class_next == CLASS_COLUMNS) || (class_next == CLASS_PAGES)) begin
-        if (sequence_next) begin
-          extra_end = 1'b1;
-          sequence_next = 1'b0;
-        end
+      if (sequence_next) begin
+        extra_end = 1'b1;
+        sequence_next = 1'b0;
       end
-      // Likewise for a window command cut short
-      if ((class_next == CLASS_COLUMNS) || (class_next == CLASS_PAGES)) begin
-        discard_next = 1'b1;
-        columns_new_next = 1'b0;
-        pages_new_next = 1'b0;
-      end
+      discard_next = 1'b1;
+      columns_new_next = 1'b0;
+      pages_new_next = 1'b0;
       class_next = CLASS_NONE;
       partial_count_next = 2'd0;
     end
