@@ -233,22 +233,27 @@ the payload bytes only, and it is checked on all long packets.
        that follows both window commands sent again (below). Writes before
        that 0x2C are lost.
      - ECC2
-   * - CRC mismatch
+   * - CRC mismatch in a 0x2C or 0x3C
      - Pixels of the packet are already written, and the write sequence
-       goes on. A window command is discarded and ends a write sequence,
-       and later pixels are discarded as after an uncorrectable header.
-       Writes before the 0x2C that follows both window commands sent again
-       are lost.
+       goes on.
+     - CRC
+   * - CRC mismatch in any other DCS long write
+     - A window command is discarded. The CRC covers the command byte, so
+       a packet of any other command may have been a window command with
+       a damaged command byte. Either ends a write sequence, and later
+       pixels are discarded as after an uncorrectable header. Writes
+       before the 0x2C that follows both window commands sent again are
+       lost.
      - CRC
    * - 0x2C or 0x3C packet cut short by the end of its burst
-     - Pixels before the cut are kept, and the sequence ends.
+     - Pixels before the cut are kept, and the sequence ends. Later pixels
+       are discarded as after an uncorrectable header, so the 0x3C that
+       the host sends next is lost with the rest of its writes until it
+       sends both window commands again.
      - TRUNC
-   * - 0x2A or 0x2B packet cut short by the end of its burst
-     - Discarded, and the sequence ends. Later pixels are discarded as
-       after an uncorrectable header.
-     - none
-   * - Any other packet cut short
-     - Ended at the cut.
+   * - Any other packet cut short by the end of its burst
+     - Discarded (a window command too), and the sequence ends. Later
+       pixels are discarded as after an uncorrectable header.
      - none
 
 The counters are 8 bits and saturate at 255.
@@ -307,23 +312,33 @@ write sequence.
 After a link reset, a core reset or a FIFO reset handshake, the link side
 discards everything until the next accepted 0x2A or 0x2B or the next 0x2C.
 
-After an uncorrectable header, a window command that fails its CRC or a
-window command cut short by the end of its burst, the link side discards
-0x2C and 0x3C packets until a 0x2A and a 0x2B have both been accepted after
-that error, and takes the next 0x2C and what follows it as usual. Window
-commands are applied while it discards. The damaged packet, or the rest of
-its burst, may have carried the host's window commands, and a lost window
-command leaves the old window in place. Only both window commands sent
-again make the window and position the host's. A host that sets its window
-once and afterwards writes with 0x2C alone therefore loses its writes after
-such an error until it sends both window commands again. This includes a
-0x2C sent right after a window command that fails its CRC, and a 0x2C sent
-after a 0x2A alone when the 0x2B before it failed its CRC.
+After an error the link side discards 0x2C and 0x3C packets until a 0x2A
+and a 0x2B have both been accepted after that error, and takes the next
+0x2C and what follows it as usual. The errors are an uncorrectable header,
+a DCS long write other than a 0x2C or 0x3C that fails its CRC, and a burst
+that ends inside a packet body. Window commands are applied while it
+discards. The damaged packet, or the rest of its burst, may have carried
+the host's window commands, and a lost window command leaves the old
+window in place. A burst cut inside a 0x2C or 0x3C also leaves the
+position short of the host's by the pixels lost. Only both window commands
+sent again make the window and position the host's. A host that sets its
+window once and afterwards writes with 0x2C alone, or goes on with 0x3C,
+therefore loses its writes after such an error until it sends both window
+commands again. This includes a 0x2C sent right after a window command
+that fails its CRC, a 0x2C sent after a 0x2A alone when the 0x2B before it
+failed its CRC, and the pixels after a cut. Pixels written before a cut,
+and those of a 0x2C or 0x3C that fails its CRC, are kept.
+
+A burst that the link ends at a packet boundary, or inside a packet
+header, cannot be told from a burst that the host ended there, and starts
+no discarding (filler bytes and a header cut short are dropped as in
+Bursts). When such a cut takes window commands with it, the old window
+stays in place and the host's later pixels can overflow the FIFO.
 
 A window command that is discarded for its parameters does not count
-towards the end of either discarding. One that fails its CRC or is cut
-short starts the discarding after an error anew. ECC1, ECC2, CRC and TRUNC
-still count while the link side discards.
+towards the end of either discarding. Each error above starts the
+discarding after an error anew. ECC1, ECC2, CRC and TRUNC still count
+while the link side discards.
 
 Panel control (display on and off, timing) is done through the ring and
 not by DCS commands.
@@ -392,11 +407,11 @@ The host keeps to these rules to avoid overflow:
   be sent meanwhile, up to 16 FIFO entries, and later ones may be dropped
   and counted.
 
-These rules hold for the packets that the host sent, whichever header was
-damaged and whichever window command was lost on the link. After an
-uncorrectable header or a lost window command the pixels that follow are
-discarded, and pixels are taken again only in a window that the host has
-set whole after the error.
+These rules hold for the packets that the host sent, whichever header or
+command byte was damaged, whichever window command was lost on the link,
+and wherever inside a packet body the link ended a burst. After such an
+error the pixels that follow are discarded, and pixels are taken again
+only in a window that the host has set whole after the error.
 
 
 Panel

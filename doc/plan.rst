@@ -390,14 +390,39 @@ upper pixels. Those take 15 ns each on the link, against one core cycle
 gap and by the 16 FIFO entries, which take at least another 0.32 us to
 fill at one entry per link cycle.
 
-A window command that fails its CRC, or is cut short by the end of its
-burst, is lost in the same way. The chip keeps the old window, so the
-host's next pixels meet the same two hazards, and ``pkt`` discards after
-it exactly as after an uncorrectable header. The sequence that such a
-command ends is one that the host ended too, with that window command, so
-the host's own wait covers its flush. The cost is that a host that sends
-one window command at a time loses its writes after such a loss until it
-has sent both again.
+A window command that fails its CRC is lost in the same way. The chip
+keeps the old window, so the host's next pixels meet the same two hazards,
+and ``pkt`` discards after it exactly as after an uncorrectable header. The
+CRC covers the command byte, and a damaged command byte can turn a 0x2A
+into any other command, so a DCS long write of any command other than 0x2C
+and 0x3C that fails its CRC starts the same discarding. The sequence that
+such a packet ends is one that the host ended too, with a window command
+or another command that ends a sequence, so the host's own wait covers its
+flush.
+
+A burst that the link ends inside a packet body loses the rest of the
+burst, as an uncorrectable header does, and the rest may have carried
+window commands. A cut inside a 0x2C or 0x3C also leaves the position
+short of the host's by the pixels lost, so the host's next 0x3C would put
+its pixels where the host's rules do not hold: it can fill the rest of the
+window and leave an upper line pending that the host does not know of,
+whose flush the next 0x2A starts while the host sends at the peak. ``pkt``
+therefore discards after any such cut as after an uncorrectable header.
+The sequence that a cut ends is flushed at once. The host's next burst
+comes after the link time of the lost bytes and the gap, and the argument
+above for the flush of a damaged sequence holds with the lost bytes in
+place of the rest of the damaged burst: the pending upper pixels that the
+flush writes were to be paired by lower-line pixels among the lost bytes,
+or the host waits 6.5 us itself.
+
+The cost is that a host that sends one window command at a time, or goes on
+with 0x3C after a cut, loses its writes after such an error until it has
+sent both window commands again. A burst that the link ends at a packet
+boundary or inside a header looks like one that the host ended there, so
+it starts no discarding. When such a cut takes window commands with it,
+the old window stays in place and the host's later pixels can overflow the
+FIFO, as before these mends. The chip does not require EoTp at the end of
+a burst, which is what would let it see such a cut.
 
 A sequence that is paused for longer than the idle time is flushed in the
 same way. The idle count starts only when the FIFO has drained, shortly

@@ -10,14 +10,13 @@ CI_ONLY ?= lock,design,bench,mutants,coverage,faults
 
 ci: ci-units ci-signoff ci-flow ci-early
 
-# The model's own tests, the packet unit bench, the damaged-header cases, the windows case as the
-# model writes it now and the memory BIST case with stuck cells on the chip bench (with their bad
-# inputs), and the bad input of the TopMetal2 wide-line space check
+# The model's own tests, the packet unit bench, the damaged-header cases and the memory BIST case
+# with stuck cells on the chip bench (with their bad inputs), and the bad input of the TopMetal2
+# wide-line space check
 ci-units:
 	$(MAKE) model-test
 	$(MAKE) -C tests/unit/link pkt
 	$(MAKE) damaged-headers
-	$(MAKE) windows-now windows-now-fails
 	$(MAKE) bist-fault bist-fault-fails
 	$(MAKE) tm2-wide-space-fails
 

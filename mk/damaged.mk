@@ -12,9 +12,15 @@ DAMAGED_BEFORE := cfc6c73
 DAMAGED_RELEASE := ce7ccb2
 # Release 1.5, whose pkt starts no discarding after a window command lost on the link
 DAMAGED_LOST := d11ccad
+# Release 1.6, whose pkt starts it only after a 0x2A or 0x2B read as such
+DAMAGED_CUT := 312a772
+# The cases of a damaged command byte or of a burst cut elsewhere than inside a window command
+DAMAGED_CUT_CASES := command_columns_narrow_window command_columns_second_pages cut_null_narrow_window \
+	cut_columns_header command_columns_pending_line cut_pixels_pending_line cut_upper_line_then_continue \
+	cut_lower_line_then_continue
 
 .PHONY: damaged-cases damaged-headers damaged-headers-before damaged-headers-release damaged-headers-lost \
-	damaged-headers-fails
+	damaged-headers-cut damaged-headers-fails
 
 # $(call damaged_sources,FOLDER,FILES) is the bench RTL with FILES taken from FOLDER.
 damaged_sources = $(foreach file,$(BENCH_RTL),$(if $(filter $(2),$(notdir $(file))),$(1)/$(notdir $(file)),$(file)))
@@ -109,6 +115,25 @@ damaged-headers-lost: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/lost/rtl/ddic_tb
 		END { printf "damaged-headers-lost: %d of %d lost window command cases pass with the pkt of %s\n", \
 			passed, cases, "$(DAMAGED_LOST)"; exit !(cases > 0 && passed == 0) }' \
 		$(DAMAGED_DIR)/lost/results.txt
+
+# RELEASE 1.6
+# pkt of release 1.6, with the rest of the RTL as it is now (only pkt differs). The cases of a
+# damaged command byte or a burst cut outside a window command must fail here, so the target
+# fails if one of them passes. The table is kept as a record.
+$(DAMAGED_DIR)/cut/src/%.sv:
+	mkdir -p $(@D)
+	git show $(DAMAGED_CUT):rtl/$*.sv > $@
+
+$(DAMAGED_DIR)/cut/rtl/ddic_tb: tb/ddic_tb.sv $$(call damaged_sources,$(DAMAGED_DIR)/cut/src,pkt.sv)
+	$(call damaged_bench,$(DAMAGED_DIR)/cut)
+
+damaged-headers-cut: $(DAMAGED_DIR)/cases.log $(DAMAGED_DIR)/cut/rtl/ddic_tb
+	@$(call damaged_run,cut/rtl/ddic_tb,cut) || true
+	@awk -v names="$(DAMAGED_CUT_CASES)" 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1 } \
+		$$1 in wanted { cases++; if ($$2 == "PASS") { passed++; print $$1 " passes" } } \
+		END { printf "damaged-headers-cut: %d of %d cases of a damaged command byte or a cut pass with the pkt of %s\n", \
+			passed, cases, "$(DAMAGED_CUT)"; exit !(cases == $(words $(DAMAGED_CUT_CASES)) && passed == 0) }' \
+		$(DAMAGED_DIR)/cut/results.txt
 
 # BAD INPUT
 # The three lines of pkt that start the discarding are removed in a copy, so that the packets

@@ -209,7 +209,7 @@ class Program:
                 raise RuntimeError(f"{self.name}: pixels follow a flush inside one burst")
             self.flush_done = self.now + host_wait
         for packet in packets:
-            if packet[0] & 0x3F == DT_DCS_LONG and packet[4] in (DCS_WRITE_START, DCS_WRITE_CONTINUE):
+            if len(packet) > 4 and packet[0] & 0x3F == DT_DCS_LONG and packet[4] in (DCS_WRITE_START, DCS_WRITE_CONTINUE):
                 self.offered += (len(packet) - 7) // 3
         return commands[0]
 

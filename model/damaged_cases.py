@@ -6,13 +6,15 @@ import pathlib
 from . import cases
 from .cases import FIGURE_OVERFLOWS, Program, image, region
 from .ddic_model import (
-    COLUMNS, LINK_PERIOD_NS, bad_crc, blanking_packet, column_set, dcs_long, dcs_short, end_of_transmission,
-    flip_bits, null_packet, page_set, write_continue, write_start,
+    COLUMNS, LINK_PERIOD_NS, bad_crc, blanking_packet, burst_bytes, column_set, dcs_long, dcs_short,
+    end_of_transmission, flip_bits, null_packet, page_set, write_continue, write_start,
 )
 
 WATCHDOG_US = 2500
 # Cases that show lines down to 31 wait about 1.7 ms for the panel.
 LONG_WATCHDOG_US = 4000
+# One case shows lines down to 73 and waits about 4.1 ms.
+LONGER_WATCHDOG_US = 7000
 # DI bit 1 and data0 bit 1 give a syndrome that no single-bit error gives.
 DAMAGED_BITS = (1, 9)
 HOST_WAIT_NS = 6600.0
@@ -372,19 +374,20 @@ def crc_columns_pending_line(seed):
     return finish_lost(program, first_version, first_version + COLUMNS // 4 * 16, window_version)
 
 
-def finish_lost(program, first_version, picture_version, window_version):
+def finish_lost(program, first_version, picture_version, window_version, last_line=31,
+                watchdog_us=LONG_WATCHDOG_US):
     """Checks the picture on lines 0 to 31 and the writes after window A on the panel.
 
     Window A lies on lines that the panel has passed when it is written, so its blocks are left
-    to the comparison of every line shown.
+    to the comparison of every line shown. The panel is awaited down to last_line.
     """
     last_version = program.version_count()
-    program.wait_line(program.active_line(32))
+    program.wait_line(program.active_line(max(last_line, 31) + 1))
     program.shown(first_version, picture_version, "the picture on lines 0 to 31")
     program.shown(window_version, last_version, "the writes after window A")
     program.emit(FIGURE_OVERFLOWS, 0, "overflow figure")
     program.finish()
-    if program.now > 0.6 * LONG_WATCHDOG_US * 1000.0:
+    if program.now > 0.6 * watchdog_us * 1000.0:
         raise RuntimeError(f"{program.name}: {program.now / 1000.0:.0f} us leaves too little watchdog margin")
     return program
 
@@ -432,6 +435,157 @@ def lost_after_narrow_window(name, old_window, lost, second_pages, seed):
     return finish_lost(program, first_version, picture_version, window_version)
 
 
+def damaged_command(packet, bit=4):
+    """The packet with one bit of its DCS command byte flipped on the link, so that its CRC fails.
+
+    Bit 4 turns a 0x2A into 0x3A.
+    """
+    packet = bytearray(packet)
+    packet[4] ^= 1 << bit
+    return bytes(packet)
+
+
+def cut_burst(program, packets, length, comment=""):
+    """Sends a burst that the link ends after length bytes, at a link cycle boundary.
+
+    The host sent the whole burst, so the link stays idle for the link time of the lost bytes
+    and then for the 16-cycle gap before the host's next burst.
+    """
+    data = burst_bytes(packets)
+    if length % 4 or not 0 < length < len(data):
+        raise ValueError(f"{program.name}: a cut at byte {length} of {len(data)}")
+    program.burst([data[:length]], comment=comment)
+    program.link_idle((len(data) - length) // 4 + 16)
+
+
+def pixel_cut(packets, pixels):
+    """The length of packets up to the end of the given pixel count of their last packet, a 0x2C or
+    0x3C, rounded up to a link word."""
+    head = len(b"".join(packets[:-1])) + 5 + 3 * pixels
+    return head + (-head % 4)
+
+
+def lost_at_peak(name, old_window, lost, seed, b_pages=None, c_lines=(28, 31)):
+    """Window commands lost on the link after a narrow window A; the host sends B and C at the peak.
+
+    lost is "command" for a 0x2A 0 to 479 whose command byte is damaged, followed by the 0x2B of
+    B, lines 16 to 19, in the same burst; "null" for a burst of a null packet, the 0x2A and the
+    0x2B of B, lines 18 to 21, that the link ends inside the null packet's payload; or "header"
+    for a burst of the 0x2A and the 0x2B of B, lines 20 to 23, ended right after the 0x2A's
+    header. With b_pages B's pixel burst begins with a 0x2B for those lines. B's pixels must not
+    go into A's window, which cannot take them at the link peak, so that C lands whole.
+    """
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, True, lines=120)
+    picture_version = first_version + COLUMNS // 4 * 16
+    first_column, last_column, first_line, last_line = old_window
+
+    program.note(f"window A, columns {first_column} to {last_column}, lines {first_line} to {last_line}")
+    program.burst([column_set(first_column, last_column), page_set(first_line, last_line)] +
+                  paced(first_column, last_column,
+                        region(seed + 2, first_column, last_column, first_line, last_line)))
+    program.wait_ns(600.0)
+    window_version = program.version_count()
+
+    if lost == "command":
+        program.note("0x2A 0 to 479 with a damaged command byte, 0x2B of B, lines 16 to 19")
+        program.burst([damaged_command(column_set(0, COLUMNS - 1)), page_set(16, 19)])
+        program.link_idle(16)
+        b_lines = (16, 19)
+    elif lost == "null":
+        program.note("null packet, 0x2A and 0x2B of B, lines 18 to 21, cut inside the null packet")
+        cut_burst(program, [null_packet(8)] + full_width(18, 21), 8)
+        b_lines = (18, 21)
+    else:
+        program.note("0x2A and 0x2B of B, lines 20 to 23, cut after the 0x2A's header")
+        cut_burst(program, full_width(20, 23), 4)
+        b_lines = (20, 23)
+
+    program.note("window B, 1920 pixels at the link peak")
+    if b_pages is not None:
+        b_lines = b_pages
+    packets = [page_set(*b_lines)] if b_pages is not None else []
+    program.burst(packets + [write_start(region(seed + 3, 0, COLUMNS - 1, *b_lines))])
+    program.link_idle(16)
+
+    program.note(f"window C, lines {c_lines[0]} to {c_lines[1]} at the link peak")
+    program.burst(full_width(*c_lines) + [write_start(region(seed + 4, 0, COLUMNS - 1, *c_lines))])
+    program.link_idle(16)
+    return finish_lost(program, first_version, picture_version, window_version, c_lines[1])
+
+
+def lost_pending_line(name, lost, seed):
+    """B's window commands lost on the link behind an upper line of window A left pending.
+
+    lost is "command" for a damaged command byte of B's 0x2A 175 to 182 (then 0x2B 20 to 23; C
+    is 310 to 321 on lines 28 to 31, A lines 8 to 11), or "cut" for the burst ended inside the
+    0x2C of A's line 40 before B's 0x2A 366 to 373 and 0x2B 56 to 59 (C 387 to 398 on lines 70
+    to 73). To the host the window ends with a pixel line pending, and it waits before B's
+    paced pixels. B's pixels must not form an upper line in A that C's 0x2A flushes while the
+    host sends C.
+    """
+    watchdog_us = LONG_WATCHDOG_US if lost == "command" else LONGER_WATCHDOG_US
+    program = Program(name, watchdog_us)
+    first_version = picture_setup(program, seed, True, lines=120)
+    picture_version = first_version + COLUMNS // 4 * 16
+    if lost == "command":
+        a_line, (b_first, b_last), b_lines, (c_first, c_last), c_lines = 8, (175, 182), (20, 23), (310, 321), (28, 31)
+    else:
+        a_line, (b_first, b_last), b_lines, (c_first, c_last), c_lines = 40, (366, 373), (56, 59), (387, 398), (70, 73)
+
+    packets = full_width(a_line, a_line + 3) + [write_start(region(seed + 8, 0, COLUMNS - 1, a_line, a_line))]
+    b_window = [column_set(b_first, b_last), page_set(*b_lines)]
+    if lost == "command":
+        program.note(f"upper line {a_line} of window A, B's 0x2A with a damaged command byte and its 0x2B")
+        program.burst(packets + [damaged_command(b_window[0]), b_window[1]], host_wait=HOST_WAIT_NS)
+        program.wait_ns(HOST_WAIT_NS)
+    else:
+        program.note(f"upper line {a_line} of window A and B's window commands, cut inside the 0x2C")
+        cut_burst(program, packets + b_window, pixel_cut(packets, 200))
+        program.wait_ns(HOST_WAIT_NS)
+    window_version = program.version_count()
+
+    program.note(f"window B, columns {b_first} to {b_last}, lines {b_lines[0]} to {b_lines[1]}")
+    program.burst(paced(b_first, b_last, region(seed + 9, b_first, b_last, *b_lines)))
+    program.link_idle(16)
+
+    program.note(f"window C, columns {c_first} to {c_last}, lines {c_lines[0]} to {c_lines[1]}")
+    program.burst([column_set(c_first, c_last), page_set(*c_lines)] +
+                  paced(c_first, c_last, region(seed + 10, c_first, c_last, *c_lines)))
+    program.link_idle(16)
+    return finish_lost(program, first_version, picture_version, window_version, c_lines[1], watchdog_us)
+
+
+def cut_pending_line(name, pixels_kept, seed):
+    """A burst of window A, 0 to 479 on lines 4 to 7, ended by the link after pixels_kept of its
+    960 pixels; the host goes on with a 0x3C of lines 6 and 7 and then sends C at the peak.
+
+    To the host A ends with nothing pending. The chip must not put the 0x3C's pixels where the
+    host's rules do not hold, leaving an upper line that C's 0x2A flushes while C arrives.
+    """
+    program = Program(name, LONG_WATCHDOG_US)
+    first_version = picture_setup(program, seed, True)
+    picture_version = program.version_count()
+    pixels = region(seed + 2, 0, COLUMNS - 1, 4, 7)
+
+    program.note(f"window A, lines 4 and 5 at the link peak, cut after {pixels_kept} pixels")
+    packets = full_width(4, 7) + [write_start(pixels[:2 * COLUMNS])]
+    length = pixel_cut(packets, pixels_kept)
+    if (length - len(b"".join(packets[:-1])) - 5) // 3 != pixels_kept:
+        raise ValueError(f"{name}: {pixels_kept} pixels do not end at a link word")
+    cut_burst(program, packets, length)
+    window_version = program.version_count()
+
+    program.note("0x3C with lines 6 and 7 at the link peak")
+    program.burst([write_continue(pixels[2 * COLUMNS:])])
+    program.link_idle(16)
+
+    program.note("window C, lines 24 to 27 at the link peak")
+    program.burst(full_width(24, 27) + [write_start(region(seed + 4, 0, COLUMNS - 1, 24, 27))])
+    program.link_idle(16)
+    return finish_lost(program, first_version, picture_version, window_version)
+
+
 def all_cases():
     runs = {}
     for number, kind in enumerate(KINDS):
@@ -463,6 +617,18 @@ def all_cases():
             ("crc_pages_narrow_window", (41, 43, 2, 2), "pages", False, 1430),
             ("cut_columns_narrow_window", (41, 43, 2, 2), "cut", False, 1440)):
         runs[name] = functools.partial(lost_after_narrow_window, name, old_window, lost, second_pages, seed)
+    for name, old_window, lost, b_pages, c_lines, seed in (
+            ("command_columns_narrow_window", (97, 98, 6, 7), "command", None, (32, 35), 1450),
+            ("command_columns_second_pages", (295, 298, 8, 9), "command", (20, 23), (32, 35), 1460),
+            ("cut_null_narrow_window", (85, 87, 10, 11), "null", None, (28, 31), 1470),
+            ("cut_columns_header", (129, 129, 8, 8), "header", None, (28, 31), 1480)):
+        runs[name] = functools.partial(lost_at_peak, name, old_window, lost, seed, b_pages, c_lines)
+    for name, lost, seed in (("command_columns_pending_line", "command", 1490),
+                             ("cut_pixels_pending_line", "cut", 1500)):
+        runs[name] = functools.partial(lost_pending_line, name, lost, seed)
+    for name, pixels_kept, seed in (("cut_upper_line_then_continue", 309, 1510),
+                                    ("cut_lower_line_then_continue", 661, 1520)):
+        runs[name] = functools.partial(cut_pending_line, name, pixels_kept, seed)
     return runs
 
 

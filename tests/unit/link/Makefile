@@ -31,11 +31,13 @@ pkt:
 #   pages_sets_columns     a 0x2B counts for both window commands
 #   windows_held           window commands are not applied while discarding
 #   trunc_not_counted      a cut 0x2C or 0x3C is not counted while discarding
-#   crc_window_kept        a window command that fails its CRC starts no discarding
-#   cut_window_kept        a window command cut short starts no discarding
+#   crc_window_kept        a DCS long write that fails its CRC starts no discarding
+#   other_crc_kept         one of a command other than 0x2A, 0x2B, 0x2C and 0x3C starts none
+#   cut_kept               a burst cut inside a packet body starts no discarding
+#   cut_sequence_kept      a cut inside a packet that is not a 0x2A, 0x2B, 0x2C or 0x3C ends no sequence
 ALTERED := no_discard no_end window_ends_discard either_window start_ignores_windows \
   columns_flag_kept pages_flag_kept pages_sets_columns windows_held trunc_not_counted \
-  crc_window_kept cut_window_kept
+  crc_window_kept other_crc_kept cut_kept cut_sequence_kept
 sed_no_discard := /if (record_bad) begin/,/^    end$$/ s/discard_next = 1'b1;/discard_next = 1'b0;/
 sed_no_end := /if (record_bad) begin/,/^    end$$/ s/extra_end = 1'b1;/extra_end = 1'b0;/
 sed_window_ends_discard := /if (window_ok) begin/,/end else if/ s/sequence_next = 1'b0;/sequence_next = 1'b0; discard_next = 1'b0;/
@@ -45,8 +47,10 @@ sed_columns_flag_kept := /if (record_bad) begin/,/^    end$$/ {/columns_new_next
 sed_pages_flag_kept := /if (record_bad) begin/,/^    end$$/ {/pages_new_next = 1'b0;/d}
 sed_pages_sets_columns := s/pages_new_next = 1'b1;/pages_new_next = 1'b1; columns_new_next = 1'b1;/
 sed_windows_held := s/if (window_ok) begin/if (window_ok \&\& !discard) begin/
-sed_crc_window_kept := /if (checksum_error) begin/,/end/ s/discard_next = 1'b1;/discard_next = 1'b0;/
-sed_cut_window_kept := /Likewise for a window command cut short/,/end/ s/discard_next = 1'b1;/discard_next = 1'b0;/
+sed_crc_window_kept := /if (checksum_error \&\&/,/end/ s/discard_next = 1'b1;/discard_next = 1'b0;/
+sed_other_crc_kept := s/|| (class_next == CLASS_OTHER))) begin/)) begin/
+sed_cut_kept := /if (record_trunc) begin/,/class_next = CLASS_NONE;/ s/discard_next = 1'b1;/discard_next = 1'b0;/
+sed_cut_sequence_kept := /if (record_trunc) begin/,/class_next = CLASS_NONE;/ s/if (sequence_next) begin/if (sequence_next \&\& (class_next != CLASS_NONE)) begin/
 sed_trunc_not_counted := s/if ((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) begin/if (((class_next == CLASS_START) || (class_next == CLASS_CONTINUE)) \&\& !discard) begin/
 
 # $(call altered_run,NAME) builds the copy that sed_NAME makes and requires PKT FAIL on it.
@@ -69,8 +73,9 @@ pkt-fails:
 
 # EARLIER PKT
 # Release 1.3's damaged header ends the discarding at the next 0x2C or accepted window
-# command, and in release 1.5 a lost window command starts no discarding, so the bench must
-# fail on either (RELEASE_BEFORE=d11ccad).
+# command, in release 1.5 a lost window command starts no discarding, and in release 1.6 a
+# damaged command byte or a cut outside a window command starts none, so the bench must fail on
+# each (RELEASE_BEFORE=d11ccad, RELEASE_BEFORE=312a772).
 RELEASE_BEFORE ?= ce7ccb2
 
 pkt-before:

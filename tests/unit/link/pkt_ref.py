@@ -51,7 +51,7 @@ PATHS = ("damage_open", "damage_closed", "damage_again", "damage_again_windows",
          "window_applied", "window_bad_crc", "window_reversed", "window_short",
          "start_no_window", "start_columns_only", "start_pages_only", "start_stale_window",
          "continue_discarded", "continue_both_windows", "trunc_discarded", "resume_start",
-         "window_lost_crc", "window_lost_cut")
+         "window_lost_crc", "window_lost_cut", "other_lost_crc", "other_lost_cut")
 
 BOTH_WINDOWS = {0x2A, 0x2B}
 
@@ -96,7 +96,8 @@ class Decoder:
         self.discarding = True
         self.windows_since_damage = set()
 
-    # A window command that fails its CRC or is cut short starts the same discarding.
+    # A window command that fails its CRC, a DCS long write of any other command (not 0x2C or
+    # 0x3C) that fails it, and a burst cut inside any packet body start the same discarding.
     def window_lost(self, path):
         self.paths[path] += 1
         self.discarding = True
@@ -141,10 +142,8 @@ class Decoder:
                     self.bump("trunc")
                     if self.discarding:
                         self.paths["trunc_discarded"] += 1
-                if command in (0x2A, 0x2B, 0x2C, 0x3C):
-                    self.end_sequence()
-                if command in (0x2A, 0x2B):
-                    self.window_lost("window_lost_cut")
+                self.end_sequence()
+                self.window_lost("window_lost_cut" if command in (0x2A, 0x2B) else "other_lost_cut")
                 return
             received = stream[body + count] | stream[body + count + 1] << 8
             crc_ok = received == crc16(payload)
@@ -152,6 +151,8 @@ class Decoder:
                 self.bump("crc")
             if command in (0x2A, 0x2B):
                 self.window(command, payload, crc_ok)
+            elif command is not None and command not in (0x2C, 0x3C) and not crc_ok:
+                self.window_lost("other_lost_crc")
             position = body + count + 2
 
     # Accepted window commands are applied while discarding as at any other time.
@@ -283,6 +284,8 @@ def damage(rng, packet):
         packet[position] ^= 1 << rng.randrange(8)
     elif choice < 0.16:
         packet[3] |= rng.randrange(1, 4) << 6
+    elif choice < 0.19 and len(packet) > 6:
+        packet[4] ^= 1 << rng.randrange(8)
     return packet
 
 
@@ -514,6 +517,29 @@ def damaged_header_cases():
                      [dcs(0x2C, case_pixels(0xEE, 0, 1920)),
                       window(28, 31) + dcs(0x2C, case_pixels(number, 3, 1920)),
                       SHORT_WRITE])
+
+    # 19: a narrow old window, then B's 0x2A with its command byte damaged to 0x3A
+    damaged = columns(0, 479)
+    damaged[4] ^= 0x10
+    cases.append([columns(41, 43) + pages(2, 2) + paced(19, 0, 3, group=3),
+                  damaged + pages(18, 21),
+                  dcs(0x2C, case_pixels(0xEE, 0, 1920)),
+                  window(28, 31) + dcs(0x2C, case_pixels(19, 3, 1920)),
+                  SHORT_WRITE])
+
+    # 20: a narrow old window, then B's window commands behind a null packet, cut inside it
+    cases.append([columns(41, 43) + pages(2, 2) + paced(20, 0, 3, group=3),
+                  cut(long_packet(0x09, [0] * 8) + window(18, 21), 8),
+                  dcs(0x2C, case_pixels(0xEE, 0, 1920)),
+                  window(28, 31) + dcs(0x2C, case_pixels(20, 3, 1920)),
+                  SHORT_WRITE])
+
+    # 21: window A cut after 309 pixels of its upper line (22 bytes of window commands, 5 of
+    # header and command, 929 of pixels), then the host's 0x3C of the next two lines
+    cases.append([cut(window(4, 7) + dcs(0x2C, case_pixels(21, 0, 960)), 956),
+                  dcs(0x3C, case_pixels(0xEE, 960, 960)),
+                  window(24, 27) + dcs(0x2C, case_pixels(21, 309, 1920)),
+                  SHORT_WRITE])
 
     return [[padded(stream) for stream in bursts] for bursts in cases]
 

@@ -121,7 +121,7 @@ module pkt_tb;
   // only at a 0x2C after an accepted 0x2A and 0x2B, both later than the last damaged header
   // or lost window command, and window commands are applied while discarding. A sequence open
   // at a damaged header ends with a plain END (bit 50 clear).
-  localparam int CASES = 18;
+  localparam int CASES = 21;
 
   typedef struct {
     logic [1:0] kind;
@@ -344,15 +344,15 @@ module pkt_tb;
         case_ecc2_step = 0;
         case_crc_step = 1;
       end
-      // Narrow old window, B's 0x2A with a CRC error
-      16: begin
+      // Narrow old window, B's 0x2A with a CRC error or with its command byte damaged
+      16, 19: begin
         plan_columns(41, 43);
         plan_pages(2, 2);
-        plan_write(16, 0, 3);
+        plan_write(number, 0, 3);
         plan_end();
         plan_pages(18, 21);
         plan_window(28, 31);
-        plan_write(16, 3, 1920);
+        plan_write(number, 3, 1920);
         plan_end();
         case_ecc2_step = 0;
         case_crc_step = 1;
@@ -369,16 +369,27 @@ module pkt_tb;
         case_ecc2_step = 0;
         case_crc_step = 1;
       end
-      // Narrow old window, B's window commands cut short
-      default: begin
+      // Narrow old window, B's window commands cut short, or cut off inside a null packet
+      18, 20: begin
         plan_columns(41, 43);
         plan_pages(2, 2);
-        plan_write(18, 0, 3);
+        plan_write(number, 0, 3);
         plan_end();
         plan_window(28, 31);
-        plan_write(18, 3, 1920);
+        plan_write(number, 3, 1920);
         plan_end();
         case_ecc2_step = 0;
+      end
+      // Window A cut inside its upper line, the host's 0x3C discarded
+      default: begin
+        plan_window(4, 7);
+        plan_write(21, 0, 309);
+        plan_end();
+        plan_window(24, 27);
+        plan_write(21, 309, 1920);
+        plan_end();
+        case_ecc2_step = 0;
+        case_trunc_step = 1;
       end
     endcase
   endtask
