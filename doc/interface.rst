@@ -235,7 +235,10 @@ the payload bytes only, and it is checked on all long packets.
      - ECC2
    * - CRC mismatch in a 0x2C or 0x3C
      - Pixels of the packet are already written, and the write sequence
-       goes on.
+       goes on. A 0x3C whose command byte is damaged into 0x2C (one bit)
+       is taken as a 0x2C: its pixels go to the window start, and a
+       pending upper line is flushed while they arrive, which the host's
+       rules do not cover.
      - CRC
    * - CRC mismatch in any other DCS long write
      - A window command is discarded. The CRC covers the command byte, so
