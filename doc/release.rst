@@ -1,3 +1,126 @@
+Release 1.7
+===========
+
+Version 1.7 of ``ddic`` is commit cdae301. It mends three more cases of the
+link-side fault that 1.6 mended for window commands read as such: a 0x2A
+whose command byte is damaged on the link, a burst that the link ends
+before a window command's command byte, and a burst that the link ends
+inside a pending pixel line while the host goes on with 0x3C. In each the
+host's later writes, sent by its own rules, overflowed the FIFO and lost a
+window that the host then sent whole. The RTL change is in ``pkt`` alone.
+The ``errors`` and ``windows`` cases of the testbench were replaced before
+the mend (the ``windows`` stimulus is unchanged), and both pass. Its
+figures come from one run (run record r27): a new build folder on
+ecb7934, built at 12 threads with ``make final``, then its GDS, then
+``make signoff-run SIGNOFF_FLAGS=--record`` with ``make -j 2 handoff``
+and ``make -k own-checks`` beside it.
+
+What changed from 1.6
+---------------------
+
+- A burst that ends inside any packet body, and a DCS long write of any
+  command other than 0x2C and 0x3C that fails its CRC, end an open write
+  sequence and start the discarding of an uncorrectable header: pixels are
+  discarded until a 0x2A and a 0x2B have both been accepted and a 0x2C
+  follows. The cost is that after a cut, or after such a packet with a CRC
+  error, the host's writes are lost until it sends both window commands
+  again; pixels before a cut are kept and TRUNC counts as before (DDIC
+  interface, Headers and checks).
+- A burst that the link ends at a packet boundary or inside a header still
+  cannot be seen, and is stated as such.
+- Eight chip-bench cases join the damaged-header cases (``make
+  damaged-headers``, 43 cases); on the pkt of 1.6 all eight fail, with OVF
+  13 to 255 (``make damaged-headers-cut``), and now all 43 pass with OVF 0.
+  The packet unit bench has three directed cases more, random damage of
+  command bytes, and 14 altered copies.
+- ``make windows-now`` is gone: the ``windows`` pair now equals what the
+  model writes.
+
+Verdict
+-------
+
+The chip is **not signed off**. The whole run reads ``SIGNOFF OPEN ddic (not signed off): 29 passed; open: routing``.
+Open is only the ``tool:`` routing row, as in 1.0 to 1.6; the bench (8 of
+8 runs), the gate-level bench, coverage and mutants pass again. Its last
+check, lvs, ended 6,064 s into the run. ``signoff run --release`` was not
+run on this layout.
+
+Figures against 1.6
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 (fe8f1d4, r26)
+     - 1.7 (cdae301, r27)
+   * - Setup and hold, every mode and corner
+     - +0.297 ns, +0.002 ns
+     - +0.169 ns, +0.054 ns
+   * - ``cell_power_mw`` (goal at most 19.2 mW), ``power_mw``
+     - 18.874 mW, 26.385 mW
+     - 18.861 mW, 25.813 mW
+   * - Sign-off ``ir``
+     - 0.21% VDD, 0.22% VSS
+     - 0.22% VDD, 0.25% VSS
+   * - FIFO overflows after a damaged command byte or a cut burst (8
+       chip-bench cases)
+     - OVF 255, 181, 13, 255, 255, 13, 178 and 174; all eight fail
+     - 0; all eight pass
+   * - Bench runs
+     - 7 of 8 (the locked ``windows`` case failed)
+     - 8 of 8
+   * - Coverage, mutants
+     - not measured by the whole run; 98.06%, 97.43%; 27 of 30, 17 of 20
+       on a copy with the model's ``windows`` versions file
+     - 98.31%, 97.70%; 27 of 30, 17 of 20
+   * - Cells after synthesis
+     - 79,297
+     - +0.169YN
+   * - Hold buffers: tree, global route, ECO, fix stage
+     - 6,854 in the database after the tree; ECO 241, fix stage 0
+     - 6,534, 52, 346, 0 inserted
+   * - Hand-off, worst clock to output
+     - 10.435 / 6.529 / 4.491 ns
+     - 9.848 / 6.140 / 4.216 ns
+   * - Workloads, standard cells (``make power-workloads``)
+     - full load 24.051 mW; idle 13.9%, partial load 14.5%
+     - full load 24.041 mW; idle 13.9%, partial load 14.5%
+   * - Own IR drop at 1.25 times full load, VDD and VSS
+     - 0.40%, 0.63%
+     - 0.57%, 1.21%
+   * - Core_clk tree (``make clock-tree``)
+     - latest flop 4.331 ns at slow; 2,438 tree cells; 334 mm of clock
+       wire
+     - latest flop 3.620 ns at slow; 2,329 tree cells; 332 mm of clock
+       wire
+
+Open
+----
+
+- ``routing``, item ``top_layer``: the ``tool:`` row, as before.
+- A burst that the link ends at a packet boundary or inside a header starts
+  no discarding, and when it takes window commands with it the host's
+  later writes can still overflow the FIFO (reasoned; no case).
+- A 0x3C whose command byte is damaged into 0x2C is taken as a 0x2C and
+  flushes a pending upper line while the rest of it arrives at the peak
+  (a probe, r27; the model refuses the case).
+- Not run on this layout: ``signoff run --release`` and the kit's extra DRC
+  rules. Every own check passes (idle 13.9% of full-load cell power, limit
+  15%; IR drop 1.21% VSS at 1.25 times full load, limit 2%; clock gating
+  96.7%; TopMetal2 space, no marker).
+- The own IR drop at 1.25 times full load and the latest flop of the tree
+  are back near 1.5's (14.56 mV VSS against 14.63; 3.620 ns against
+  3.487), so 1.6's lower drop and later flop were that layout's; why was
+  not looked into.
+- The kit's own statement of TM2.bR does not flag two wide TopMetal2 lines
+  too close on this machine's KLayout; the project's deck stands in.
+- The memory unit benches are not in CI, and their Makefile needs
+  ``build/mem`` made first.
+- ``flow/chains.tcl`` can still lead a chain from a synchronizer's first
+  stage into a lockup latch.
+
+
 Release 1.6
 ===========
 

@@ -401,11 +401,37 @@ column gives the reports, the cause and what followed.
      - pass
      - 79,297 synthesized
      - r26_release
+   * - d68b673, the sources (a burst cut inside any packet body and a
+       DCS long write of another command with a CRC error start the
+       discarding; the errors and windows files copied)
+     - ``signoff run --only lock,design,bench,mutants,coverage,faults``:
+       all six pass, 8 of 8 bench runs; coverage 98.31% and 97.70%;
+       mutants 27 of 30 and 17 of 20; 43 damaged-header cases pass with
+       OVF 0, and the 8 new ones fail on the pkt of 312a772
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r27_release
+   * - cdae301, a new build folder on ecb7934 (release 1.7)
+     - GDS at 12 threads, whole ``signoff run`` (SIGNOFF OPEN, 29 passed,
+       only routing open under its ``tool:`` row), own checks, hand-off,
+       clock tree and power breakdown; ``cell_power_mw`` 18.861 (goal
+       19.2); idle 13.9%
+     - +0.169
+     - 0
+     - +0.054
+     - 0
+     - pass
+     - 78,461 synthesized
+     - r27_release
 
 The bench and the mutation check are recorded in r02_mutants.
 
-``signoff.csv`` holds the main figures of the whole run in r26 (release 1.6;
-1.5's are in r25 and in git at d11ccad, 1.4's in r24 and at 77dfbd8, 1.3's in r23 and at ce7ccb2, 1.2's in r22 and at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
+``signoff.csv`` holds the main figures of the whole run in r27 (release 1.7;
+1.6's are in r26 and in git at fe8f1d4, 1.5's in r25 and at d11ccad, 1.4's in r24 and at 77dfbd8, 1.3's in r23 and at ce7ccb2, 1.2's in r22 and at b7f72ea, 1.1's in r21 and at 30cf260, 1.0's
 in r18 and at 2d3ce14). It is
 written by the ``signoff`` command (``make signoff-run
 SIGNOFF_FLAGS=--record``), and its ``record`` check compares later whole
