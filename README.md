@@ -44,7 +44,7 @@ drop, power (`cell_power_mw` 18.861 mW, goal 19.2), the bench (8 of 8 runs),
 the gate-level bench, coverage, mutants, the rtl comparison, DRC (with the
 project's TopMetal2 deck), LVS, goals and faults pass. `make -j 2 handoff`
 built all 13 views from it. Every own check passes on that layout (idle
-13.9% of full-load cell power, limit 15%; IR drop 1.21% at 1.25 times full
+13.9% of full-load cell power, limit 15%; IR drop 1.21% VSS at 1.25 times full
 load, limit 2%; no TopMetal2 space marker). `signoff run --release` was
 not run on 1.2 to 1.7. Release 1.1's whole run read SIGNOFF OPEN with only
 routing open (27 passed), and its `--release` run `SIGNOFF FAIL ddic (not
