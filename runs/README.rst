@@ -427,6 +427,18 @@ column gives the reports, the cause and what followed.
      - pass
      - 78,461 synthesized
      - r27_release
+   * - 34e4072, a new build folder on a new machine (release 1.7 rebuilt)
+     - GDS at 12 threads, every figure and the picture as in r27;
+       ``signoff run`` in two parts (sources; layout), routing open under
+       its ``tool:`` row, the layout part FAIL on three bench goals whose
+       figures the other part measured; own checks as in r27
+     - +0.169
+     - 0
+     - +0.054
+     - 0
+     - pass
+     - 78,461 synthesized
+     - r28_rebuild
 
 The bench and the mutation check are recorded in r02_mutants.
 

@@ -50,6 +50,11 @@ not run on 1.2 to 1.7. Release 1.1's whole run read SIGNOFF OPEN with only
 routing open (27 passed), and its `--release` run `SIGNOFF FAIL ddic (not
 signed off): 28 passed; failed: routing`, as for 1.0: a release run lets
 no row stay pending, so the `tool:` routing row fails it.
+Built again from the committed files on a new machine (34e4072, runs/r28),
+release 1.7's layout came out the same: every flow figure, the ECO's
+counts, the picture pixel for pixel, the sign-off figures and the own
+checks. Its sign-off ran in two parts rather than one whole run, so it
+gives no verdict of its own (see runs/r28).
 
 Open under its row in `signoff/pending`:
 
@@ -57,7 +62,8 @@ Open under its row in `signoff/pending`:
   tool counts as nets above Metal5 (a `tool:` row, with `make
   signal-layers` standing in). `signoff` 1.6d still counts them:
   `signoff run --only routing` on the layout of 1.2 and the whole runs of
-  1.3 to 1.7 fail the item in the same way.
+  1.3 to 1.7, and the run on 1.7 rebuilt (runs/r28), fail the item in the
+  same way.
 
 Listed misses:
 
