@@ -36,8 +36,8 @@ Every figure that the flow writes is the one in r27:
 
 The routed picture, scaled as ``make picture-final`` scales it, equals
 ``runs/final.png`` pixel for pixel (ImageMagick ``compare -metric AE``: 0);
-the files differ only in the PNG's time stamp, so the committed picture was
-left as it is.
+the two files' bytes differ, the pixels do not, so the committed picture
+was left as it is.
 
 The sign-off
 ------------
@@ -45,10 +45,9 @@ The sign-off
 The sign-off ran in two parts, each with its own ``--out``, so that the
 checks of the sources could run beside the flow: the checks that need no
 layout, ``signoff run --only lock,design,bench,coverage,mutants,faults -j
-2``, from 07:51 UTC, and then every other check on the layout, ``signoff
-run --only ... -j 4``, from 10:17 UTC after the GDS. Neither is a whole run,
-so each reads SIGNOFF PARTIAL, and the ``record`` check, which compares a
-whole run with ``runs/signoff.csv``, has nothing to compare.
+2``, from about 07:50 UTC, and then every other check on the layout, ``signoff
+run --only ... -j 4``, from 10:17 UTC after the GDS. Neither is a whole
+run. The part of the sources:
 
 .. code-block:: text
 
