@@ -53,8 +53,11 @@ no row stay pending, so the `tool:` routing row fails it.
 Built again from the committed files on a new machine (34e4072, runs/r28),
 release 1.7's layout came out the same: every flow figure, the ECO's
 counts, the picture pixel for pixel, the sign-off figures and the own
-checks. Its sign-off ran in two parts rather than one whole run, so it
-gives no verdict of its own (see runs/r28).
+checks. Its sign-off ran in two parts rather than one whole run: the part
+of the sources read SIGNOFF PARTIAL with its 6 checks passed, and the
+layout part SIGNOFF FAIL on `goals` alone, whose three bench goals found no
+figure there because the bench ran in the other part. So the rebuild gives
+no verdict of its own (runs/r28).
 
 Open under its row in `signoff/pending`:
 
